@@ -2,9 +2,12 @@
 # Port budgets are the partition's own and stand in signoff/xsp_slice.toml.
 # IR: 3% per rail at 1.25 times peak is 2.4% at the measured peak, shared as
 # 0.4% inside the slice and 2.0% at the top.
+# cells: twice the first synthesis (14,186 cells with BUTTERFLIES = 2).
+# die_area_um2: the frozen outline, 153.576 x 117.990 um, which holds the
+# placed cells and the 17 RAMs at 53% utilization.
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 28400
 
 [limits]
 ir_drop_pct = 0.4
@@ -27,3 +30,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram7_256x32 = 0.9, fakeram_256x64 = 1.4 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 18121

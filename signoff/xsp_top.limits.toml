@@ -1,11 +1,14 @@
 # Francolin-XSP top level (xsp_top): limits from the specification.
 # IR: 3% per rail at 1.25 times peak is 2.4% at the measured peak, shared as
 # 0.4% inside a slice and 2.0% at the top.
+# cells: twice the first synthesis (17,527 cells).
+# die_area_um2: the frozen outline of the strip, 828.792 x 137.970 um (6:1).
+# macro_mw: the top's own RAMs; each slice instance takes its own run's power.
 # frame_cycles: the largest number of clk_core cycles any slice takes from
 # its last input beat to its last bank write, in the workload run.
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 35000
 
 [limits]
 ir_drop_pct = 2.0
@@ -61,8 +64,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [power]
-macro_mw = { fakeram7_256x32 = 0.9, fakeram_256x64 = 1.4, fakeram_256x128 = 2.4 }
+macro_mw = { fakeram7_256x32 = 0.9, fakeram_256x128 = 2.4 }
 
 [[goal]]
 figure = "bench_frame_cycles"
 max = 4096
+
+[[goal]]
+figure = "die_area_um2"
+max = 114349
