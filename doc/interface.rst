@@ -31,8 +31,9 @@ synchronously, so the clock of that domain must run while the reset is low.
      - Every register in the core, the sweep, the dump, the snapshot's
        valid flag, the power sequencer (slices isolated, in reset and
        with their clocks stopped) and the core half of the register
-       handshake. Through a synchronizer into ``clk_reg`` it also holds
-       ``reg_ack`` low while the core is in reset. The power request
+       handshake. Through a synchronizer into ``clk_reg`` it also
+       withdraws a waiting access and holds off new ones while the core
+       is in reset. The power request
        register is not touched.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
@@ -192,6 +193,16 @@ a ``clk_reg`` edge and falls in the cycle after. You must not raise
 ``reg_req`` again while ``reg_ack`` is high. Addresses are word addresses
 of 32-bit registers.
 
+The port captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` once per
+access, at the capture edge. This is the first rising edge of ``clk_reg``
+at which ``reg_req`` is high, the port is idle, neither reset is active and
+the core's done flag of the previous access has been seen low. When
+``reg_req`` rises at least 4 ``clk_reg`` cycles after the previous
+``reg_ack`` fell, and after both resets have ended, the capture edge is the
+first edge at which ``reg_req`` is high. Changes to the three inputs after
+the capture edge do not affect the access. ``reg_rdata`` changes only at
+the edge at which ``reg_ack`` rises, and at ``rst_reg_n``, which clears it.
+
 Inside, the access is handed to ``clk_core`` as held data behind a two-flop
 synchronizer, executed there, and its done flag and read data come back the
 same way. An access therefore takes about six ``clk_reg`` cycles, longer
@@ -210,12 +221,23 @@ when it waits for a dump or for the window macro.
        executed stays executed.
    * - ``rst_core_n`` while an access waits or runs
      - The core half returns to idle with its done flag low, and the
-       host half holds ``reg_ack`` low until the core has left reset. If
-       ``reg_req`` is still held, the access is executed after the core
-       leaves reset, on the reset state. An access that the core had
-       executed just before the reset may therefore be executed twice.
-       Every register write is idempotent, and a repeated ``START`` or
-       ``POWER_UP`` is refused or ignored as the register table says.
+       host half withdraws the access and starts no new one until the
+       core has left reset, so nothing is executed while the core is in
+       reset. If ``reg_req`` is still high once the core has left reset,
+       the port takes it as a new access, with a new capture edge, and
+       acknowledges it after executing it on the reset state. If
+       ``reg_req`` falls during the reset, the access is never executed
+       and never acknowledged. An access that the core had executed just
+       before the reset may be executed twice. Every register write is
+       idempotent, and a repeated ``START`` or ``POWER_UP`` is refused or
+       ignored as the register table says.
+   * - ``rst_core_n`` while ``reg_ack`` is high
+     - ``reg_ack`` stays high until ``reg_req`` falls, since the access
+       was completed before the reset.
+   * - ``reg_req`` raised in the first ``clk_reg`` cycle after either
+       reset ends
+     - Taken once the core has left reset, executed once and
+       acknowledged as usual.
    * - An access to an address that is not in the map
      - Acknowledged. A read returns 0 and a write changes nothing.
 

@@ -47,7 +47,7 @@ module xsp_reg_host (
     end else begin
       case (state_q)
         IDLE: begin
-          if (reg_req & ~done_seen) begin
+          if (reg_req & ~done_seen & ~core_reset) begin
             state_q <= ARM;
           end
         end
@@ -57,12 +57,15 @@ module xsp_reg_host (
           request <= 1'b1;
         end
 
-        // A done seen while the core is in reset may belong to an access
-        // that the reset undid. The request stays up, so the core executes
-        // the access again once it leaves reset. An access that the host
-        // gave up is finished without reg_ack.
+        // Withdraw the request when the core enters reset, so that no access
+        // is taken while the logic behind the port is in reset. A request
+        // still held is started again, with the pins' values at that time,
+        // once the core has left reset.
         WAIT: begin
-          if (done_seen & ~core_reset) begin
+          if (core_reset) begin
+            state_q <= IDLE;
+            request <= 1'b0;
+          end else if (done_seen) begin
             state_q <= reg_req ? ACK : IDLE;
             request <= 1'b0;
             reg_ack <= reg_req;
@@ -85,7 +88,7 @@ module xsp_reg_host (
 
   // Hold the access for the core
   always_ff @(posedge clk) begin
-    if ((state_q == IDLE) & reg_req & ~done_seen) begin
+    if ((state_q == IDLE) & reg_req & ~done_seen & ~core_reset) begin
       request_write <= reg_we;
       request_addr <= reg_addr;
       request_wdata <= reg_wdata;
@@ -96,7 +99,7 @@ module xsp_reg_host (
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_rdata <= 32'd0;
-    end else if ((state_q == WAIT) & done_seen) begin
+    end else if ((state_q == WAIT) & done_seen & ~core_reset & reg_req) begin
       reg_rdata <= core_rdata;
     end
   end
