@@ -40,9 +40,17 @@ set_output_delay {*}$reg_clock -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[19]}]
 
 # Bound the resets
-# Both resets are asserted at any time and released through synchronizers, so they
-# belong to no clock. Each is held to one clk_core period and has no hold check.
+# Both resets are asserted at any time and released through synchronizers, so they take
+# no input delay. Their paths to the synchronizer flops are held to one clk_core period
+# and have no hold check, since the resets are asynchronous to every clock.
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set_input_delay 0 $reset_ports
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_flops [get_pins {u_rst_*_sync.u_stage*/RESETN}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_flops
+set_false_path -hold -from $reset_ports -to $reset_flops
+
+# Bound the test bypass
+# In test mode the resets pass the synchronizers and reach the flops directly. The same
+# bound holds there, again without a hold check, because the pins stay inactive through shift.
+set reset_bypass [get_pins {u_rst_*_sync.u_bypass_select/A2}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -through $reset_bypass
+set_false_path -hold -from $reset_ports -through $reset_bypass
