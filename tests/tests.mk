@@ -20,8 +20,9 @@ define must_fail
 	fi
 endef
 
-OWN_CHECKS := check-ir check-scan check-reset4 check-pcycle-netlist check-slvt check-util check-channels check-flat
-OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-slvt-test check-util-test check-channels-test check-flat-test
+OWN_CHECKS := check-ir check-scan check-reset4 check-pcycle-netlist check-slvt check-util check-channels check-die check-flat
+OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-slvt-test check-util-test check-channels-test check-die-test \
+             check-flat-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -90,6 +91,18 @@ check-channels-test:
 	awk '/^DIEAREA/{ $$8 = $$8 + 2000 } { print }' build/xsp_top/2_floorplan.def > $(VERIF)/layout/channels_bad.def
 	$(call must_fail,check_channels_test,python3 tests/layout/check_channels.py $(VERIF)/layout/channels_bad.def \
 	  $(SLICE_VIEWS)/xsp_slice.lef)
+
+# Every shape of both levels inside its die, on the newest database
+newest_odb = $$(if [ -f build/$(1)/6_final.odb ] && [ build/$(1)/6_final.odb -nt build/$(1)/3_place.odb ]; \
+  then echo build/$(1)/6_final.odb; else echo build/$(1)/3_place.odb; fi)
+
+check-die:
+	ODB_FILE=$(call newest_odb,xsp_slice) $(PNR_CMD) flow/check_die.tcl
+	ODB_FILE=$(call newest_odb,xsp_top) $(PNR_CMD) flow/check_die.tcl
+
+check-die-test:
+	@mkdir -p $(VERIF)
+	$(call must_fail,check_die_test,env CHECK_DIE_SHRINK=0.005 ODB_FILE=$(call newest_odb,xsp_top) $(PNR_CMD) flow/check_die.tcl)
 
 # All of them, each run whatever the others gave
 signoff-own:
