@@ -32,8 +32,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 \
   -number_of_straps [expr {int(($strip::region_width - 4.32) / 8.64)}] -nets {VDD VSS}
 
 # Lay the M8 and M9 mesh over the whole strip
-# Over a slice most of M9 goes to VDD_SW and VSS, and one strap in six to VDD for
-# the channel rows. Over the top region M9 is VDD and VSS.
+# Over a slice half of M9 goes to VDD_SW, a third to VSS and one strap in six
+# to VDD for the bumps of that supply. VSS has about twice as many bumps as
+# VDD_SW there, so it needs less metal for the same drop. Over the top region
+# M9 is VDD and VSS.
 # M9 wider than 1 um needs 1.0 um of space along a long run, so the straps of a group
 # are 1.5 um wide on a 2.5 um step. A group of six then spans 14.0 um and needs a
 # pitch of at least 15.0. The groups are spread to cover the whole slice, so that
@@ -43,7 +45,7 @@ set group_pitch [strip::snap [expr {floor(($strip::slice_width - 1.5 - 14.0) / (
 foreach slice {0 1 2 3} {
   set x [lindex $strip::slice_x $slice]
   add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $group_pitch -offset [strip::snap [expr {$x + 0.8}]] \
-    -number_of_straps $group_count -nets {VSS VDD_SW VSS VDD_SW VSS VDD}
+    -number_of_straps $group_count -nets {VDD_SW VSS VDD_SW VSS VDD_SW VDD}
 }
 # Over the middle, from u_slice1 to u_slice2 with both gaps, every bump site
 # is VSS or VDD.
@@ -51,7 +53,11 @@ set middle_x0 [strip::snap [expr {[lindex $strip::slice_x 1] + $strip::slice_wid
 set middle_width [expr {[lindex $strip::slice_x 2] - $middle_x0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.4 -offset [strip::snap [expr {$middle_x0 + 0.8}]] \
   -number_of_straps [expr {int(($middle_width - 1.6) / 6.4)}] -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 9.6 -offset 1.0 -nets {VSS VDD_SW VDD}
+
+# M8 carries VDD_SW and VSS in equal shares, and VDD one strap in six. The
+# offset puts a VDD strap in the channel rows at the north and south edges.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 15.6 -offset 4.0 \
+  -nets {VDD VDD_SW VSS VDD_SW VSS VDD_SW}
 
 # Join the layers
 # The cut pitches keep the V6 and V8 arrays within the deck's spacing.
@@ -63,9 +69,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices' M6 pins to the mesh with M7 straps
+# Sign-off draws a block's whole current from the middle of each of its supply
+# pins, so one pair of straps is centred on each slice. The top routes almost
+# nothing over the slices, which leaves M7 there free for a strap pair every 4.32 um.
+set pair_pitch 4.32
+set pair_offset [strip::snap [expr {fmod($strip::slice_width / 2 - 0.672, $pair_pitch)}]]
 define_pdn_grid -name slices -macro -instances {u_slice0 u_slice1 u_slice2 u_slice3} -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 2.16 -nets {VDD_SW VSS}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch $pair_pitch -offset $pair_offset -nets {VDD_SW VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
