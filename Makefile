@@ -269,6 +269,13 @@ endif
 # Hand-off
 # ---------------------------------------------------------------------------
 
+# Sign-off's views of the RAMs: the kit's with zero internal power, so that a
+# RAM counts with the power that the specification gives it
+RAM_VIEWS := $(BUILD)/ram_views
+RAM_KIT_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_256x128.lib)
+ram-views:
+	python3 flow/power/ram_views.py $(RAM_VIEWS) $(RAM_KIT_LIBS)
+
 # The views for chip integration, gathered from the routed levels: GDS, LEF,
 # Liberty at SS, TT and FF, netlists, parasitics, constraints, power intent and
 # the pin order for both neighbours.
@@ -310,8 +317,8 @@ handoff: slice top-final
 
 # The whole sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
-.PHONY: signoff
-signoff: slice top-final top-sources
+.PHONY: signoff ram-views
+signoff: slice top-final top-sources ram-views
 	tests/run_signoff.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-top-unit

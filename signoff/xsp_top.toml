@@ -34,18 +34,24 @@ lef = "build/xsp_slice/views/xsp_slice.lef"
 gds = "build/xsp_slice/6_final.gds"
 lib = { slow = "build/xsp_slice/views/xsp_slice_ss.lib", typical = "build/xsp_slice/views/xsp_slice_tt.lib", fast = "build/xsp_slice/views/xsp_slice_ff.lib" }
 
-# Project models: a write replaces the word
+# Project models: a write replaces the word. The views are the kit's with
+# zero internal power, written by flow/power/ram_views.py, because the kit's
+# placeholder clock energy would count on top of the power that the
+# specification gives each RAM under power.macro_mw.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+lib = { slow = "build/ram_views/fakeram7_256x32.lib", typical = "build/ram_views/fakeram7_256x32.lib", fast = "build/ram_views/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+lib = { slow = "build/ram_views/fakeram_256x64.lib", typical = "build/ram_views/fakeram_256x64.lib", fast = "build/ram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+lib = { slow = "build/ram_views/fakeram_256x128.lib", typical = "build/ram_views/fakeram_256x128.lib", fast = "build/ram_views/fakeram_256x128.lib" }
 
 # Scan: the flops are swapped after the floorplan and the chains stitched
 # after a first global placement, so the synthesized netlist has neither

@@ -36,7 +36,8 @@ signoff_step() {
 step model make -s test-model
 step ram-models make -s test-ram-models
 
-# Testbench, coverage and mutants at both levels
+# Sign-off's RAM views, then testbench, coverage and mutants at both levels
+step ram-views make -s ram-views
 step top-bench signoff_step signoff/xsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step slice-bench signoff_step signoff/xsp_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice
 
@@ -53,7 +54,7 @@ step top-place make -s top-place
 step check-scan make -s check-scan
 step check-scan-test make -s check-scan-test
 step check-reset4 make -s check-reset4
-step check-layout make -s check-util check-channels check-slvt
+step check-layout make -s check-util check-channels check-slvt check-die check-die-test
 
 # Constraints and taps on each placed level
 step slice-early signoff_step signoff/xsp_slice.toml --early build/xsp_slice/3_place.def --out build/signoff/ci_slice_early
