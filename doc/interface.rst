@@ -589,8 +589,13 @@ slices are isolated.
    * - ``sts_overrun``
      - out
      - 1
-     - Sticky: a frame finished loading while the previous one was still
-       processing, and was dropped.
+     - Sticky: a frame was dropped. A frame is dropped when it finishes
+       loading while the previous one is still processing, or when one of
+       its beats reaches the pins in the cycle before one of the first 264
+       cycles in which ``sts_busy`` is high for the previous frame. In those
+       cycles the first FFT stage reads the input buffer, which therefore
+       takes no beat. Cleared when the first frame of a sweep
+       (``ctl_first``) starts.
    * - ``sts_overflow``
      - out
      - 1

@@ -218,9 +218,11 @@ sweep (``ctl_first``) the product is written alone, which clears the previous
 sweep without a clear pass, and the sticky flags are cleared.
 
 A frame that completes its load while the previous frame is still being
-processed is dropped, and ``sts_overrun`` is set. With legal traffic the next
-frame for a slice starts to load 3,072 cycles after the last beat of the
-previous one, long after stage 1 has released the input buffer.
+processed is dropped, and ``sts_overrun`` is set. So is a frame with a beat
+that arrives while stage 1 reads the input buffer (the first 264 cycles of
+processing), since the 1RW macros cannot take the beat then. With legal
+traffic the next frame for a slice starts to load 3,072 cycles after the last
+beat of the previous one, long after stage 1 has released the input buffer.
 
 Memories
 --------
@@ -910,14 +912,43 @@ spread across its pad.
 A slice has its own grid of M1 rails, M5 straps over the macros to reach their
 M4 pins, and M6 straps, which are its ``VDD`` and ``VSS`` pins. The top has
 rails and M5 and M6 straps in its region and in the channels, and an M8 and
-M9 mesh over the whole strip that joins the M6 pins of the slices through via
-stacks on M7.
+M9 mesh over the whole strip that joins the M6 pins of the slices through M7
+straps over each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over a slice
+     - Over the top region
+   * - M9 (vertical, 1.5 um on a 2.5 um step)
+     - ``VDD_SW``, ``VSS``, ``VDD`` as 3 : 2 : 1
+     - ``VDD`` and ``VSS``
+   * - M8 (horizontal, 1.6 um on a 2.6 um step)
+     - ``VDD_SW``, ``VSS``, ``VDD`` as 3 : 2 : 1, a ``VDD`` strap in each
+       channel
+     - the same straps
+   * - M7 (vertical, 0.544 um)
+     - a ``VDD_SW`` and ``VSS`` pair every 4.32 um, one pair centred on the
+       slice
+     - ``VDD`` and ``VSS`` every 8.64 um, and a pair in each gap
+
+``VSS`` has twice as many bumps over a slice as ``VDD_SW``, so it needs less
+metal for the same drop. Sign-off draws a hardened block's current from the
+middle of each of its supply pins, so a strap pair over the middle of each
+slice shortens the last stretch of M6. The top routes almost nothing over
+the slices, which leaves M7 there free for power.
 
 Each active macro adds an estimate of 0.9 mW (``fakeram7_256x32``), 1.4 mW
 (``fakeram_256x64``) or 2.4 mW (``fakeram_256x128``). That is
 13 x 0.9 + 4 x 1.4 = 17.3 mW in each slice and 0.9 + 4 x 2.4 = 10.5 mW in
 the top. Each macro is counted at its estimate, which is pessimistic for the
-snapshot macros, idle during averaging.
+snapshot macros, idle during averaging. The kit's Liberty views of the macros
+carry a placeholder energy of 1.345 pJ on every clock edge, about 2.7 mW a
+macro at 1 GHz, which sign-off would add to these estimates. Sign-off
+therefore reads copies of the views with zero internal power
+(``make ram-views``), so that each macro counts with its estimate once, plus
+its leakage. Timing arcs are the same as in the kit's views.
 
 Hand-off views
 --------------
