@@ -285,10 +285,16 @@ handoff_libs = $(wildcard $(addprefix $(NLDM)/asap7sc7p5t_*_,$(addsuffix _$(1)_n
   $(addprefix $(NLDM)/,fakeram7_256x32.lib fakeram_256x128.lib) $(SLICE_VIEWS)/xsp_slice_$(2).lib
 
 .PHONY: handoff ir-maps
-# IR maps of the slice's rails, from its last whole sign-off run
+# IR maps of both levels' rails, from their last whole sign-off runs. The top's
+# VDD_SW reaches only the slices' pins, so each slice is drawn as one box.
+SLICE_OUTLINE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(SLICE_VIEWS)/xsp_slice.lef 2>/dev/null)
 ir-maps:
 	python3 flow/ir_map.py $(BUILD)/signoff/xsp_slice/ir/VDD.voltage.csv 0.7 runs/ir_xsp_slice_VDD.png
 	python3 flow/ir_map.py $(BUILD)/signoff/xsp_slice/ir/VSS.voltage.csv 0 runs/ir_xsp_slice_VSS.png
+	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VDD.voltage.csv 0.7 runs/ir_xsp_top_VDD.png --pixels 1
+	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VSS.voltage.csv 0 runs/ir_xsp_top_VSS.png --pixels 1
+	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VDD_SW.voltage.csv 0.7 runs/ir_xsp_top_VDD_SW.png --pixels 1 \
+	  --box $(SLICE_OUTLINE)
 
 handoff: slice top-final
 	@mkdir -p $(HANDOFF)
@@ -321,7 +327,7 @@ handoff: slice top-final
 signoff: slice top-final top-sources ram-views
 	tests/run_signoff.sh
 
-.PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-top-unit
+.PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit
 ci:
 	tests/run_ci.sh
 
@@ -339,6 +345,9 @@ test-pcycle:
 
 test-slice-unit:
 	tests/slice/run.sh
+
+test-slice-bench:
+	tests/slice/run_slice_bench.sh
 
 test-top-unit:
 	FOUR_STATE_SIM="$(SIM_CMD)" tests/top/run.sh

@@ -27,6 +27,21 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is a test control of the slice's interface with no reader inside the slice"
 
+# The slice driven at its own pins: overrun, saturated banks and resets in a load,
+# which the top cannot produce with legal traffic. The RTL comes from the design.
+[[extra_bench]]
+top = "xsp_slice_tb"
+files = ["tests/slice/xsp_slice_tb.sv"]
+plusargs = [
+  "+test=frames +seed=1",
+  "+test=frames +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=overrun",
+  "+test=saturate",
+  "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=slow_load",
+]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"

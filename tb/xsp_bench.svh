@@ -286,6 +286,10 @@
         fail("reg_ack fell while reg_req was high");
       if (mon_ack === 1'b1 && reg_ack === 1'b1 && reg_rdata !== mon_rdata)
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", mon_rdata, reg_rdata));
+      if (mon_ack !== 1'b1 && reg_ack !== 1'b1 && reg_rdata !== mon_rdata)
+        fail($sformatf("reg_rdata changed from %h to %h without reg_ack rising", mon_rdata, reg_rdata));
+      if (mon_ack === 1'b1 && reg_ack === 1'b0 && reg_rdata !== mon_rdata)
+        fail($sformatf("reg_rdata changed from %h to %h as reg_ack fell", mon_rdata, reg_rdata));
     end
     if (x_checks) begin
       if ($isunknown(reg_ack))
@@ -554,6 +558,163 @@
         @(negedge clk_reg);
         cycles++;
       end while (reg_ack !== 1'b0 && cycles < 4);
+    endtask
+
+    // An access whose inputs move to other values after the capture edge, while reg_req is still high.
+    // It starts 4 clk_reg cycles after the last reg_ack fell, so the capture edge is the first edge
+    // with reg_req high.
+    task access_moved(input logic write, input logic [15:0] addr, input logic [31:0] data, input logic later_write,
+                      input logic [15:0] later_addr, input logic [31:0] later_data, output logic [31:0] rdata,
+                      input string where);
+      int cycles;
+      while (host_busy)
+        @(negedge clk_reg);
+      host_busy = 1'b1;
+      rdata = 'x;
+      repeat (4) @(negedge clk_reg);
+      if (reg_ack !== 1'b0 || rst_reg_n !== 1'b1 || rst_core_n !== 1'b1)
+        fail($sformatf("%s: port not idle (reg_ack %b)", where, reg_ack));
+      bus.reg_we <= write;
+      bus.reg_addr <= addr;
+      bus.reg_wdata <= data;
+      bus.reg_req <= 1'b1;
+
+      // Move all three at the falling edge after the capture edge
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("%s: reg_ack one edge after reg_req", where));
+      bus.reg_we <= later_write;
+      bus.reg_addr <= later_addr;
+      bus.reg_wdata <= later_data;
+      cycles = 1;
+      while (reg_ack !== 1'b1 && cycles < ACCESS_CYCLES) begin
+        @(negedge clk_reg);
+        cycles++;
+      end
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: not acknowledged in %0d clk_reg cycles", where, ACCESS_CYCLES));
+      rdata = reg_rdata;
+      bus.reg_req <= 1'b0;
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("%s: reg_ack still high a cycle after reg_req fell", where));
+      note($sformatf("%s: inputs moved after the capture edge, acknowledged after %0d clk_reg cycles", where, cycles));
+      host_busy = 1'b0;
+    endtask
+
+    // An access raised at the first falling edge of clk_reg after a reset ends: acknowledged once
+    task access_after_reset(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, input string where);
+      int cycles;
+      int rises;
+      logic last_ack;
+      rdata = 'x;
+      @(negedge clk_reg);
+      if (rst_core_n !== 1'b1 || rst_reg_n !== 1'b1 || reg_ack !== 1'b0 || host_busy)
+        fail($sformatf("%s: port not idle after the reset (reg_ack %b)", where, reg_ack));
+      host_busy = 1'b1;
+      bus.reg_we <= write;
+      bus.reg_addr <= addr;
+      bus.reg_wdata <= data;
+      bus.reg_req <= 1'b1;
+      cycles = 0;
+      while (reg_ack !== 1'b1 && cycles < ACCESS_CYCLES + 16) begin
+        @(negedge clk_reg);
+        cycles++;
+      end
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: not acknowledged in %0d clk_reg cycles", where, ACCESS_CYCLES + 16));
+      rdata = reg_rdata;
+      bus.reg_req <= 1'b0;
+
+      // reg_ack falls and stays low: one acknowledge for the access
+      rises = 0;
+      last_ack = 1'b1;
+      repeat (12) begin
+        @(negedge clk_reg);
+        if (reg_ack === 1'b1 && last_ack !== 1'b1)
+          rises++;
+        last_ack = reg_ack;
+      end
+      if (reg_ack !== 1'b0 || rises != 0)
+        fail($sformatf("%s: reg_ack %b after the access, %0d more rises", where, reg_ack, rises));
+      if (write && rdata !== 32'h0)
+        fail($sformatf("%s: write acknowledged with reg_rdata %h", where, rdata));
+      note($sformatf("%s: raised in the first clk_reg cycle after the reset, acknowledged after %0d cycles", where,
+                     cycles));
+      host_busy = 1'b0;
+      if (write && addr == ADDR_CONFIG)
+        config_expect = data & CONFIG_MASK;
+    endtask
+
+    // A CONFIG write let go of inside a core reset. The reset starts delay clk_core cycles after the
+    // capture edge, or before the request rises when delay is negative, and the request falls at the
+    // hold-th falling edge of clk_reg in it. Returns whether the write was acknowledged before the reset.
+    task write_let_go(input logic [31:0] written, input int delay, input int cycles, input int hold,
+                      input string where, output logic acked);
+      logic late;
+      acked = 1'b0;
+      late = 1'b0;
+      while (host_busy)
+        @(negedge clk_reg);
+      host_busy = 1'b1;
+      @(negedge clk_reg);
+      fork
+        begin
+          if (delay < 0)
+            core_reset(cycles, where);
+        end
+        begin
+          if (delay < 0) begin
+            while (rst_core_n !== 1'b0)
+              @(negedge clk_reg);
+            @(negedge clk_reg);
+          end
+          bus.reg_we <= 1'b1;
+          bus.reg_addr <= ADDR_CONFIG;
+          bus.reg_wdata <= written;
+          bus.reg_req <= 1'b1;
+          fork
+            begin
+              if (delay >= 0) begin
+                @(posedge clk_reg);
+                repeat (delay) @(posedge clk_core);
+                core_reset(cycles, where);
+              end
+            end
+            begin
+              // An acknowledge that rose at an edge before the reset ends the access normally
+              do
+                @(negedge clk_reg);
+              while (rst_core_n !== 1'b0 && reg_ack !== 1'b1);
+              if (reg_ack === 1'b1 && !core_reset_at_edge) begin
+                acked = 1'b1;
+              end else begin
+                repeat (hold - 1) begin
+                  @(negedge clk_reg);
+                  if (reg_ack !== 1'b0)
+                    fail($sformatf("%s: reg_ack %b while the request was held in the reset", where, reg_ack));
+                end
+                late = rst_core_n !== 1'b0;
+              end
+              bus.reg_req <= 1'b0;
+            end
+          join
+        end
+      join
+      if (late)
+        fail($sformatf("%s: the bench let go of the request after the reset", where));
+
+      // Never acknowledged, unless it was before the reset
+      repeat (40) begin
+        @(negedge clk_reg);
+        if (reg_ack !== 1'b0 && !acked)
+          fail($sformatf("%s: a write let go in the reset was acknowledged", where));
+      end
+      if (reg_ack !== 1'b0)
+        fail($sformatf("%s: reg_ack %b long after the request fell", where, reg_ack));
+      host_busy = 1'b0;
+      reg_expect(ADDR_CONFIG, 32'h0, {where, ", CONFIG after the reset"});
     endtask
 
     task reg_write(input logic [15:0] addr, input logic [31:0] data, input int limit = ACCESS_CYCLES);

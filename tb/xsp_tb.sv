@@ -71,6 +71,8 @@ module xsp_tb;
     // rst_core_n alone in a sweep, in power-up after it, and in a dump
     task test_reset_core();
       int outcome;
+      logic acked;
+      logic [31:0] data;
       logic [31:0] written;
       logic [127:0] word;
       longint seen;
@@ -165,6 +167,49 @@ module xsp_tb;
       end
       expect_status(ST_AFTER_RESET, 32'h0, "after a read let go in a core reset");
       reg_expect(ADDR_ID, ID_VALUE, "after a read let go in a core reset");
+
+      // Writes let go of in a core reset: never executed, never acknowledged
+      write_let_go(32'h0000_0113, 0, CORE_RESET_CYCLES, 1, "write let go at once in a reset at its capture edge",
+                   acked);
+      if (acked)
+        fail("write with a reset at its capture edge acknowledged before the reset");
+      write_let_go(32'h0000_011F, 2, 6 * CORE_RESET_CYCLES, 5, "write let go in the middle of a long reset", acked);
+      if (acked)
+        fail("write with a reset two cycles after its capture edge acknowledged before the reset");
+      write_let_go(32'h0000_0101, -1, 6 * CORE_RESET_CYCLES, 3, "write raised and let go in a reset", acked);
+      check_reset_values(1'b1, "after writes let go in core resets");
+
+      // reg_ack high through a core reset stays high until reg_req falls
+      @(negedge clk_reg);
+      bus.reg_we <= 1'b0;
+      bus.reg_addr <= ADDR_ID;
+      bus.reg_req <= 1'b1;
+      while (reg_ack !== 1'b1)
+        @(negedge clk_reg);
+      core_reset(4 * CORE_RESET_CYCLES, "reset with reg_ack high");
+      repeat (8) begin
+        @(negedge clk_reg);
+        if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+          fail($sformatf("reg_ack %b, reg_rdata %h after a core reset with reg_ack high", reg_ack, reg_rdata));
+      end
+      bus.reg_req <= 1'b0;
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack still high a cycle after reg_req fell, after a core reset");
+
+      // Accesses raised in the first clk_reg cycle after a core reset
+      core_reset(CORE_RESET_CYCLES, "reset before a write");
+      access_after_reset(1'b1, ADDR_CONFIG, 32'h0000_0116, data, "write after a core reset");
+      reg_expect(ADDR_CONFIG, 32'h0000_0116, "write raised in the first cycle after a core reset");
+      core_reset(CORE_RESET_CYCLES, "reset before a read");
+      access_after_reset(1'b0, ADDR_CONFIG, 32'hFFFF_FFFF, data, "read after a core reset");
+      if (data !== 32'h0)
+        fail($sformatf("read raised in the first cycle after a core reset: CONFIG %h", data));
+      core_reset(CORE_RESET_CYCLES, "reset before a read of ID");
+      access_after_reset(1'b0, ADDR_ID, 32'h0, data, "read of ID after a core reset");
+      if (data !== ID_VALUE)
+        fail($sformatf("read raised in the first cycle after a core reset: ID %h", data));
+      expect_status(ST_AFTER_RESET, 32'h0, "after accesses raised right after core resets");
     endtask
 
     // rst_reg_n alone in a sweep, in a dump with a waiting read, and held through
@@ -258,7 +303,33 @@ module xsp_tb;
       reg_reset(REG_RESET_CYCLES, "reg reset while idle");
       expect_idle(1'b1, "after the idle reg reset");
       expect_counters("after the idle reg reset");
-      run_sweep(0, 3, 0, 16, "sweep after the reg resets");
+
+      // Accesses raised in the first clk_reg cycle after a reg reset
+      reg_reset(REG_RESET_CYCLES, "reg reset before a read");
+      access_after_reset(1'b0, ADDR_CONFIG, 32'h0, data, "read after a reg reset");
+      if (data !== previous)
+        fail($sformatf("read raised in the first cycle after a reg reset: CONFIG %h, expected %h", data, previous));
+      written = previous ^ 32'h0000_0009;
+      reg_reset(REG_RESET_CYCLES, "reg reset before a write");
+      access_after_reset(1'b1, ADDR_CONFIG, written, data, "write after a reg reset");
+      reg_expect(ADDR_CONFIG, written & CONFIG_MASK, "write raised in the first cycle after a reg reset");
+      reg_write(ADDR_CONFIG, previous);
+
+      // START raised in the first cycle after a reg reset is taken once: a second one would be refused
+      reg_reset(REG_RESET_CYCLES, "reg reset before START");
+      access_after_reset(1'b1, ADDR_CMD, CMD_START, data, "START after a reg reset");
+      sweep_accum = config_expect[8];
+      expect_status(ST_STATE | ST_SNAP_VALID, ST_ON | ST_SWEEP | (snap_valid_expect ? ST_SNAP_VALID : 32'h0),
+                    "START raised in the first cycle after a reg reset");
+      reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a START raised after a reg reset");
+      beats_done = 1'b0;
+      fork
+        send_sweep(0, 3, 0);
+        poll_during_beats("sweep after the reg resets");
+      join
+      wait_sweep_done("sweep after the reg resets");
+      expect_dump(0);
+      check_results(16, "sweep after the reg resets");
     endtask
 
     // Reads whose values no reset changes, until traffic_stop is set
@@ -329,6 +400,8 @@ module xsp_tb;
     endtask
 
     task test_reset_min();
+      logic acked;
+      int lets_acked = 0;
       logic [31:0] previous;
       logic [31:0] written;
       logic [31:0] data;
@@ -424,7 +497,15 @@ module xsp_tb;
       end
       note($sformatf("core reset scan: %0d writes acknowledged before the reset, %0d after it", outcomes[0],
                      outcomes[1]));
-      for (int offset = 0; offset < span; offset += 3) begin
+      for (int offset = 0; offset < span; offset++) begin
+        write_let_go((random32() & CONFIG_MASK) | 32'h1, offset, CORE_RESET_CYCLES, 1,
+                     $sformatf("core reset %0d cycles after the capture edge of a write let go", offset), acked);
+        if (acked)
+          lets_acked++;
+      end
+      note($sformatf("core reset scan with the write let go: %0d of %0d acknowledged before the reset", lets_acked,
+                     span));
+      for (int offset = 0; offset < span; offset++) begin
         reg_write(ADDR_CONFIG, 32'h0000_0101);
         fork
           reg_read(ADDR_CONFIG, data);
@@ -565,6 +646,35 @@ module xsp_tb;
       for (int j = 0; j < 256; j += 17) begin
         reg_expect(ADDR_WINDOW + 16'(j), {16'(j * 97), 16'(~j * 31)}, "window word");
       end
+
+      // Inputs moved after the capture edge leave the access as captured
+      reg_write(ADDR_A_NOM0, 32'h0_1234);
+      reg_write(ADDR_A_NOM1, 32'h1_0FED);
+      access_moved(1'b1, ADDR_A_NOM0, 32'h0_5A5A, 1'b0, ADDR_A_NOM1, 32'h1_7777, data, "write moved to a read");
+      if (data !== 32'h0)
+        fail($sformatf("write moved to a read after the capture edge: reg_rdata %h", data));
+      reg_expect(ADDR_A_NOM0, 32'h0_5A5A, "write moved to a read after the capture edge");
+      reg_expect(ADDR_A_NOM1, 32'h1_0FED, "register named after the capture edge of a write");
+      access_moved(1'b0, ADDR_A_NOM1, 32'hFFFF_FFFF, 1'b1, ADDR_A_NOM0, 32'h0_3C3C, data, "read moved to a write");
+      if (data !== 32'h1_0FED)
+        fail($sformatf("read moved to a write after the capture edge: reg_rdata %h, expected 10fed", data));
+      reg_expect(ADDR_A_NOM0, 32'h0_5A5A, "register named after the capture edge of a read");
+      access_moved(1'b0, ADDR_A_NOM0, 32'h0, 1'b0, ADDR_ID, 32'h0, data, "read with its address moved");
+      if (data !== 32'h0_5A5A)
+        fail($sformatf("read with its address moved after the capture edge: reg_rdata %h, expected 05a5a", data));
+      access_moved(1'b1, ADDR_WINDOW + 16'd5, 32'hC0DE_0005, 1'b1, ADDR_WINDOW + 16'd6, 32'hBAD0_0006, data,
+                   "window write with its address and data moved");
+      reg_write(ADDR_WINDOW + 16'd6, 32'h1357_9BDF);
+      access_moved(1'b1, ADDR_WINDOW + 16'd6, 32'h0000_0006, 1'b1, ADDR_WINDOW + 16'd5, 32'hBAD1_0005, data,
+                   "second window write with its address and data moved");
+      reg_expect(ADDR_WINDOW + 16'd5, 32'hC0DE_0005, "window word written before its neighbour");
+      access_moved(1'b0, ADDR_WINDOW + 16'd6, 32'h0, 1'b1, ADDR_WINDOW + 16'd5, 32'hBAD2_0005, data,
+                   "window read moved to a write");
+      if (data !== 32'h0000_0006)
+        fail($sformatf("window read moved after the capture edge: reg_rdata %h, expected 00000006", data));
+      reg_expect(ADDR_WINDOW + 16'd5, 32'hC0DE_0005, "window word named after the capture edge of a read");
+      reg_write(ADDR_A_NOM0, 32'h0);
+      reg_write(ADDR_A_NOM1, 32'h0);
 
       // Commands with the slices off
       refused_start("START with the slices off");
