@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Static IR drop map of one supply net, as a PNG"""
 
+import argparse
 import csv
 import struct
 import sys
@@ -32,26 +33,42 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: ir_map.py NET.voltage.csv SUPPLY_VOLTS OUT.png")
-    supply = float(sys.argv[2])
+    parser = argparse.ArgumentParser(description="Draw a static IR drop map of one supply net.")
+    parser.add_argument("voltages", help="NET.voltage.csv of a sign-off ir check")
+    parser.add_argument("supply", type=float, help="supply voltage, 0 for a ground net")
+    parser.add_argument("png")
+    parser.add_argument("--pixels", type=int, default=PIXELS_PER_BIN, help="pixels per micrometre")
+    parser.add_argument("--box", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="paint each point as a box of this size in um, for a net whose only points are block pins")
+    args = parser.parse_args()
+
     points = []
-    with open(sys.argv[1]) as handle:
+    with open(args.voltages) as handle:
         for row in csv.DictReader(handle):
             voltage = float(row["Voltage"])
-            drop = supply - voltage if supply > 0 else voltage
+            drop = args.supply - voltage if args.supply > 0 else voltage
             points.append((float(row["X location"]), float(row["Y location"]), drop))
     if not points:
-        raise SystemExit("no points in " + sys.argv[1])
+        raise SystemExit("no points in " + args.voltages)
 
     # Keep the worst drop of each bin
-    width = int(max(x for x, _, _ in points) / BIN_UM) + 1
-    height = int(max(y for _, y, _ in points) / BIN_UM) + 1
     worst = {}
     for x, y, drop in points:
-        key = (int(x / BIN_UM), int(y / BIN_UM))
-        worst[key] = max(worst.get(key, 0.0), drop)
+        if args.box:
+            half_width, half_height = args.box[0] / 2, args.box[1] / 2
+            for column in range(int((x - half_width) / BIN_UM), int((x + half_width) / BIN_UM)):
+                for row in range(int((y - half_height) / BIN_UM), int((y + half_height) / BIN_UM)):
+                    worst[(column, row)] = max(worst.get((column, row), 0.0), drop)
+        else:
+            key = (int(x / BIN_UM), int(y / BIN_UM))
+            worst[key] = max(worst.get(key, 0.0), drop)
+    width = max(column for column, _ in worst) + 1
+    height = max(row for _, row in worst) + 1
     top = max(worst.values()) or 1.0
+    worst_x, worst_y, _ = max(points, key=lambda point: point[2])
+
+    # Mark the worst point with a white square
+    marker = {(int(worst_x / BIN_UM) + dx, int(worst_y / BIN_UM) + dy) for dx in range(-2, 3) for dy in range(-2, 3)}
 
     # Draw north up, empty bins black
     rows = []
@@ -59,10 +76,18 @@ def main():
         pixels = []
         for column in range(width):
             drop = worst.get((column, row))
-            pixels.extend((colour(drop / top) if drop is not None else (0, 0, 0)) * PIXELS_PER_BIN)
-        rows.extend([pixels] * PIXELS_PER_BIN)
-    write_png(sys.argv[3], width * PIXELS_PER_BIN, height * PIXELS_PER_BIN, rows)
-    print(f"{sys.argv[3]}: {width} x {height} um, worst drop {top * 1000:.2f} mV")
+            if (column, row) in marker:
+                rgb = (255, 255, 255)
+            elif drop is None:
+                rgb = (0, 0, 0)
+            else:
+                rgb = colour(drop / top)
+            pixels.extend(rgb * args.pixels)
+        rows.extend([pixels] * args.pixels)
+    write_png(args.png, width * args.pixels, height * args.pixels, rows)
+    scale = args.supply if args.supply > 0 else 0.7
+    print(f"{args.png}: {width} x {height} um, worst drop {top * 1000:.2f} mV "
+          f"({100 * top / scale:.2f}%) at {worst_x:.1f}, {worst_y:.1f} um")
 
 
 if __name__ == "__main__":
