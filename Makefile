@@ -59,6 +59,12 @@ SLICE_KIT_FILES := $(sort $(foreach vt,$(SLICE_VT),$(wildcard $(SLICE_PLATFORM)/
                    $(SLICE_PLATFORM)/config.mk $(SLICE_PLATFORM)/setRC.tcl
 SLICE_VIEWS := $(SLICE)/views
 
+# Every step of the slice runs on eight threads, also when a top target needs
+# it, since the top's targets set their own thread count for their prerequisites
+SLICE_THREADS := 8
+$(SLICE)/%: PNR_THREADS := $(SLICE_THREADS)
+$(SLICE)/%: SYNTH_THREADS := $(SLICE_THREADS)
+
 # The flow runs from the stock ORFS makefile, with every result under build/xsp_slice.
 SLICE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
