@@ -198,8 +198,8 @@ access, at the capture edge. This is the first rising edge of ``clk_reg``
 at which ``reg_req`` is high, the port is idle, neither reset is active and
 the core's done flag of the previous access has been seen low. When
 ``reg_req`` rises at least 4 ``clk_reg`` cycles after the previous
-``reg_ack`` fell, and after both resets have ended, the capture edge is the
-first edge at which ``reg_req`` is high. Changes to the three inputs after
+``reg_ack`` fell and at least 4 ``clk_reg`` cycles after both resets have
+ended, the capture edge is the first edge at which ``reg_req`` is high. Changes to the three inputs after
 the capture edge do not affect the access. ``reg_rdata`` changes only at
 the edge at which ``reg_ack`` rises, and at ``rst_reg_n``, which clears it.
 

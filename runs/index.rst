@@ -130,6 +130,26 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 153.6 x 118.0 um, 54.7%
+   * - :doc:`signoff_runs` clean build
+     - slice
+     - ``c58ea79``
+     - GDS, sign-off
+     - +28.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.7%
+   * - :doc:`signoff_runs` clean build
+     - top
+     - ``c58ea79``
+     - GDS, sign-off
+     - +11.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 828.8 x 138.0 um, 72.3%
 
 Records
 -------
@@ -144,4 +164,6 @@ Records
    slice_route
    rtl_freeze
    signoff_runs
+   top_ir
+   closure
    ir_maps

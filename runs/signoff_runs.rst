@@ -52,3 +52,52 @@ They stay in ``signoff/pending`` with reasons that start with 'tool:'.
      - +12.7 ps
      - 0
      - SIGNOFF OPEN (power and ir pending)
+
+Closure run
+-----------
+
+The corrected limits name only the top's own RAMs under the top's macro
+power, add a goal on each level's die area at the frozen outline, and set
+``cells`` to twice each level's first synthesis. With them the top's
+``power`` and ``ir`` ran for the first time, and ``ir`` missed on two rails
+(``VDD_SW`` 7.61%, ``VSS`` 4.83% against 2.0%). :doc:`top_ir` gives the cause
+and the fix in the grid and in the RAM views, and :doc:`closure` the fixes of
+findings C1 to C6 that were built with it.
+
+A first clean build of ``0b3f3a4`` passed every check at both levels but
+``record``: the slice's power had fallen from 71.36 to 25.77 mW with the RAM
+views, and the top had no power row yet and had moved in cell area, its
+exception count (22 with the reset bounds) and its setup slack::
+
+  fail power_mw: 25.769, recorded as 71.358 (within 1.43)
+  fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+  fail setup_slack_ns: 0.011114, recorded as 0.043417 (within 0.02)
+
+The top's ``levels`` failed with it, since it needs the slice's run to pass.
+The figures were recorded from that build with ``--record`` on the checks
+that give them, and ``runs/signoff.csv`` committed. The final run is one
+``make signoff`` from a clean checkout of ``c58ea79`` with ``build/`` an empty
+folder. Its layouts are the same files as the first clean build's (equal
+DEF and netlists), and both levels say SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - IR drop
+     - Power
+     - Verdict
+   * - ``xsp_slice``
+     - +28.0 ps
+     - +7.5 ps
+     - 0.27%
+     - 25.77 mW
+     - SIGNOFF PASS
+   * - ``xsp_top``
+     - +11.1 ps
+     - +10.9 ps
+     - 1.45% (``VDD``), 1.28% (``VDD_SW``), 1.44% (``VSS``)
+     - 120.07 mW
+     - SIGNOFF PASS
