@@ -282,46 +282,159 @@ RAM_KIT_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x
 ram-views:
 	python3 flow/power/ram_views.py $(RAM_VIEWS) $(RAM_KIT_LIBS)
 
-# The views for chip integration, gathered from the routed levels: GDS, LEF,
-# Liberty at SS, TT and FF, netlists, parasitics, constraints, power intent and
-# the pin order for both neighbours.
+# The views for chip integration, gathered from the routed levels and their
+# last whole sign-off runs. The hand-off never runs the flow: a missing database
+# or sign-off result stops it, and make signoff builds them.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_INPUTS = $(foreach level,$(SLICE) $(TOP_BUILD),$(addprefix $(level)/6_final.,odb def v spef gds)) \
+  $(SLICE_VIEWS)/xsp_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/xsp_slice_$(corner).lib)
+
+# Libraries of one corner, for each level
+# $(call top_libs,CORNER,corner), $(call slice_libs,CORNER)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-handoff_libs = $(wildcard $(addprefix $(NLDM)/asap7sc7p5t_*_,$(addsuffix _$(1)_nldm_2*,RVT LVT))) \
-  $(addprefix $(NLDM)/,fakeram7_256x32.lib fakeram_256x128.lib) $(SLICE_VIEWS)/xsp_slice_$(2).lib
+# The kit's later SIMPLE RVT FF library is left out, as in the platform, because
+# it would replace the cells of the first.
+kit_libs = $(filter-out %_250407.lib.gz,$(wildcard $(addprefix $(NLDM)/asap7sc7p5t_*_,$(addsuffix _$(1)_nldm_2*,$(2)))))
+top_libs = $(call kit_libs,$(1),$(TOP_VT)) $(addprefix $(NLDM)/,fakeram7_256x32.lib fakeram_256x128.lib) \
+  $(SLICE_VIEWS)/xsp_slice_$(2).lib
+slice_libs = $(call kit_libs,$(1),$(SLICE_VT)) $(addprefix $(NLDM)/,fakeram7_256x32.lib fakeram_256x64.lib)
 
-.PHONY: handoff ir-maps
-# IR maps of both levels' rails, from their last whole sign-off runs. The top's
-# VDD_SW reaches only the slices' pins, so each slice is drawn as one box.
-SLICE_OUTLINE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(SLICE_VIEWS)/xsp_slice.lef 2>/dev/null)
-ir-maps:
-	python3 flow/ir_map.py $(BUILD)/signoff/xsp_slice/ir/VDD.voltage.csv 0.7 runs/ir_xsp_slice_VDD.png
-	python3 flow/ir_map.py $(BUILD)/signoff/xsp_slice/ir/VSS.voltage.csv 0 runs/ir_xsp_slice_VSS.png
-	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VDD.voltage.csv 0.7 runs/ir_xsp_top_VDD.png --pixels 1
-	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VSS.voltage.csv 0 runs/ir_xsp_top_VSS.png --pixels 1
-	python3 flow/ir_map.py $(BUILD)/signoff/xsp_top/ir/VDD_SW.voltage.csv 0.7 runs/ir_xsp_top_VDD_SW.png --pixels 1 \
-	  --box $(SLICE_OUTLINE)
+# Every hand-off session runs on four threads
+handoff handoff-%: PNR_THREADS := 4
 
-handoff: slice top-final
-	@mkdir -p $(HANDOFF)
-	LIBS="$(call handoff_libs,SS,ss)" VIEW_CORNER=ss ODB_FILE=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
-	  VIEWS=$(HANDOFF) $(PNR_CMD) flow/top/views.tcl > $(HANDOFF)/views_ss.log 2>&1 || { tail -20 $(HANDOFF)/views_ss.log; exit 1; }
-	LIBS="$(call handoff_libs,TT,tt)" VIEW_CORNER=tt ODB_FILE=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
-	  VIEWS=$(HANDOFF) $(PNR_CMD) flow/top/views.tcl > $(HANDOFF)/views_tt.log 2>&1 || { tail -20 $(HANDOFF)/views_tt.log; exit 1; }
-	LIBS="$(call handoff_libs,FF,ff)" VIEW_CORNER=ff ODB_FILE=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
-	  VIEWS=$(HANDOFF) $(PNR_CMD) flow/top/views.tcl > $(HANDOFF)/views_ff.log 2>&1 || { tail -20 $(HANDOFF)/views_ff.log; exit 1; }
+.PHONY: handoff handoff-inputs handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir \
+        pin-order ir-maps
+
+# Check the inputs and clear what an earlier hand-off wrote
+handoff-inputs:
+	@echo "== hand-off into $(HANDOFF)"
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  [ -f $$file ] || { echo "FAIL $$file is missing"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "The hand-off reads the final databases: make signoff builds them"; exit 1; }
+	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice xsp_top
+	rm -rf $(addprefix $(HANDOFF)/,xsp_top* xsp_slice* pin_order.rst logs ir)
+	@mkdir -p $(HANDOFF_LOGS)
+
+# Layouts, netlists, parasitics, the slice's views and the power intent
+handoff-copy: handoff-inputs
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/xsp_top.gds
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/xsp_top.v
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/xsp_top.spef
 	cp $(SLICE)/6_final.gds $(HANDOFF)/xsp_slice.gds
 	cp $(SLICE)/6_final.v $(HANDOFF)/xsp_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/xsp_slice.spef
-	cp $(SLICE_VIEWS)/xsp_slice.lef $(SLICE_VIEWS)/xsp_slice_ss.lib $(SLICE_VIEWS)/xsp_slice_tt.lib $(SLICE_VIEWS)/xsp_slice_ff.lib $(HANDOFF)/
-	mkdir -p $(HANDOFF)/constraints
-	cp -r flow/constraints/xsp_top flow/constraints/xsp_slice $(HANDOFF)/constraints/
+	cp $(SLICE_VIEWS)/xsp_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/xsp_slice_$(corner).lib) $(HANDOFF)/
 	cp flow/power/xsp_top.upf $(HANDOFF)/
-	python3 flow/top/pin_order.py $(TOP_BUILD)/6_final.def $(HANDOFF)/xsp_top_pin_order.csv
-	@ls $(HANDOFF)
+
+# The strip's timing view of one corner, and with the slow one its LEF
+# $(call top_view,CORNER,corner)
+define top_view
+	@echo "== xsp_top: $(2) timing view"
+	@LIBS="$(call top_libs,$(1),$(2))" VIEW_CORNER=$(2) ODB_FILE=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
+	  VIEWS=$(HANDOFF) $(PNR_CMD) flow/top/views.tcl > $(HANDOFF_LOGS)/views_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views_$(2).log; exit 1; }
+	@grep -h '^no driving cell' $(HANDOFF_LOGS)/views_$(2).log
+endef
+
+handoff-views: handoff-inputs
+	$(call top_view,SS,ss)
+	$(call top_view,TT,tt)
+	$(call top_view,FF,ff)
+
+# Read an SDC back in a fresh session, where any warning or error of the read fails it
+# $(call read_back,SDC,LIBS,ODB,LOG)
+read_back = { LIBS="$(2)" ODB_FILE=$(3) SDC_FILE=$(1) $(PNR_CMD) flow/handoff/read_sdc.tcl > $(4) 2>&1 \
+  && ! sed -n '/^checking /,/^checked /p' $(4) | grep -E '^\[(WARNING|ERROR)|^Error'; }
+
+# One mode's constraints as a standalone SDC, and its read back
+# $(call mode_sdc,LEVEL_FOLDER,LEVEL,MODE,LIBS)
+define mode_sdc
+	@echo "== $(2): $(3) constraints"
+	@LIBS="$(4)" ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef MODE_SDC=flow/constraints/$(2)/$(3).sdc \
+	  OUT_SDC=$(HANDOFF)/$(2)_$(3).sdc $(PNR_CMD) flow/handoff/write_sdc.tcl > $(HANDOFF_LOGS)/$(2)_$(3)_write.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(2)_$(3)_write.log; exit 1; }
+	@$(call read_back,$(HANDOFF)/$(2)_$(3).sdc,$(4),$(1)/6_final.odb,$(HANDOFF_LOGS)/$(2)_$(3)_read.log) \
+	  || { echo "FAIL $(2)_$(3).sdc does not read back cleanly, see $(HANDOFF_LOGS)/$(2)_$(3)_read.log"; exit 1; }
+	@grep -c '^[a-z]' $(HANDOFF)/$(2)_$(3).sdc | sed 's/$$/ commands, read back without a warning/'
+endef
+
+handoff-sdc: handoff-inputs
+	$(call mode_sdc,$(TOP_BUILD),xsp_top,func,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(TOP_BUILD),xsp_top,slices_off,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(TOP_BUILD),xsp_top,scan_shift,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(SLICE),xsp_slice,func,$(call slice_libs,SS))
+	$(call mode_sdc,$(SLICE),xsp_slice,scan_shift,$(call slice_libs,SS))
+
+# Test of the read back: a written SDC with one more line, on a port that the
+# slice lacks, must fail it
+handoff-sdc-test: VERIF = $(HANDOFF_LOGS)
+handoff-sdc-test: handoff-sdc
+	{ cat $(HANDOFF)/xsp_slice_func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } > $(HANDOFF_LOGS)/sdc_bad.sdc
+	$(call must_fail,sdc_read_test,$(call read_back,$(HANDOFF_LOGS)/sdc_bad.sdc,$(call slice_libs,SS),$(SLICE)/6_final.odb,\
+	  $(HANDOFF_LOGS)/sdc_bad_read.log))
+
+# Pin order of the strip, checked against its LEF, and its test: the LEF with
+# one pin moved by 2 nm must fail the check
+PIN_ORDER = python3 flow/top/pin_order.py $(TOP_BUILD)/6_final.def
+
+handoff-pin-order-test: VERIF = $(HANDOFF_LOGS)
+handoff-pin-order-test: handoff-views
+	awk '/^ *PIN /{ pin = $$2 } pin == "clk_core" && $$1 == "RECT" && !moved { $$2 += 0.002; $$4 += 0.002; moved = 1 } { print }' \
+	  $(HANDOFF)/xsp_top.lef > $(HANDOFF_LOGS)/pin_moved.lef
+	$(call must_fail,pin_order_test,$(PIN_ORDER) $(HANDOFF_LOGS)/pin_moved.lef $(HANDOFF_LOGS)/pin_moved.rst)
+
+# Copy the hand-off's pin order page into doc/ after a change of the pins
+pin-order:
+	@[ -f $(HANDOFF)/pin_order.rst ] || { echo "FAIL no $(HANDOFF)/pin_order.rst: run make handoff first"; exit 1; }
+	cp $(HANDOFF)/pin_order.rst doc/pin_order.rst
+
+# IR drop maps of every rail of both levels, from their last whole sign-off
+# runs, at the measured peak and at 1.25 times it, on a colour scale from 0 to
+# the 3% limit. The top's VDD_SW reaches only the slices' pins, so each slice
+# is drawn as one box.
+IR_RAIL := 0.7
+IR_LIMIT := 3
+SLICE_IR = $(BUILD)/signoff/xsp_slice/ir
+TOP_IR = $(BUILD)/signoff/xsp_top/ir
+SLICE_OUTLINE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(SLICE_VIEWS)/xsp_slice.lef 2>/dev/null)
+TOP_OUTLINE = $(shell awk '/^UNITS/{ units = $$4 } /^DIEAREA/{ print $$7 / units, $$8 / units; exit }' $(TOP_BUILD)/6_final.def)
+
+# $(call ir_maps,FOLDER)
+define ir_maps
+	@mkdir -p $(1)
+	@for load in peak:1 125:1.25; do \
+	  map="python3 flow/ir_map.py --rail $(IR_RAIL) --limit $(IR_LIMIT) --scale $${load##*:}"; \
+	  $$map $(SLICE_IR)/VDD.voltage.csv $(IR_RAIL) $(1)/ir_xsp_slice_VDD_$${load%%:*}.png || exit 1; \
+	  $$map $(SLICE_IR)/VSS.voltage.csv 0 $(1)/ir_xsp_slice_VSS_$${load%%:*}.png || exit 1; \
+	  $$map $(TOP_IR)/VDD.voltage.csv $(IR_RAIL) $(1)/ir_xsp_top_VDD_$${load%%:*}.png --pixels 1 || exit 1; \
+	  $$map $(TOP_IR)/VSS.voltage.csv 0 $(1)/ir_xsp_top_VSS_$${load%%:*}.png --pixels 1 || exit 1; \
+	  $$map $(TOP_IR)/VDD_SW.voltage.csv $(IR_RAIL) $(1)/ir_xsp_top_VDD_SW_$${load%%:*}.png --pixels 1 \
+	    --box $(SLICE_OUTLINE) --outline $(TOP_OUTLINE) || exit 1; \
+	done
+endef
+
+ir-maps:
+	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice xsp_top
+	$(call ir_maps,runs)
+
+handoff-ir: handoff-inputs
+	@echo "== IR drop maps"
+	$(call ir_maps,$(HANDOFF)/ir)
+
+# Everything above, then the pin order against the committed page
+handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir
+	@echo "== pin order"
+	$(PIN_ORDER) $(HANDOFF)/xsp_top.lef $(HANDOFF)/pin_order.rst
+# Hook: compare the top's timing on the slice's views with flat timing
+#	COMPARE_OUT=$(HANDOFF)/compare PNR_CMD="$(PNR_CMD)" flow/handoff/compare_views.sh
+	@cmp -s $(HANDOFF)/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst $(HANDOFF)/pin_order.rst | head -20; \
+	  echo "FAIL doc/pin_order.rst differs from the routed DEF: make pin-order copies the new page into doc/"; exit 1; }
+	@echo "doc/pin_order.rst matches the routed DEF"
+	@echo "== wrote into $(HANDOFF)"
+	@cd $(HANDOFF) && find . -path ./logs -prune -o -type f -print | sort | xargs du -h | sed 's|\./||'
 
 # ---------------------------------------------------------------------------
 # Tests

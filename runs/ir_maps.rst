@@ -1,54 +1,123 @@
 IR drop maps
 ============
 
-The maps show the static drop of each rail on the workload, from the ``ir``
-checks of the whole sign-off runs of both levels on the clean build of
-commit ``c58ea79``. They are drawn by ``flow/ir_map.py`` (``make ir-maps``)
-from ``ir/NET.voltage.csv``, north up, from blue at no drop to red at the
-worst drop, which is marked with a white square. Empty areas are black, since
-only cell and macro pins carry points. The RAMs count with the
-specification's power estimates.
+The maps show the static drop of every rail of both levels on the full-rate
+workload, from the ``ir`` checks of the whole sign-off runs on the clean
+build of commit ``c58ea79``. Static drop is linear in the load current, so
+each map at 1.25 times peak is the peak map with every drop multiplied by
+1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
+``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
+into the hand-off folder.
+
+Every map is drawn north up on one colour scale, from blue at no drop to red
+at 3% of the 0.7 V rail, which is the limit at 1.25 times peak. The bar at
+the right edge shows that scale, with a white tick at 1% and at 2%. The worst
+point is marked with a white square. Empty areas are black, because only
+cell and macro pins carry points. The RAMs count with the specification's
+power estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Map
-     - Worst drop
-     - Where
-   * - ``ir_xsp_slice_VDD.png`` (the chip's ``VDD_SW``)
-     - 1.90 mV, 0.27% (share 0.4%)
-     - north edge at x = 75.0 um, in the clock and input registers
-   * - ``ir_xsp_slice_VSS.png``
-     - 1.90 mV, 0.27% (share 0.4%)
-     - north edge at x = 139.6 um
-   * - ``ir_xsp_top_VDD.png``
-     - 10.14 mV, 1.45% (share 2.0%)
-     - north channel over ``u_slice0`` at x = 65.1 um, the clamp and port
-       rows farthest from an M7 strap of ``VDD``
-   * - ``ir_xsp_top_VSS.png``
-     - 10.10 mV, 1.44% (share 2.0%)
-     - the same rows
-   * - ``ir_xsp_top_VDD_SW.png``
-     - 8.97 mV, 1.28% (share 2.0%)
-     - ``u_slice3``, the slice farthest from its ``VDD_SW`` bumps
+   * - Level
+     - Rail
+     - Worst drop at peak
+     - At 1.25 times peak
+     - Where it lies
+     - Maps
+   * - ``xsp_slice``
+     - ``VDD`` (the chip's ``VDD_SW``)
+     - 0.27%, 1.90 mV
+     - 0.34%, 2.38 mV
+     - North edge at x = 75.0 um, y = 117.5 um, at the clock buffer
+       ``clkbuf_leaf_19_clk_core``
+     - ``ir_xsp_slice_VDD_peak.png``, ``ir_xsp_slice_VDD_125.png``
+   * - ``xsp_slice``
+     - ``VSS``
+     - 0.27%, 1.90 mV
+     - 0.34%, 2.38 mV
+     - North edge at x = 139.6 um, y = 116.6 um, at the clock buffer
+       ``clkbuf_leaf_11_clk_core``
+     - ``ir_xsp_slice_VSS_peak.png``, ``ir_xsp_slice_VSS_125.png``
+   * - ``xsp_top``
+     - ``VDD``
+     - 1.45%, 10.14 mV
+     - 1.81%, 12.68 mV
+     - North channel over ``u_slice0`` at x = 65.1 um, y = 131.2 um, at the
+       clock buffer ``clkbuf_leaf_133_clk_core``, in the clamp and port rows
+       farthest from an M7 strap of ``VDD``
+     - ``ir_xsp_top_VDD_peak.png``, ``ir_xsp_top_VDD_125.png``
+   * - ``xsp_top``
+     - ``VDD_SW``
+     - 1.28%, 8.97 mV
+     - 1.60%, 11.21 mV
+     - The pins of ``u_slice3`` at x = 752.0 um, the slice farthest from its
+       ``VDD_SW`` bumps
+     - ``ir_xsp_top_VDD_SW_peak.png``, ``ir_xsp_top_VDD_SW_125.png``
+   * - ``xsp_top``
+     - ``VSS``
+     - 1.44%, 10.10 mV
+     - 1.80%, 12.62 mV
+     - The same rows as ``VDD``, at x = 65.1 um, y = 131.5 um
+     - ``ir_xsp_top_VSS_peak.png``, ``ir_xsp_top_VSS_125.png``
 
 At the top, ``VDD_SW`` reaches only the slices' pins, and sign-off reports one
 voltage for each slice, so that map paints each slice outline in the colour
-of its pin voltage (the four lie between 7.55 and 8.97 mV). Added to the
-slice's own drop and scaled to 1.25 times peak, the rails reach 1.81%
-(``VDD``), 1.94% (``VDD_SW``) and 2.14% (``VSS``) of the 3% limit
-(``make check-ir``). :doc:`top_ir` gives the grid and the load behind these
-figures.
+of its pin voltage (7.55, 8.05, 8.52 and 8.97 mV at peak, west to east).
 
-.. image:: ir_xsp_slice_VDD.png
+The drops of the two levels add. With the slice's own drop added and scaled
+to 1.25 times peak, the rails reach 1.81% (``VDD``), 1.94% (``VDD_SW``) and
+2.14% (``VSS``) of the 3% limit (``make check-ir``). :doc:`top_ir` gives the
+grid and the load behind these figures.
 
-.. image:: ir_xsp_slice_VSS.png
+Slice
+-----
 
-.. image:: ir_xsp_top_VDD.png
+.. figure:: ir_xsp_slice_VDD_peak.png
+
+   ``VDD`` at the measured peak
+
+.. figure:: ir_xsp_slice_VDD_125.png
+
+   ``VDD`` at 1.25 times peak
+
+.. figure:: ir_xsp_slice_VSS_peak.png
+
+   ``VSS`` at the measured peak
+
+.. figure:: ir_xsp_slice_VSS_125.png
+
+   ``VSS`` at 1.25 times peak
+
+Top
+---
+
+.. figure:: ir_xsp_top_VDD_peak.png
    :width: 100%
 
-.. image:: ir_xsp_top_VSS.png
+   ``VDD`` at the measured peak
+
+.. figure:: ir_xsp_top_VDD_125.png
    :width: 100%
 
-.. image:: ir_xsp_top_VDD_SW.png
+   ``VDD`` at 1.25 times peak
+
+.. figure:: ir_xsp_top_VDD_SW_peak.png
    :width: 100%
+
+   ``VDD_SW`` at the measured peak
+
+.. figure:: ir_xsp_top_VDD_SW_125.png
+   :width: 100%
+
+   ``VDD_SW`` at 1.25 times peak
+
+.. figure:: ir_xsp_top_VSS_peak.png
+   :width: 100%
+
+   ``VSS`` at the measured peak
+
+.. figure:: ir_xsp_top_VSS_125.png
+   :width: 100%
+
+   ``VSS`` at 1.25 times peak
