@@ -12,4 +12,6 @@ four cross-spectra, which you read over a register port.
    plan
    interface
    datapath
+   integration
+   pin_order
    design_review

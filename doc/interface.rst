@@ -495,7 +495,8 @@ power controller.
 
 Power-up, after ``POWER_UP``:
 
-1. wait until ``pwr_ack`` is seen low with ``pwr_req`` low,
+1. wait until ``pwr_ack`` and the request have both been seen low in 32
+   consecutive cycles,
 2. raise ``pwr_req`` and wait for ``pwr_ack``,
 3. start the slice clocks and hold ``slice_rst`` for 16 cycles,
 4. load the 256 twiddles into all four slices,

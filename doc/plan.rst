@@ -953,7 +953,8 @@ its leakage. Timing arcs are the same as in the kit's views.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` builds these views from the routed levels and their last
+whole sign-off runs, and :doc:`integration` tells how to use them.
 
 .. list-table::
    :header-rows: 1
@@ -962,25 +963,29 @@ The Makefile builds these views from a clean checkout.
      - Levels
      - Content
    * - GDS
-     - ``xsp_top``
-     - The merged layout with the four slices and all macros.
+     - ``xsp_top``, ``xsp_slice``
+     - The strip merged with the four slices, and the slice alone. The
+       macros are empty cells.
    * - LEF
      - ``xsp_top``, ``xsp_slice``
      - Abstracts for chip integration and for the top.
    * - Liberty
      - ``xsp_top``, ``xsp_slice``
-     - Timing models at the slow and fast corners. Arcs through macros rest
-       on the typical-only views and are estimates.
+     - Timing models at SS, TT and FF, each written in a session of its
+       own. Arcs through macros rest on the typical-only views and are
+       estimates.
    * - Netlist
      - ``xsp_top``, ``xsp_slice``
      - Final Verilog netlists with the scan chains stitched.
    * - SPEF
      - ``xsp_top``, ``xsp_slice``
-     - Parasitics at each corner.
+     - Parasitics of the routed level. One set of RC rules serves every
+       corner.
    * - SDC
      - ``xsp_top``, ``xsp_slice``
-     - Constraints by mode (``func``, ``slices_off`` and ``scan_shift`` for
-       the top, ``func`` and ``scan_shift`` for the slice).
+     - Standalone constraints by mode (``func``, ``slices_off`` and
+       ``scan_shift`` for the top, ``func`` and ``scan_shift`` for the
+       slice).
    * - UPF
      - ``xsp_top``
      - The two power domains, their supplies and the isolation.
@@ -990,6 +995,6 @@ The Makefile builds these views from a clean checkout.
        south edge for the control subsystem, west to east, with layer and
        position.
    * - IR maps
-     - ``VDD``, ``VDD_SW``
-     - Static drop over the strip at the measured peak, with the worst point
-       of each rail.
+     - ``xsp_top``, ``xsp_slice``
+     - Static drop of every rail of both levels at the measured peak and at
+       1.25 times it, with the worst point of each rail.

@@ -23,11 +23,12 @@ set_domain_supply_net PD_SLICES -primary_power_net VDD_SW -primary_ground_net VS
 
 # Isolation of every slice output to 0
 # The clamps are the AND gates of u_clamp0 to u_clamp3 in the RTL, on VDD in
-# the top, enabled by the sequencer's isolation register. No cells are to be
-# inserted for this strategy.
+# the top. Their common enable, clamp_enable, is low while the sequencer's
+# isolation register is set and test_mode is low. No cells are to be inserted
+# for this strategy.
 set_isolation iso_slice_outputs -domain PD_SLICES -applies_to outputs \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
-  -isolation_signal u_power/iso_q -isolation_sense high -location parent
+  -isolation_signal clamp_enable -isolation_sense low -location parent
 
 # Power states
 add_port_state VDD -state {on 0.63}

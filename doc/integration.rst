@@ -1,0 +1,760 @@
+Chip integration
+================
+
+Francolin-XSP is delivered as one hard block, ``xsp_top``, a strip of
+828.792 by 137.970 um (828.8 by 138.0 um) between the receiver front end to
+the north and the control subsystem to the south. It holds four copies of
+the hardened slice ``xsp_slice`` (153.576 by 117.990 um) in one row, with
+the top region in the middle. Every signal pin is on the north or south
+edge, and the supplies come from the chip's bumps through an M8 and M9 mesh
+that covers the whole strip. The ports, registers and handshakes are
+specified in :doc:`interface`.
+
+Outline and pins
+----------------
+
+The slices sit 9.990 um above the south edge, between channels of 37 rows
+(9.99 um) to the north and south. Positions are measured from the strip's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x (um)
+     - Orientation
+   * - ``u_slice0``
+     - 0.000
+     - R0
+   * - ``u_slice1``
+     - 158.112
+     - R0
+   * - Top region
+     - 316.224 to 512.460
+     -
+   * - ``u_slice2``
+     - 517.104
+     - MY
+   * - ``u_slice3``
+     - 675.216
+     - MY
+
+The slices route on M1 to M6 and the top on layers up to M7. M8 and M9 carry
+only the power mesh. The LEF abstract blocks every layer up to M8 over the
+whole outline, so leave those free of chip routing. On M9 it has no blockage,
+and every M9 strap is a pin of its supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Pins
+     - Count
+   * - North
+     - receiver front end
+     - ``clk_core``, ``smp_valid``, ``smp_data[63:0]``
+     - 66
+   * - South
+     - control subsystem
+     - ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``pwr_req``, ``pwr_ack``, ``test_mode``,
+       ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 130
+
+The pins of both edges lie over the top region, and the east and west edges
+have none. Every signal pin is on M5. Each clock is placed 1.08 um east of
+the middle of the top region on its edge, half a strap pitch off the M5
+supply pair. The pin placer places the other pins, so their order can change
+when the layout is rebuilt. :doc:`pin_order` lists each edge west to east
+with direction, layer and x position, taken from the routed DEF.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff``.
+The slice's views serve timing through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``xsp_top.gds``, ``xsp_slice.gds``
+     - The strip's layout with the four slices merged. The RAMs are empty
+       cells.
+   * - LEF
+     - ``xsp_top.lef``, ``xsp_slice.lef``
+     - Abstracts with each occupied layer blocked over the outline. The
+       strip's M9 straps are pins of ``VDD``, ``VDD_SW`` and ``VSS``, and the
+       slice's supply pins are its M6 straps.
+   * - Liberty
+     - ``xsp_top_ss.lib``, ``xsp_top_tt.lib``, ``xsp_top_ff.lib`` and the
+       same three of ``xsp_slice``
+     - Timing models of the functional mode with the clock tree propagated
+       and without a driver on the inputs. Arcs through RAMs are estimates.
+   * - Netlist
+     - ``xsp_top.v``, ``xsp_slice.v``
+     - Routed netlists with the scan chains stitched.
+   * - SPEF
+     - ``xsp_top.spef``, ``xsp_slice.spef``
+     - One extraction per level, which serves every corner.
+   * - SDC
+     - ``xsp_top_func.sdc``, ``xsp_top_slices_off.sdc``,
+       ``xsp_top_scan_shift.sdc``, ``xsp_slice_func.sdc``,
+       ``xsp_slice_scan_shift.sdc``
+     - One standalone file per mode, written from the project's constraints
+       on the routed level and read back without a warning.
+   * - UPF
+     - ``xsp_top.upf``
+     - Power domains, supplies, isolation and power states.
+   * - Pin order
+     - ``pin_order.rst``
+     - The page :doc:`pin_order`, checked against the strip's LEF.
+   * - IR maps
+     - ``ir/``
+     - Static drop of every rail of both levels, at the measured peak and
+       at 1.25 times peak.
+
+Supplies and power states
+-------------------------
+
+The strip has three supplies and no power switch on the die. ``VDD`` and
+``VDD_SW`` run at one voltage, so there are no level shifters, and no state
+is retained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Feeds
+     - Switched
+   * - ``VDD``
+     - the top region, both channels, the clamps, the power sequencer and
+       the five RAMs of the top
+     - never
+   * - ``VDD_SW``
+     - the four slices, at their supply pin ``VDD``
+     - by the board regulator, under the chip's power controller
+   * - ``VSS``
+     - everything
+     -
+
+Note that the slice's own views name its supply pin ``VDD``, which the strip
+connects to ``VDD_SW``.
+
+The UPF (``xsp_top.upf``) has ``xsp_top`` as its scope.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Content
+   * - Power domain
+     - ``PD_TOP``
+     - the scope, on ``VDD`` and ``VSS``
+   * - Power domain
+     - ``PD_SLICES``
+     - ``u_slice0`` to ``u_slice3``, on ``VDD_SW`` and ``VSS``
+   * - Isolation
+     - ``iso_slice_outputs``
+     - every output of ``PD_SLICES``, clamped to 0 in the parent on
+       ``VDD``, active while ``clamp_enable`` is low
+   * - Power state table
+     - ``xsp_states``
+     - the two states below
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``VDD``
+     - ``VDD_SW``
+     - ``VSS``
+   * - ``slices_on``
+     - on, 0.63 V
+     - on, 0.63 V
+     - 0 V
+   * - ``slices_off``
+     - on, 0.63 V
+     - off
+     - 0 V
+
+``VDD_SW`` on with ``VDD`` off is not a legal state, so bring ``VDD`` up
+before ``VDD_SW`` and take it down after.
+
+The isolation strategy describes clamps that already exist. They are the 288
+``AND2x2_ASAP7_75t_R`` cells of ``u_clamp0`` to ``u_clamp3``, one on each of
+the 72 outputs of each slice, on ``VDD`` in the south channel and kept
+through synthesis. Insert no isolation cells for this strategy. If your
+power-intent flow would insert them, map the strategy onto the existing
+clamps. The second input of each clamp is ``clamp_enable``, the inverse of
+the sequencer's isolation register ``u_power/iso_q``, forced high while
+``test_mode`` is high. The names are those of the RTL. No tool of the
+project reads the UPF, so it has been checked only by reading.
+The timing mode ``slices_off`` holds isolation on, so that no path leaves a
+slice.
+
+Bumps and power grid
+--------------------
+
+The bump sites lie on a 50 um grid of 17 columns and 3 rows, centred on the
+die, with 16 um pads. The site in column c and row r (both counted from 0 at
+the south-west) is centred at x = 14.396 + 50c um and y = 18.985 + 50r um.
+Its supply follows one rule.
+
+- ``VSS`` where c + r is even.
+- Otherwise ``VDD`` where x lies between 311.688 and 517.104 um, the middle
+  from the east edge of ``u_slice1`` to the west edge of ``u_slice2``.
+- Otherwise ``VDD_SW`` where c + r leaves 1 when divided by 4, and ``VDD``
+  where it leaves 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Over
+     - y = 18.985
+     - y = 68.985
+     - y = 118.985
+   * - 0
+     - 14.396
+     - ``u_slice0``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+   * - 1
+     - 64.396
+     - ``u_slice0``
+     - ``VDD_SW``
+     - ``VSS``
+     - ``VDD``
+   * - 2
+     - 114.396
+     - ``u_slice0``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 3
+     - 164.396
+     - ``u_slice1``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD_SW``
+   * - 4
+     - 214.396
+     - ``u_slice1``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+   * - 5
+     - 264.396
+     - ``u_slice1``
+     - ``VDD_SW``
+     - ``VSS``
+     - ``VDD``
+   * - 6
+     - 314.396
+     - gap
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 7
+     - 364.396
+     - top region
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 8
+     - 414.396
+     - top region
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 9
+     - 464.396
+     - top region
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 10
+     - 514.396
+     - gap
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 11
+     - 564.396
+     - ``u_slice2``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD_SW``
+   * - 12
+     - 614.396
+     - ``u_slice2``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+   * - 13
+     - 664.396
+     - ``u_slice2``
+     - ``VDD_SW``
+     - ``VSS``
+     - ``VDD``
+   * - 14
+     - 714.396
+     - ``u_slice3``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 15
+     - 764.396
+     - ``u_slice3``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD_SW``
+   * - 16
+     - 814.396
+     - ``u_slice3``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+
+That is 26 sites of ``VSS``, 15 of ``VDD`` and 10 of ``VDD_SW``, of which
+``u_slice0`` to ``u_slice3`` have 2, 3, 3 and 2.
+
+Your bumps must land on the M9 straps of their own supply under each pad.
+Every site has at least one such strap, because the script that writes the
+sign-off sources stops on a site without one. The mesh is laid out as
+follows, and the strip's LEF gives each M9 strap as a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over a slice
+     - Over the middle
+   * - M9, vertical
+     - ten groups at a 15.34 um pitch, each of six straps 1.5 um wide on a
+       2.5 um step, in the order ``VDD_SW``, ``VSS``, ``VDD_SW``, ``VSS``,
+       ``VDD_SW``, ``VDD``
+     - 31 pairs of ``VSS`` and ``VDD`` straps 1.6 um wide and 2.6 um apart,
+       every 6.4 um
+   * - M8, horizontal
+     - along the whole strip, straps 1.6 um wide on a 2.6 um step in the
+       repeated order ``VDD``, ``VDD_SW``, ``VSS``, ``VDD_SW``, ``VSS``,
+       ``VDD_SW``, with a ``VDD`` strap in each channel
+     - the same straps
+   * - M7, vertical
+     - a ``VDD_SW`` and ``VSS`` pair every 4.32 um, one pair centred on the
+       slice
+     - ``VDD`` and ``VSS`` every 8.64 um in the top region, and a pair in
+       each gap
+
+The IR drop figures assume each supply is ideal at three points on each of
+its straps under a pad, at the site's y and 6 um to either side. The drop of
+your bumps, package and board comes on top of the block's budget of 3% per
+rail at 1.25 times peak power.
+
+The chip must supply the load below. These are estimates from the clean
+``make signoff`` of commit ``c58ea79`` on the full-rate workload with all
+four slices busy, with every RAM counted at the specification's power
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Load (estimate)
+   * - ``VDD_SW``
+     - 103.1 mW, four slices at 25.77 mW
+   * - ``VDD``
+     - 17.0 mW, the rest of the 120.07 mW of the whole strip
+
+Power handshake
+---------------
+
+The chip's power controller switches ``VDD_SW`` in a four-phase handshake
+with the block's power sequencer over ``pwr_req`` and ``pwr_ack``.
+:doc:`interface`, section *Power handshake*, specifies it, and
+:doc:`plan`, section *Power states*, gives the sequencer's states. Your
+controller must act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pwr_req``
+     - ``pwr_ack``
+     - What your controller does
+   * - rises
+     - low
+     - Bring ``VDD_SW`` up, then raise ``pwr_ack`` once it is good.
+   * - high
+     - high
+     - Keep ``VDD_SW`` on and ``pwr_ack`` high.
+   * - falls
+     - high
+     - Remove ``VDD_SW``, then lower ``pwr_ack`` once it is off.
+   * - low
+     - low
+     - Keep ``VDD_SW`` off and ``pwr_ack`` low until ``pwr_req`` rises.
+
+Never remove ``VDD_SW`` or lower ``pwr_ack`` while ``pwr_req`` is high, and
+never raise ``pwr_ack`` while ``pwr_req`` is low or before ``VDD_SW`` is
+good.
+
+Sequence
+~~~~~~~~
+
+The host starts a power-up by writing ``POWER_UP`` and a power-down by
+writing ``POWER_DOWN`` (see :doc:`interface`, section *Commands*). The
+sequencer then takes the steps below. Cycles and edges are of ``clk_core``
+unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+   * - Request register rises
+     - at the edge after the sequencer has seen ``pwr_ack`` and its own
+       request low in 32 consecutive cycles
+   * - ``pwr_req`` rises at the pin
+     - two ``clk_reg`` edges after the request register
+   * - Slice clocks start, ``slice_rst`` held
+     - at the third edge after ``pwr_ack`` rises at the pin, for 16 cycles
+   * - Twiddle load
+     - 256 writes into all four slices at once, after ``slice_rst`` falls
+   * - Isolation lifted, ``STATUS.ON`` set
+     - once the twiddle loader has finished
+   * - Isolation raised
+     - at the edge that takes ``POWER_DOWN``
+   * - Slice clocks stopped, ``slice_rst`` asserted
+     - one edge later
+   * - Request register falls
+     - one edge later again
+   * - ``pwr_req`` falls at the pin
+     - two ``clk_reg`` edges after the request register
+   * - Sequencer back in Off
+     - at the third edge after ``pwr_ack`` falls at the pin
+
+``STATUS.PWR_BUSY`` is set from the command to the last step. Isolation thus
+rises before ``pwr_req`` falls, and is lifted only after the slices have left
+reset and hold their twiddles.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+Both signals are timed on ``clk_reg``. ``pwr_req`` comes from the last flop
+of a synchronizer in ``clk_reg`` through an OR with ``test_mode``, so it
+changes only after a rising edge of ``clk_reg`` and is valid 2.0 ns before
+the next one. ``pwr_ack`` is timed as an input that arrives at most 2.0 ns
+after a ``clk_reg`` edge, and then passes a two-flop synchronizer into
+``clk_core``. Drive ``pwr_ack`` from a flop, because a low pulse that the
+synchronizer catches while the slices are powered is taken as a loss of
+``VDD_SW``. ``clk_reg`` must run for ``pwr_req`` to change.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the block does
+   * - ``pwr_ack`` falls while the slices are powered, from the acknowledge
+       of a power-up until the request register falls
+     - At the third edge after the fall at the pin it raises isolation and
+       ``slice_rst``, stops the slice clocks and drops its request. A
+       running sweep or dump is aborted, ``SNAP_VALID`` is cleared, waiting
+       host reads are released, ``STATUS.PWR_LOST`` is set and the sequencer
+       goes to Off. The host must write ``POWER_UP`` to use the slices
+       again. The slice outputs are not clamped until that edge.
+   * - ``pwr_ack`` is slow to rise or to fall
+     - The sequencer has no time-out. In a power-up it waits with
+       ``PWR_BUSY`` high and ``ON`` low, so the block refuses ``START`` and
+       ignores ``POWER_DOWN``. In a power-down it waits for ``pwr_ack`` low,
+       and a ``POWER_UP`` written meanwhile is ignored. The host must write
+       it again once ``PWR_BUSY`` is low. The testbench's model of your controller
+       answers after 400 ``clk_reg`` cycles on the way up and 300 on the
+       way down.
+   * - ``rst_core_n`` while the slices are on
+     - At the first edge of the reset the sequencer raises isolation and
+       ``slice_rst`` and stops the slice clocks, and the request register
+       falls at the same edge if ``pwr_ack`` is seen high. A core reset thus
+       powers the slices down. ``PWR_LOST`` is not set, and the host must
+       write ``POWER_UP`` after the reset.
+   * - ``rst_core_n`` during a power-up
+     - Neither reset clears the request register. A request that waits for
+       its acknowledge stays high until ``pwr_ack`` rises and then falls, so
+       the handshake is completed and ``pwr_req`` can be high for a while
+       after the reset.
+   * - Power-on
+     - The request register comes up with either value, and ``pwr_req``
+       follows it after two ``clk_reg`` edges. If it comes up high,
+       ``pwr_req`` stays high until ``pwr_ack`` rises, so answer it as an
+       ordinary request.
+   * - ``test_mode`` high
+     - ``pwr_req`` is held high, whatever the sequencer does. Your
+       controller answers it as usual, so the slices are powered for scan
+       shift. When ``test_mode`` falls, ``pwr_req`` follows the request
+       register again.
+
+``rst_reg_n`` does not touch the handshake.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Runs
+   * - ``clk_core``
+     - north, M5
+     - 1.0 ns (1.0 GHz)
+     - the sample input, the data path, every register and RAM, and the
+       slices through one clock gate each
+   * - ``clk_reg``
+     - south, M5
+     - 4.0 ns (250 MHz)
+     - the host half of the register port, the ``pwr_req`` synchronizer and
+       scan chain 19
+   * - both, in scan shift
+     -
+     - 10 ns (100 MHz)
+     - the scan chains
+
+The two clocks are asynchronous, and your constraints must declare them so.
+Every crossing between them lies inside the block and passes a two-flop
+synchronizer, or is held data qualified by a synchronized flag. Each
+crossing is bounded to one ``clk_core`` period without a hold check, except
+``pwr_ack``, described below. The constraints use 30 ps of setup and 8 ps of
+hold uncertainty, and 5% on-chip variation (10% on the RAMs).
+
+Every budget below counts from the clock edge as it arrives at the block's
+registers (their mean arrival), not at the clock pin. Balance your clock
+tree to the block's registers. The timing views are written with the clock
+tree propagated, so their arcs include its insertion delay, which in the
+rebuilt top of commit ``c58ea79`` was 591 ps at SS on average at the
+``clk_core`` registers and 348 ps at the slices' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``smp_valid``, ``smp_data``
+     - ``clk_core``
+     - 400 ps
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 2.0 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 2.0 ns
+   * - ``pwr_ack``
+     - ``clk_reg``
+     - 2.0 ns
+     -
+   * - ``pwr_req``
+     - ``clk_reg``
+     -
+     - 2.0 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk_core``
+     - 200 ps in ``func`` and ``slices_off``, 2.0 ns in ``scan_shift``
+     - the same as the input
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``clk_reg``
+     - 200 ps in ``func`` and ``slices_off``, 2.0 ns in ``scan_shift``
+     - the same as the input
+   * - ``rst_core_n``, ``rst_reg_n``
+     - none
+     - none, bounded as below
+     -
+   * - ``test_mode``, ``scan_en``
+     - none
+     - constant in each mode
+     -
+
+The delays in the table are maximums, and every minimum is 0.
+
+The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
+every output with 5 fF. The timing views leave the driver out, so your own
+driver's delay counts once. ``pwr_ack`` also has a bound of 2.0 ns plus one
+``clk_core`` period from its ``clk_reg`` edge to its synchronizer, and keeps
+its hold check. The resets have no input delay. Each is held to one
+``clk_core`` period from the pin to the flops of its synchronizers, and
+through the test bypass, without a hold check, because both are asynchronous
+to every clock. ``test_mode`` and ``scan_en`` are 0 in ``func`` and
+``slices_off`` and 1 in ``scan_shift``. Note that ``test_mode`` reaches
+``pwr_req``, and ``scan_en`` reaches ``scan_out``, through gates with no flop
+between. No mode times these paths, because both inputs are constant in
+every mode.
+
+Inside the strip each slice assumes that its inputs arrive 600 ps after
+``clk_core`` and that its outputs are due 600 ps before the next edge, in
+both of its modes.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each clock domain that it reaches. The logic behind a
+synchronizer is reset synchronously, so both clocks must run while either
+reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Synchronized into
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - ``clk_core``, and ``clk_reg`` for the register port
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - ``clk_reg`` and ``clk_core``
+   * - ``slice_rst`` (inside the strip)
+     - 16 ``clk_core`` cycles
+     - driven by the power sequencer in every power-up
+
+The two resets are independent and need no order. At power-on, hold both
+low for at least their minimum lengths with both clocks running once
+``VDD`` is good. Sample beats are dropped while ``rst_core_n`` is low and in
+the two ``clk_core`` cycles after it rises. The register port answers no
+request while either reset is active. A request raised at least 4
+``clk_reg`` cycles after both resets have ended is captured at the first
+edge at which ``reg_req`` is high, and :doc:`interface`, section *Register
+port*, gives the cases nearer to a reset. What each reset clears is listed
+in :doc:`interface`, section *Clocks and resets*.
+
+Scan
+----
+
+All flops except those of the reset synchronizers are scan flops
+``SDFHx1_ASAP7_75t_R``, stitched into 20 chains by location after placement.
+The chains' lengths therefore come from the routed netlist and change when
+the layout is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains
+     - Shift clock
+   * - 4s+3 to 4s
+     - the four chains of ``u_slice<s>``
+     - ``clk_core``
+   * - 18 to 16
+     - the top's ``clk_core`` flops, in thirds from west to east
+     - ``clk_core``
+   * - 19
+     - the top's ``clk_reg`` flops
+     - ``clk_reg``
+
+Shift with ``test_mode`` and ``scan_en`` high, both resets high and both
+clocks at 100 MHz. The scan flop has only an inverted output, so each flop
+inverts the chain. A bit comes out of a chain of L flops L shifts after it
+went in, inverted when L is odd. Each chain ends in an AND with ``scan_en``
+and a buffer, so ``scan_out`` is 0 outside shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - With ``test_mode`` high
+   * - Clock gates
+     - Pass the clock while ``scan_en`` is high, since ``scan_en`` is their
+       test enable.
+   * - Reset synchronizers
+     - Bypassed, so the reset pins act on the flops directly.
+   * - Isolation
+     - Off, so the slice chains pass the clamps.
+   * - ``pwr_req``
+     - Held high, so the slices stay powered.
+
+Wait until your controller has raised ``pwr_ack`` before you shift the slice
+chains. The flops hold shifted data after shift, the power sequencer's
+included. To leave test mode, lower ``scan_en``, hold both resets low for at
+least their minimum lengths with both clocks running, lower ``test_mode`` and
+then release the resets. The core reset puts the sequencer in Off with
+isolation on, and clears its request while ``pwr_ack`` is high, before
+``pwr_req`` follows the request register again.
+
+Only shift is constrained and verified. The block has no capture mode
+constraints, no test patterns beyond the shift check and no test
+compression.
+
+Figures and estimates
+---------------------
+
+The figures below come from the clean ``make signoff`` of commit ``c58ea79``.
+The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
+with a 10% derate, and their power is the specification's estimate. Every
+figure that rests on them, or on the slice's abstract in place of its
+layout, is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Setup at SS (0.63 V, 100 C)
+     - slice +28.0 ps, strip +11.1 ps, flat +9.2 ps
+     - Estimate on paths through RAMs. The strip's figure is timed with the
+       slice's Liberty view, the flat one across the hierarchy. The strip's
+       worst path is the bound on ``pwr_ack`` into its synchronizer.
+   * - Hold at FF
+     - slice +7.5 ps, strip +10.9 ps, flat +8.7 ps
+     - as setup
+   * - Power on the workload
+     - 25.77 mW a slice, 120.07 mW in all
+     - Estimate. RAMs at the specification's figures, switching activity
+       from a simulation without delays, so glitch power is left out.
+   * - Static IR drop at the measured peak, the strip's share of 2.0%
+     - ``VDD`` 1.45%, ``VDD_SW`` 1.28%, ``VSS`` 1.44%
+     - Estimate. Rests on the power above, and each slice draws its current
+       from the middle of its supply pins.
+   * - Static IR drop inside a slice, share of 0.4%
+     - 0.27% on ``VDD`` (the chip's ``VDD_SW``) and on ``VSS``
+     - Estimate, as above.
+   * - Both levels added, at 1.25 times peak, limit 3%
+     - ``VDD`` 1.81%, ``VDD_SW`` 1.94%, ``VSS`` 2.14%
+     - Estimate, as above.
+
+The drop percentages are relative to 0.7 V. The run records *Whole sign-off runs*
+and *IR drop maps* give the reports and the maps.
+
+What the block does not check or provide
+----------------------------------------
+
+- The RAMs have no layout. The GDS holds them as empty cells, and DRC and
+  LVS take them as black boxes at their LEF pins.
+- DRC was sampled, on 39 of 192 windows of the slice and 233 of 1,162 of the
+  strip. Markers in rules that the kit's stock blocks also break were not
+  judged.
+- The kit has no LVS deck and no antenna rules. LVS traced the metal and
+  vias to the cells' pins and extracted no devices, and antennas were not
+  checked.
+- One set of RC rules serves the slow and the fast corner.
+- IR drop is static only, with ideal sources at the bumps.
+- Scan covers shift only. The equivalence and RTL comparisons hold
+  ``scan_en`` at 0 and leave the scan outputs out.
+- The block provides no bumps, pads, power switch, clock source or test
+  controller.
