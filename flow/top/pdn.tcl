@@ -54,7 +54,7 @@ set middle_width [expr {[lindex $strip::slice_x 2] - $middle_x0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.4 -offset [strip::snap [expr {$middle_x0 + 0.8}]] \
   -number_of_straps [expr {int(($middle_width - 1.6) / 6.4)}] -nets {VSS VDD}
 
-# M8 carries VDD_SW and VSS in equal shares, and VDD one strap in six. The
+# M8 gives VDD_SW three straps in six, VSS two and VDD one. The
 # offset puts a VDD strap in the channel rows at the north and south edges.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 15.6 -offset 4.0 \
   -nets {VDD VDD_SW VSS VDD_SW VSS VDD_SW}
