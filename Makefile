@@ -424,12 +424,16 @@ handoff-ir: handoff-inputs
 	@echo "== IR drop maps"
 	$(call ir_maps,$(HANDOFF)/ir)
 
-# Everything above, then the pin order against the committed page
+# Everything above, then the pin order against the committed page, and the
+# slice's views against flat timing
 handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir
 	@echo "== pin order"
 	$(PIN_ORDER) $(HANDOFF)/xsp_top.lef $(HANDOFF)/pin_order.rst
-# Hook: compare the top's timing on the slice's views with flat timing
-#	COMPARE_OUT=$(HANDOFF)/compare PNR_CMD="$(PNR_CMD)" flow/handoff/compare_views.sh
+	@echo "== the slice's views against flat timing"
+	COMPARE_OUT=$(HANDOFF)/compare SLICE_VIEWS=$(SLICE_VIEWS) SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
+	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef PNR_CMD="$(PNR_CMD)" \
+	  flow/handoff/compare_views.sh > $(HANDOFF_LOGS)/compare_views.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/compare_views.log; exit 1; }
+	@grep -h "passed, .* failed" $(HANDOFF_LOGS)/compare_views.log
 	@cmp -s $(HANDOFF)/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst $(HANDOFF)/pin_order.rst | head -20; \
 	  echo "FAIL doc/pin_order.rst differs from the routed DEF: make pin-order copies the new page into doc/"; exit 1; }
 	@echo "doc/pin_order.rst matches the routed DEF"

@@ -12,6 +12,10 @@ set ::skip_port_drivers 1
 read_sdc $::env(SLICE_SDC)
 read_spef $::env(SPEF_FILE)
 
+# Free scan_en, which the functional constraints hold at 0, so that the views
+# keep the arcs to scan_out that the top times in shift mode
+unset_case_analysis [get_ports scan_en]
+
 # Write this corner's timing view. Each corner runs in a session of its own,
 # because with several corners loaded every view gets the slow clock-to-output.
 set view_corner $::env(VIEW_CORNER)
