@@ -51,10 +51,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["scan_shift"]
 reason = "test mode bypasses the reset synchronizers, so the reset pins act on the flops directly and are held inactive through shift"
-
-# Scan outputs of the slices
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.scan_out"]
-to = ["scan_out"]
-reason = "each slice gates its scan_out with scan_en, so outside shift it is held at 0; in shift it is a scan path, timed in scan_shift mode"
