@@ -2,8 +2,8 @@ IR drop maps
 ============
 
 The maps show the static drop of every rail of both levels on the full-rate
-workload, from the ``ir`` checks of the whole sign-off runs on the clean
-build of commit ``c58ea79``. Static drop is linear in the load current, so
+workload, from the ``ir`` checks of the release runs (release 1.0, the clean
+build of commit ``c0a7803``). Static drop is linear in the load current, so
 each map at 1.25 times peak is the peak map with every drop multiplied by
 1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
 ``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
@@ -41,11 +41,11 @@ power estimates.
      - ``ir_xsp_slice_VSS_peak.png``, ``ir_xsp_slice_VSS_125.png``
    * - ``xsp_top``
      - ``VDD``
-     - 1.45%, 10.14 mV
-     - 1.81%, 12.68 mV
-     - North channel over ``u_slice0`` at x = 65.1 um, y = 131.2 um, at the
-       clock buffer ``clkbuf_leaf_133_clk_core``, in the clamp and port rows
-       farthest from an M7 strap of ``VDD``
+     - 1.58%, 11.05 mV
+     - 1.97%, 13.82 mV
+     - North channel over ``u_slice0`` at x = 67.7 um, y = 131.2 um, at the
+       clock buffer ``clkbuf_leaf_116_clk_core``, in the port rows farthest
+       from an M7 strap of ``VDD``
      - ``ir_xsp_top_VDD_peak.png``, ``ir_xsp_top_VDD_125.png``
    * - ``xsp_top``
      - ``VDD_SW``
@@ -56,9 +56,9 @@ power estimates.
      - ``ir_xsp_top_VDD_SW_peak.png``, ``ir_xsp_top_VDD_SW_125.png``
    * - ``xsp_top``
      - ``VSS``
-     - 1.44%, 10.10 mV
-     - 1.80%, 12.62 mV
-     - The same rows as ``VDD``, at x = 65.1 um, y = 131.5 um
+     - 1.56%, 10.90 mV
+     - 1.95%, 13.62 mV
+     - The same rows as ``VDD``, at x = 67.7 um, y = 131.5 um
      - ``ir_xsp_top_VSS_peak.png``, ``ir_xsp_top_VSS_125.png``
 
 At the top, ``VDD_SW`` reaches only the slices' pins, and sign-off reports one
@@ -66,8 +66,14 @@ voltage for each slice, so that map paints each slice outline in the colour
 of its pin voltage (7.55, 8.05, 8.52 and 8.97 mV at peak, west to east).
 
 The drops of the two levels add. With the slice's own drop added and scaled
-to 1.25 times peak, the rails reach 1.81% (``VDD``), 1.94% (``VDD_SW``) and
-2.14% (``VSS``) of the 3% limit (``make check-ir``). :doc:`top_ir` gives the
+to 1.25 times peak, the rails reach 1.97% (``VDD``), 1.94% (``VDD_SW``) and
+2.29% (``VSS``) of the 3% limit (``make check-ir``). The top's ``VDD`` and
+``VSS`` rose from 1.45% and 1.44% in the build of commit ``c58ea79``, whose
+top was synthesized and placed before the slices' scan paths were timed.
+The strip's power is the same (120.06 against 120.07 mW), and the north
+channel over ``u_slice0`` holds about as many cells (679 against 674), so
+the rise comes from where its cells and clock buffers now lie. It was not
+traced further. :doc:`top_ir` gives the
 grid and the load behind these figures.
 
 Slice
