@@ -95,7 +95,9 @@ The slice's views serve timing through the hierarchy.
      - ``xsp_top_ss.lib``, ``xsp_top_tt.lib``, ``xsp_top_ff.lib`` and the
        same three of ``xsp_slice``
      - Timing models of the functional mode with the clock tree propagated
-       and without a driver on the inputs. Arcs through RAMs are estimates.
+       and without a driver on the inputs. The slice's views leave
+       ``scan_en`` free, so that its scan outputs keep their arcs for shift
+       mode. Arcs through RAMs are estimates.
    * - Netlist
      - ``xsp_top.v``, ``xsp_slice.v``
      - Routed netlists with the scan chains stitched.
@@ -114,6 +116,10 @@ The slice's views serve timing through the hierarchy.
    * - Pin order
      - ``pin_order.rst``
      - The page :doc:`pin_order`, checked against the strip's LEF.
+   * - Timing comparison
+     - ``compare/``
+     - The strip timed on the slice's views and flat, port by port, at SS
+       and FF in every mode.
    * - IR maps
      - ``ir/``
      - Static drop of every rail of both levels, at the measured peak and
@@ -361,8 +367,8 @@ its straps under a pad, at the site's y and 6 um to either side. The drop of
 your bumps, package and board comes on top of the block's budget of 3% per
 rail at 1.25 times peak power.
 
-The chip must supply the load below. These are estimates from the clean
-``make signoff`` of commit ``c58ea79`` on the full-rate workload with all
+The chip must supply the load below. These are estimates from the release
+runs of release 1.0 on the full-rate workload with all
 four slices busy, with every RAM counted at the specification's power
 estimate.
 
@@ -374,7 +380,7 @@ estimate.
    * - ``VDD_SW``
      - 103.1 mW, four slices at 25.77 mW
    * - ``VDD``
-     - 17.0 mW, the rest of the 120.07 mW of the whole strip
+     - 17.0 mW, the rest of the 120.06 mW of the whole strip
 
 Power handshake
 ---------------
@@ -542,9 +548,9 @@ hold uncertainty, and 5% on-chip variation (10% on the RAMs).
 Every budget below counts from the clock edge as it arrives at the block's
 registers (their mean arrival), not at the clock pin. Balance your clock
 tree to the block's registers. The timing views are written with the clock
-tree propagated, so their arcs include its insertion delay, which in the
-rebuilt top of commit ``c58ea79`` was 591 ps at SS on average at the
-``clk_core`` registers and 348 ps at the slices' clock pins.
+tree propagated, so their arcs include its insertion delay. In release 1.0
+the ``clk_core`` edge reaches the strip's port registers 513 ps after the
+pin on average at SS, 369 ps at TT and 285 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +709,7 @@ compression.
 Figures and estimates
 ---------------------
 
-The figures below come from the clean ``make signoff`` of commit ``c58ea79``.
+The figures below come from the release runs of release 1.0.
 The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
 with a 10% derate, and their power is the specification's estimate. Every
 figure that rests on them, or on the slice's abstract in place of its
@@ -716,30 +722,32 @@ layout, is an estimate.
      - Value
      - Basis
    * - Setup at SS (0.63 V, 100 C)
-     - slice +28.0 ps, strip +11.1 ps, flat +9.2 ps
+     - slice +28.0 ps, strip +14.8 ps, flat +8.7 ps
      - Estimate on paths through RAMs. The strip's figure is timed with the
        slice's Liberty view, the flat one across the hierarchy. The strip's
-       worst path is the bound on ``pwr_ack`` into its synchronizer.
+       worst path runs from ``u_slice3``'s ``rb_valid`` into the top's
+       readback register.
    * - Hold at FF
-     - slice +7.5 ps, strip +10.9 ps, flat +8.7 ps
+     - slice +7.5 ps, strip +11.6 ps, flat +8.8 ps
      - as setup
    * - Power on the workload
-     - 25.77 mW a slice, 120.07 mW in all
+     - 25.77 mW a slice, 120.06 mW in all
      - Estimate. RAMs at the specification's figures, switching activity
        from a simulation without delays, so glitch power is left out.
    * - Static IR drop at the measured peak, the strip's share of 2.0%
-     - ``VDD`` 1.45%, ``VDD_SW`` 1.28%, ``VSS`` 1.44%
+     - ``VDD`` 1.58%, ``VDD_SW`` 1.28%, ``VSS`` 1.56%
      - Estimate. Rests on the power above, and each slice draws its current
        from the middle of its supply pins.
    * - Static IR drop inside a slice, share of 0.4%
      - 0.27% on ``VDD`` (the chip's ``VDD_SW``) and on ``VSS``
      - Estimate, as above.
    * - Both levels added, at 1.25 times peak, limit 3%
-     - ``VDD`` 1.81%, ``VDD_SW`` 1.94%, ``VSS`` 2.14%
+     - ``VDD`` 1.97%, ``VDD_SW`` 1.94%, ``VSS`` 2.29%
      - Estimate, as above.
 
-The drop percentages are relative to 0.7 V. The run records *Whole sign-off runs*
-and *IR drop maps* give the reports and the maps.
+The drop percentages are relative to 0.7 V. The run records *Release 1.0*
+and *IR drop maps* give the reports and the maps, and *Slice views against
+flat timing* compares the slice's views with flat timing port by port.
 
 What the block does not check or provide
 ----------------------------------------

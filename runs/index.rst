@@ -150,6 +150,26 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um, 72.3%
+   * - :doc:`release` release 1.0
+     - slice
+     - ``c0a7803``
+     - GDS, sign-off with the release bars
+     - +28.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.7%
+   * - :doc:`release` release 1.0
+     - top
+     - ``c0a7803``
+     - GDS, sign-off with the release bars
+     - +14.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 828.8 x 138.0 um, 72.5%
 
 Records
 -------
@@ -167,3 +187,5 @@ Records
    top_ir
    closure
    ir_maps
+   view_compare
+   release

@@ -101,3 +101,6 @@ DEF and netlists), and both levels say SIGNOFF PASS.
      - 1.45% (``VDD``), 1.28% (``VDD_SW``), 1.44% (``VSS``)
      - 120.07 mW
      - SIGNOFF PASS
+
+Release 1.0 was built and signed off later with the release bars, after a
+fix to the slice's views, and :doc:`release` records that run.
