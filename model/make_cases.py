@@ -196,6 +196,43 @@ def case_saturate():
                 config, [beats], saturation_allowed=True)
 
 
+def case_saturate_imag():
+    rng = np.random.default_rng(808)
+    frames = 24
+    count = frames * 512
+    amplitudes = (16000, 16000)
+    freqs = (0x10000000, 0x0FF00000)
+
+    # Square waves, AM in receiver 0 and PM in receiver 1, with a bin and a PM offset per slice
+    settings = [(8, 0.5 * np.pi), (16, -0.5 * np.pi), (32, np.pi), (64, 0.0)]
+    am = np.zeros(count)
+    pm = np.zeros(count)
+    for frame in range(frames):
+        spur_bin, offset = settings[frame % 4]
+        span = slice(512 * frame, 512 * (frame + 1))
+        angle = 2.0 * np.pi * spur_bin * (np.arange(512) + 0.5) / 512
+        am[span] = 0.75 * np.sign(np.cos(angle))
+        pm[span] = 0.5 * np.pi * np.sign(np.cos(angle + offset))
+    starts = tuple(int(value) for value in rng.integers(0, TURN, 2))
+    beats = model.pack_beats(*carrier(count, amplitudes[0], freqs[0], starts[0], am, 0.0),
+                             *carrier(count, amplitudes[1], freqs[1], starts[1], 0.0, pm))
+
+    # The ramp starts from beat 0, so PHASE0 of receiver 1 cancels the PM of that beat
+    phase0 = (0, round(-pm[0] / (2.0 * np.pi) * TURN) % TURN)
+    config = model.Config(window=[0xFFFF] * 512, a_nom=tuple(nominal(a) for a in amplitudes), freq=freqs,
+                          phase0=phase0, prod_shift=0, snap_accum=False, frames=frames)
+    return Case("saturate_imag", "Receiver 0 carries only an AM square wave and receiver 1 only a PM "
+                "square wave of plus and minus a quarter turn, both in the same bin, with window "
+                "0xFFFF and PROD_SHIFT 0. Each slice has its own bin and PM offset. Slice 0 has "
+                "bin 8 with the PM wave a quarter period ahead of the AM wave, slice 1 bin 16 with "
+                "it a quarter period behind, slice 2 bin 32 in opposition and slice 3 bin 64 in "
+                "phase. Every frame adds about 4.4e8 to one part of the AM-PM bank, so the fifth "
+                "of six frames per slice drives the imaginary part of slice 0 below -2^31 and that "
+                "of slice 1 above 2^31 - 1, and the real part of slice 2 below -2^31 and that of "
+                "slice 3 above 2^31 - 1. No other bank saturates.",
+                config, [beats], saturation_allowed=True)
+
+
 def case_accum():
     rng = np.random.default_rng(606)
     frames = 4
@@ -406,7 +443,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
     builders = (case_workload, case_power_cycle, case_distinct, case_fullscale, case_saturate,
-                case_accum, case_phase)
+                case_saturate_imag, case_accum, case_phase)
     results = [write_case(builder(), args.out) for builder in builders]
     write_readme(results, args.out)
     total = sum(result["size"] for result in results)

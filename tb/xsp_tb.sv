@@ -879,6 +879,10 @@ module xsp_tb;
       apply_config();
       for (int s = 0; s < case_sweeps; s++)
         run_sweep(s, 3, 0, 32, $sformatf("saturate sweep %0d", s));
+      load_case("saturate_imag");
+      apply_config();
+      for (int s = 0; s < case_sweeps; s++)
+        run_sweep(s, 3, 0, SNAP_WORDS, $sformatf("saturate_imag sweep %0d", s));
 
       // Flags stay readable with the slices off
       power_down("power-down");
