@@ -198,39 +198,58 @@ def case_saturate():
 
 def case_saturate_imag():
     rng = np.random.default_rng(808)
-    frames = 24
+
+    # Use eight frames per slice, which a product at 45 degrees needs to pass 2^31 in both parts.
+    # Two sweeps of 32 frames fill the testbench's 32768 stimulus words.
+    frames = 32
     count = frames * 512
     amplitudes = (16000, 16000)
     freqs = (0x10000000, 0x0FF00000)
 
-    # Square waves, AM in receiver 0 and PM in receiver 1, with a bin and a PM offset per slice
-    settings = [(8, 0.5 * np.pi), (16, -0.5 * np.pi), (32, np.pi), (64, 0.0)]
-    am = np.zeros(count)
-    pm = np.zeros(count)
-    for frame in range(frames):
-        spur_bin, offset = settings[frame % 4]
-        span = slice(512 * frame, 512 * (frame + 1))
-        angle = 2.0 * np.pi * spur_bin * (np.arange(512) + 0.5) / 512
-        am[span] = 0.75 * np.sign(np.cos(angle))
-        pm[span] = 0.5 * np.pi * np.sign(np.cos(angle + offset))
-    starts = tuple(int(value) for value in rng.integers(0, TURN, 2))
-    beats = model.pack_beats(*carrier(count, amplitudes[0], freqs[0], starts[0], am, 0.0),
-                             *carrier(count, amplitudes[1], freqs[1], starts[1], 0.0, pm))
+    # Slice q drives product q in its own bin, each receiver with the kind that product reads
+    bins = (8, 16, 32, 64)
+    kinds = (("am", "am"), ("pm", "pm"), ("am", "pm"), ("pm", "am"))
+    sweeps = []
+    first_pm = set()
+    for sweep in range(2):
+        am = np.zeros((2, count))
+        pm = np.zeros((2, count))
+        for frame in range(frames):
+            slice_index = frame % 4
+            spur_bin = bins[slice_index]
+            span = slice(512 * frame, 512 * (frame + 1))
+            angle = 2.0 * np.pi * spur_bin * (np.arange(512) + 0.5) / 512
 
-    # The ramp starts from beat 0, so PHASE0 of receiver 1 cancels the PM of that beat
-    phase0 = (0, round(-pm[0] / (2.0 * np.pi) * TURN) % TURN)
+            # Delay receiver 1 so the product points at 45 + 90 q degrees, turned half a turn in sweep 1
+            target = 2.0 * np.pi * (1 + 2 * slice_index + 4 * sweep) / 8
+            waves = (np.sign(np.cos(angle)), np.sign(np.cos(angle - target)))
+            for receiver, kind in enumerate(kinds[slice_index]):
+                if kind == "am":
+                    am[receiver, span] = 0.75 * waves[receiver]
+                else:
+                    pm[receiver, span] = 0.5 * np.pi * waves[receiver]
+        starts = tuple(int(value) for value in rng.integers(0, TURN, 2))
+        sweeps.append(model.pack_beats(*carrier(count, amplitudes[0], freqs[0], starts[0], am[0], pm[0]),
+                                       *carrier(count, amplitudes[1], freqs[1], starts[1], am[1], pm[1])))
+        first_pm.add(tuple(pm[:, 0]))
+
+    # The ramp starts from beat 0, so PHASE0 cancels its PM, which must be the same in every sweep
+    if len(first_pm) != 1:
+        raise SystemExit("saturate_imag: the sweeps start with different PM")
+    phase0 = tuple(round(-value / (2.0 * np.pi) * TURN) % TURN for value in first_pm.pop())
     config = model.Config(window=[0xFFFF] * 512, a_nom=tuple(nominal(a) for a in amplitudes), freq=freqs,
                           phase0=phase0, prod_shift=0, snap_accum=False, frames=frames)
-    return Case("saturate_imag", "Receiver 0 carries only an AM square wave and receiver 1 only a PM "
-                "square wave of plus and minus a quarter turn, both in the same bin, with window "
-                "0xFFFF and PROD_SHIFT 0. Each slice has its own bin and PM offset. Slice 0 has "
-                "bin 8 with the PM wave a quarter period ahead of the AM wave, slice 1 bin 16 with "
-                "it a quarter period behind, slice 2 bin 32 in opposition and slice 3 bin 64 in "
-                "phase. Every frame adds about 4.4e8 to one part of the AM-PM bank, so the fifth "
-                "of six frames per slice drives the imaginary part of slice 0 below -2^31 and that "
-                "of slice 1 above 2^31 - 1, and the real part of slice 2 below -2^31 and that of "
-                "slice 3 above 2^31 - 1. No other bank saturates.",
-                config, [beats], saturation_allowed=True)
+    return Case("saturate_imag", "Two sweeps of square waves with window 0xFFFF and PROD_SHIFT 0. "
+                "Slice q drives product q in its own bin (8, 16, 32 and 64 for slices 0 to 3), and "
+                "each receiver carries only AM or only PM, as that product needs. AM is a square "
+                "wave of 0.75 of the carrier amplitude and PM one of a quarter turn. Receiver 1 "
+                "lags so that the product in slice q points at 45 + 90 q degrees in the first sweep "
+                "and at the opposite angle in the second. Every frame adds about 3.1e8 to both "
+                "parts of that bank word, so the seventh of eight frames per slice drives both "
+                "parts past their limits. Over the two sweeps every product saturates at both "
+                "limits in both parts, and no other bank word does. Frame 0 is AM in both "
+                "receivers, so PHASE0 is 0.",
+                config, sweeps, saturation_allowed=True)
 
 
 def case_accum():

@@ -868,7 +868,7 @@ module xsp_tb;
 
     // Saturating cases, flags after power-down, and a maximum sweep aborted by a loss
     task test_saturate();
-      start_watchdog(600);
+      start_watchdog(900);
       bring_up(20, 6);
       load_case("fullscale");
       apply_config();
