@@ -152,7 +152,7 @@ a run reaches global and detailed routing.
      - 828.8 x 138.0 um, 72.3%
    * - :doc:`release` release 1.0
      - slice
-     - ``c0a7803``
+     - ``c0a7803``, signed off at ``466e18a``
      - GDS, sign-off with the release bars
      - +28.0
      - 0
@@ -162,7 +162,7 @@ a run reaches global and detailed routing.
      - 153.6 x 118.0 um, 54.7%
    * - :doc:`release` release 1.0
      - top
-     - ``c0a7803``
+     - ``c0a7803``, signed off at ``466e18a``
      - GDS, sign-off with the release bars
      - +14.8
      - 0

@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is the design of commit ``c0a7803``, built once from a clean
-checkout and signed off with the release bars at both levels. The commits
-after it up to the release record change no input of the layout: a
-sign-off configuration, the recorded figures, documents, pictures and the
-pin order page.
+Release 1.0 is commit ``466e18a``. Its layout was built once, from a clean
+checkout of commit ``c0a7803``, and the commits between the two change no
+input of the layout: a sign-off configuration, the recorded figures, a
+testbench case, documents, pictures and the pin order page. Both levels were
+signed off with the release bars at ``466e18a`` on that build.
 
 The run
 -------
@@ -37,11 +37,24 @@ top-final`` at ``ff00639`` rebuilt nothing, and the top's whole run with
 ``--release`` on that build then said SIGNOFF PASS in 28.4 minutes. The
 project's own scripts ran again after it (``make signoff-own``) and passed.
 
+At release the mutant checks count only the design's own testbench, which
+let two of the slice's drawn mutants survive. One of them is in the banks:
+the positive limit of product 0's imaginary sum set to 0 (the synthesized
+mux of ``total_im[0]``). No case of the testbench saturated an imaginary
+bank part, and ``saturate`` reads only 32 snapshot words. A first new case
+(``74c8146``) saturated only product 2 and left the mutant alive. The case
+``saturate_imag`` of ``466e18a`` drives all 16 limits, four products with
+real and imaginary parts and both signs, each alone in its snapshot word,
+and a copy of the RTL with that mutant fails ``+test=saturate``. The release
+runs of both levels at ``466e18a`` then said SIGNOFF PASS, with that mutant
+caught, and the own scripts passed again.
+
 ``make handoff`` on that build wrote every view in 2 minutes without running
 the flow. Its first run stopped, as it must, because the rebuilt top had
 placed its pins anew and ``doc/pin_order.rst`` still held the old order.
-``make pin-order`` refreshed the page, and ``make handoff`` at ``4ca8e7f``
-passed, with the slice's views within 3.4 ps of flat timing at every port.
+``make pin-order`` refreshed the page, and ``make handoff`` passed, at
+``4ca8e7f`` and again at ``466e18a``, with the slice's views within 3.4 ps
+of flat timing at every port.
 
 Verdicts
 --------
@@ -98,19 +111,17 @@ Verdicts
      - 14,186
      - 17,887
    * - Mutants caught, all and control
-     - 28 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20
      - 29 of 30 and 19 of 20
    * - ``frame_cycles``
      - 2,893
      - 2,893
 
-At release only the design's own testbench counts against mutants. The
-survivors are, in the slice's draw, a lost reset of ``u_load.accepted``, the
-negative limit of a bank's imaginary sum (``xsp_slice_accumulate.sv``
-line 48) and a stuck ``~busy`` in ``start_now``, and in the top's draw a
-stuck ``frame_first`` in a slice's overrun logic and the inverted load
-condition of ``u_reg_core.wdata_q``. The slice's own bench, which counts
-outside release, catches the second and the third. ``runs/signoff_xsp_slice.txt``
+The survivors of the release draws are, in the slice's, a lost reset of
+``u_load.accepted`` and a stuck ``~busy`` in ``start_now``, and in the top's,
+a stuck ``frame_first`` in a slice's overrun logic and the inverted load
+condition of ``u_reg_core.wdata_q``. The README gives the reasons why none
+shows at a port of the strip. ``runs/signoff_xsp_slice.txt``
 and ``runs/signoff_xsp_top.txt`` hold the two runs' output.
 
 Not run or not judged
