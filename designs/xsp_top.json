@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=power_cycle",
-      "+test=reset_core",
+      "+test=power_on +seed=17 +verilator+rand+reset+1",
       "+test=reset_reg",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=protocol",

@@ -5,13 +5,14 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p "$build"
 
 # Runs, one plusargs entry each
 runs=(
   "+test=workload"
   "+test=power_cycle"
-  "+test=reset_core"
+  "+test=power_on +seed=17 +verilator+rand+reset+1"
   "+test=reset_reg"
   "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
   "+test=protocol"
@@ -25,16 +26,21 @@ runs=(
 period_ns=1.0
 
 # File list: the package first, then the RTL, the cell and macro models and the bench
-files=(rtl/common/xsp_pkg.sv)
-for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
-  if [ "$file" != rtl/common/xsp_pkg.sv ]; then
+if [ ! -f "$rtl/common/xsp_pkg.sv" ]; then
+  echo "No RTL in $rtl"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+files=("$rtl/common/xsp_pkg.sv")
+for file in "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv; do
+  if [ "$file" != "$rtl/common/xsp_pkg.sv" ]; then
     files+=("$file")
   fi
 done
 files+=(tb/models/*.v tb/xsp_bench_if.sv tb/xsp_tb.sv)
 
 # Build
-echo "Building xsp_tb in $build"
+echo "Building xsp_tb from $rtl in $build"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -Itb \
     --top-module xsp_tb -Mdir "$build/obj" -o xsp_tb "${files[@]}" > "$build/build.log" 2>&1; then

@@ -141,12 +141,27 @@
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
-  // Offset clk_reg by an odd phase, varied by the seed so that crossings land differently
+  // Offset clk_reg by an odd phase, varied by the seed so that crossings land differently. Its
+  // first rising edge comes at that phase, so that at power-on it can come ahead of clk_core's.
   initial begin
     if ($value$plusargs("seed=%d", seed))
       reg_phase = 0.37 + 0.2 * (seed % 17);
     #(reg_phase);
-    forever #2.0 clk_reg = ~clk_reg;
+    forever begin
+      clk_reg = ~clk_reg;
+      #2.0;
+    end
+  end
+
+  // Drop both reset pins 1 ps after time 0. The reset synchronizers' cell models assert on the
+  // falling edge, and would leave a low level present from time 0 unseen until the first clock
+  // edge, which at power-on lets the logic behind them run one edge out of reset.
+  initial begin
+    drive.rst_core_n = 1'b1;
+    drive.rst_reg_n = 1'b1;
+    #0.001;
+    drive.rst_core_n = 1'b0;
+    drive.rst_reg_n = 1'b0;
   end
 
   always @(posedge clk_core) core_cycles <= core_cycles + 1;
@@ -355,12 +370,12 @@
   end
 
   // Power handshake monitor. A fall of pwr_req with pwr_ack low is allowed only after a loss.
-  // The request register starts unknown, so its rules hold from the first time it is seen low
-  // or pwr_ack changes.
+  // pwr_req carries the request register from the second clk_reg edge after power-on, because
+  // its synchronizer starts with any value. Its rules hold from its first known value there on,
+  // so a request that comes up high must stay high until pwr_ack rises.
   logic mon_pwr_req = 1'bx;
-  logic mon_pwr_ack = 1'b0;
   logic pwr_req_known = 1'b0;
-  logic pwr_settled = 1'b0;
+  logic pwr_req_first = 1'bx;
   logic test_mode_seen = 1'b0;
 
   always @(negedge clk_reg) begin
@@ -370,21 +385,35 @@
       test_mode_seen <= 1'b1;
     end else if (test_mode_seen) begin
       test_mode_seen <= 1'b0;
-    end else begin
-      if (pwr_req_known && $isunknown(pwr_req))
+    end else if (pwr_req_known) begin
+      if ($isunknown(pwr_req))
         fail("pwr_req unknown after it was known");
       if (mon_pwr_req === 1'b0 && pwr_req === 1'b1 && pwr_ack !== 1'b0)
         fail("pwr_req rose while pwr_ack was high");
-      if (pwr_settled && mon_pwr_req === 1'b1 && pwr_req === 1'b0 && pwr_ack !== 1'b1 && !pwr_loss_wait)
+      if (mon_pwr_req === 1'b1 && pwr_req === 1'b0 && pwr_ack !== 1'b1 && !pwr_loss_wait)
         fail("pwr_req fell before pwr_ack rose");
     end
-    if (!$isunknown(pwr_req))
+    if (!pwr_req_known && reg_cycles >= 2 && !$isunknown(pwr_req)) begin
       pwr_req_known <= 1'b1;
-    if (pwr_req === 1'b0 || pwr_ack !== mon_pwr_ack)
-      pwr_settled <= 1'b1;
+      pwr_req_first <= pwr_req;
+    end
     mon_pwr_req <= pwr_req;
-    mon_pwr_ack <= pwr_ack;
   end
+
+  // Start state and first clock edges, for the power-on case. The probe has no initial value, so
+  // it starts as the simulator starts every register: zeros by default, ones or random under its
+  // reset options, unknown in four states.
+  logic [63:0] start_probe;
+  realtime     first_core_edge = -1.0;
+  realtime     first_reg_edge = -1.0;
+
+  always @(posedge clk_core)
+    if (first_core_edge < 0.0)
+      first_core_edge = $realtime;
+
+  always @(posedge clk_reg)
+    if (first_reg_edge < 0.0)
+      first_reg_edge = $realtime;
 
   // Procedures. They are methods of a class so that Verilator compiles each once, where it would
   // inline module tasks at every call and the bench took minutes to build.
@@ -955,6 +984,59 @@
       x_checks = 1'b1;
       reg_expect(ADDR_ID, ID_VALUE, "ID after reset");
       expect_status(ST_AFTER_RESET, 32'h0, "STATUS after reset");
+    endtask
+
+    // Power-on with the request register and the acknowledge synchronizer up high and clk_reg
+    // ahead of clk_core. The request must wait for pwr_ack, then a power-up by register write
+    // must work. The start must hold the request high: forced cells, or all ones from the
+    // simulator, which also sets the synchronizer. Any other start is noted and runs as it comes.
+    task power_on_case(input logic forced);
+      logic demand;
+      int cycles;
+      demand = forced || start_probe === '1;
+      if (!forced && start_probe === '0)
+        fail("power-on: the start is all zeros, so the request register cannot come up high");
+      if (demand)
+        note($sformatf("power-on: start probe %h, the request must come up high", start_probe));
+      else
+        note($sformatf("power-on: start probe %h, the request comes up as drawn", start_probe));
+      bring_up(CORE_RESET_CYCLES, REG_RESET_CYCLES);
+
+      // Check the start
+      if (first_reg_edge < 0.0 || first_core_edge < 0.0 || first_reg_edge >= first_core_edge)
+        fail($sformatf("power-on: first clk_reg edge at %0.3f ns is not ahead of the first clk_core edge at %0.3f ns",
+                       first_reg_edge, first_core_edge));
+      if (demand && pwr_req_first !== 1'b1)
+        fail($sformatf("power-on: pwr_req came up %b, not high", pwr_req_first));
+      note($sformatf("power-on: pwr_req came up %b, first edges clk_reg %0.3f ns, clk_core %0.3f ns",
+                     pwr_req_first, first_reg_edge, first_core_edge));
+
+      // Wait for the controller to answer the request that came up
+      if (pwr_req_first === 1'b1) begin
+        cycles = 0;
+        while (pwr_ack !== 1'b1 && cycles < pwr_up_cycles + 64) begin
+          @(negedge clk_reg);
+          cycles++;
+        end
+        if (pwr_ack !== 1'b1)
+          fail($sformatf("power-on: pwr_ack never rose, pwr_req %b", pwr_req));
+        else
+          note($sformatf("power-on: pwr_ack rose at clk_reg cycle %0d with pwr_req %b", ack_rise_cycle, pwr_req));
+
+        // Complete the handshake
+        expect_pwr_req_low(LOSS_REG_CYCLES + 4, "power-on request after pwr_ack");
+        cycles = 0;
+        while (pwr_ack !== 1'b0 && cycles < pwr_down_cycles + 64) begin
+          @(negedge clk_reg);
+          cycles++;
+        end
+        if (pwr_ack !== 1'b0)
+          fail("power-on: pwr_ack still high after the request fell");
+        expect_status(ST_STATE, 32'h0, "after the power-on handshake");
+      end
+
+      power_up("power-up after power-on");
+      power_down("power-down after power-on");
     endtask
 
     // Configuration from the case

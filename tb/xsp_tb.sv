@@ -68,6 +68,14 @@ module xsp_tb;
       run_sweep(1, 3, 0, 64, "sweep 1");
     endtask
 
+    // Request register and acknowledge synchronizer up high at power-on, with clk_reg first,
+    // then the core resets of reset_core
+    task test_power_on();
+      start_watchdog(600);
+      power_on_case(1'b0);
+      test_reset_core();
+    endtask
+
     // rst_core_n alone in a sweep, in power-up after it, and in a dump
     task test_reset_core();
       int outcome;
@@ -1328,6 +1336,7 @@ module xsp_tb;
       "cases":       tests.test_cases();
       "constant":    tests.test_constant();
       "dump_edge":   tests.test_dump_edge();
+      "power_on":    tests.test_power_on();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

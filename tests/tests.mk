@@ -64,6 +64,19 @@ check-reset4-test:
 check-pcycle-netlist:
 	PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/run_pcycle_netlist.sh
 
+.PHONY: check-power-on check-power-on-test
+
+# Power-on case on the newest netlists: the power request register and the
+# acknowledge synchronizer up high, and clk_reg's first edge ahead of clk_core's
+check-power-on:
+	PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/power_on/run_power_on.sh
+
+# Its test: the request register held low through the second clk_core edge,
+# as 1.0 drops it, must fail the case
+check-power-on-test:
+	@mkdir -p $(VERIF)
+	$(call must_fail,check_power_on_test,PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/power_on/run_power_on.sh --bad)
+
 # SLVT share of the instances of both levels
 check-slvt:
 	python3 tests/layout/check_slvt.py $(call newest_def,xsp_slice) $(call newest_def,xsp_top)
