@@ -463,7 +463,10 @@ the next one. ``pwr_ack`` is timed as an input that arrives at most 2.0 ns
 after a ``clk_reg`` edge, and then passes a two-flop synchronizer into
 ``clk_core``. Drive ``pwr_ack`` from a flop, because a low pulse that the
 synchronizer catches while the slices are powered is taken as a loss of
-``VDD_SW``. ``clk_reg`` must run for ``pwr_req`` to change.
+``VDD_SW``. ``clk_reg`` must run for ``pwr_req`` to change. You can stop
+``clk_reg`` while the register port is idle and no handshake is in progress.
+A loss of ``pwr_ack`` is still seen then, because ``pwr_ack`` is synchronized
+into ``clk_core`` and not captured in ``clk_reg`` first.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -491,20 +494,24 @@ Special cases
        way down.
    * - ``rst_core_n`` while the slices are on
      - At the first edge of the reset the sequencer raises isolation and
-       ``slice_rst`` and stops the slice clocks, and the request register
-       falls at the same edge if ``pwr_ack`` is seen high. A core reset thus
-       powers the slices down. ``PWR_LOST`` is not set, and the host must
-       write ``POWER_UP`` after the reset.
+       ``slice_rst`` and stops the slice clocks. The request register
+       keeps its value while the reset is asserted and falls at the first
+       or second edge after the reset, once it sees ``pwr_ack`` high. A
+       core reset thus powers the slices down. ``PWR_LOST`` is not set,
+       and the host must write ``POWER_UP`` after the reset.
    * - ``rst_core_n`` during a power-up
      - Neither reset clears the request register. A request that waits for
-       its acknowledge stays high until ``pwr_ack`` rises and then falls, so
-       the handshake is completed and ``pwr_req`` can be high for a while
-       after the reset.
+       its acknowledge stays high through the reset and until ``pwr_ack``
+       rises, and then falls, so the handshake is completed and ``pwr_req``
+       can be high for a while after the reset. This also holds when
+       ``pwr_ack`` falls during the reset.
    * - Power-on
-     - The request register comes up with either value, and ``pwr_req``
-       follows it after two ``clk_reg`` edges. If it comes up high,
-       ``pwr_req`` stays high until ``pwr_ack`` rises, so answer it as an
-       ordinary request.
+     - The request register comes up with either value and holds it while
+       ``rst_core_n`` is low, and ``pwr_req`` follows it after two
+       ``clk_reg`` edges. If it comes up high, ``pwr_req`` stays high until
+       ``pwr_ack`` rises, so answer it as an ordinary request. The
+       acknowledge synchronizer also comes up with any value, and the
+       register ignores it until the reset ends.
    * - ``test_mode`` high
      - ``pwr_req`` is held high, whatever the sequencer does. Your
        controller answers it as usual, so the slices are powered for scan

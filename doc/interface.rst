@@ -34,7 +34,7 @@ synchronously, so the clock of that domain must run while the reset is low.
        handshake. Through a synchronizer into ``clk_reg`` it also
        withdraws a waiting access and holds off new ones while the core
        is in reset. The power request
-       register is not touched.
+       register keeps its value while the reset is asserted.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - The host half of the register handshake and, through a
@@ -482,13 +482,45 @@ when ``VDD_SW`` has been removed. ``pwr_req`` leaves the block from the last
 stage of a synchronizer in ``clk_reg``, and ``pwr_ack`` is synchronized into
 ``clk_core``. ``pwr_req`` rises only while ``pwr_ack`` is low, and falls
 only while ``pwr_ack`` is high or after ``pwr_ack`` was lost. The register
-that holds the request is cleared by neither reset, so a request that is
-waiting for its acknowledge is never withdrawn, not even by ``rst_core_n``.
-After a reset the block therefore first completes any handshake that was
-in progress, and ``pwr_req`` can be high for a while after ``rst_core_n``.
-At power-on that register starts unknown, and it becomes known at the
-first edge of ``pwr_ack`` or when ``pwr_ack`` is low and the sequencer
-wants no power.
+that holds the request is cleared by neither reset, and it keeps its value
+while ``rst_core_n`` is asserted. It therefore acts only on a ``pwr_ack``
+that was synchronized after the reset began, which the reset's minimum
+length of 8 cycles allows, and a handshake in progress at a reset is
+completed after the reset ends. At power-on the register comes up with
+either value and holds it through the reset. A request that comes up high
+stays high until ``pwr_ack`` rises, and one that comes up low stays low
+until a power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State when ``rst_core_n`` is asserted
+     - ``pwr_req`` during the reset
+     - ``pwr_req`` after the reset
+   * - Off, ``pwr_req`` and ``pwr_ack`` low
+     - low
+     - low until ``POWER_UP``
+   * - Power-up, ``pwr_req`` high and ``pwr_ack`` low
+     - high
+     - high until ``pwr_ack`` rises, then falls. The slices stay off.
+   * - On, ``pwr_req`` and ``pwr_ack`` high
+     - high
+     - falls at the first or second edge after the reset, so the core
+       reset powers the slices down. They are isolated and in reset from
+       the reset's first edge.
+   * - Power-down, ``pwr_req`` low and ``pwr_ack`` high
+     - low
+     - low. ``pwr_ack`` falls when ``VDD_SW`` is off.
+   * - ``pwr_ack`` falls during the reset while ``pwr_req`` is high
+     - high
+     - high until ``pwr_ack`` rises again, then falls. ``PWR_LOST`` is
+       not set.
+   * - Power-on, both resets low
+     - the value the register came up with, two ``clk_reg`` edges later
+     - as in the row of that value
+
+``rst_reg_n`` alone changes nothing in this handshake, because the flops of
+the ``pwr_req`` synchronizer have no reset.
 
 In ``test_mode`` ``pwr_req`` is held high, so scan shift never reaches the
 power controller.

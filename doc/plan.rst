@@ -331,13 +331,14 @@ thus takes two edges at most, and 8 cycles leave a factor of four.
 The sweep, the dump and the power sequencer return to their idle states. The
 sequencer raises isolation, stops the slice clocks and asserts ``slice_rst``
 in the first cycle, so the slices themselves are cleared only at the next
-power-up, while their outputs are clamped. The request then falls as soon as
-``pwr_ack`` allows, so a core reset also powers the slices down. The core half
+power-up, while their outputs are clamped. The request register keeps its
+value during the reset and falls as soon as ``pwr_ack`` allows after it, so a
+core reset also powers the slices down. The core half
 of the register port drops its done flag and any access in progress. The
 synchronizers that bring the request flag and ``pwr_ack`` into the core have
 no reset and keep following their inputs, so the core sees their present
 values when the reset ends. The host half of the register port and the power
-request register are not touched. On release the synchronizer holds the reset
+request register keep their values. On release the synchronizer holds the reset
 for two more edges, which is why beats are dropped in the two cycles after
 ``rst_core_n`` rises.
 
@@ -427,6 +428,14 @@ through its synchronizer.
 Each of the two power signals crosses once, and the power sequencer sees
 ``pwr_ack`` only through its synchronizer.
 
+``pwr_ack`` is timed on ``clk_reg`` at the pin and enters its ``clk_core``
+synchronizer directly, so the layout pads its hold check into the first flop
+with hold buffers (19 in the routed top). They stay. Capturing ``pwr_ack`` in
+a ``clk_reg`` flop first would remove them, but a loss of ``VDD_SW`` would
+then be seen only at a ``clk_reg`` edge, and the chip may stop ``clk_reg``
+while the register port is idle, which would leave the slices unisolated
+after their supply has gone.
+
 Power states
 ------------
 
@@ -513,12 +522,21 @@ must write ``POWER_UP`` to use the slices again.
 
 The power request register is cleared by neither reset, and its synchronizer
 into ``clk_reg`` has no reset either. It rises only while ``pwr_ack`` is seen
-low and falls only while ``pwr_ack`` is seen high, or after a loss. A reset
-during a power-up thus never withdraws a request before its acknowledge, and
-the block finishes the handshake in progress before it acts on the reset. At
-power-on the register starts unknown and becomes known at the first edge of
-``pwr_ack``, or as soon as ``pwr_ack`` is low while the sequencer wants no
-power. In ``test_mode`` an OR gate after the last synchronizer stage holds
+low and falls only while ``pwr_ack`` is seen high, or after a loss. While
+``rst_core_n`` is asserted the register keeps its value, because the two
+flops that synchronize ``pwr_ack`` into ``clk_core`` are not reset and come
+up with any value at power-on. Were the register to act on them during the
+reset, a request that came up high could fall at the first edge on an
+acknowledge that never came, after the ``pwr_req`` synchronizer had already
+taken it, so ``pwr_req`` would pulse high for one ``clk_reg`` cycle. The
+reset lasts at least 8 cycles, so the synchronizer holds the present
+``pwr_ack`` when the reset ends, and the register acts only on an
+acknowledge synchronized after the reset began. A reset during a handshake
+thus never withdraws a request before its acknowledge, and the handshake
+in progress is completed after the reset. At power-on the register holds
+its first value through the reset: a request that comes up high waits for
+``pwr_ack``, and one that comes up low waits for a power-up.
+In ``test_mode`` an OR gate after the last synchronizer stage holds
 ``pwr_req`` high.
 
 The clamps are ordinary two-input AND gates of the kit, in the module
