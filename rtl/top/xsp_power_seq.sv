@@ -70,15 +70,20 @@ module xsp_power_seq
   assign lost = ~rst & powered & ~ack_seen;
   assign released = ~request_q & ~ack_seen;
 
-  // Request register, cleared by no reset. A request waits for its
-  // acknowledge, so a reset during power-up never withdraws it.
+  // Request register, cleared by no reset. It holds its value while the
+  // core reset is asserted, because the acknowledge synchronizer is not reset
+  // either and comes up with any value at power-on. The register then acts
+  // only on an acknowledge synchronized after the reset began, and a
+  // handshake in progress at a reset completes after it.
   always_ff @(posedge clk) begin
-    if (request_q) begin
-      if (lost | (ack_seen & ~want)) begin
-        request_q <= 1'b0;
+    if (~rst) begin
+      if (request_q) begin
+        if (lost | (ack_seen & ~want)) begin
+          request_q <= 1'b0;
+        end
+      end else begin
+        request_q <= want & ~ack_seen;
       end
-    end else begin
-      request_q <= want & ~ack_seen;
     end
   end
 
