@@ -1,13 +1,20 @@
 #!/bin/sh
 # Four-state simulation
 #
-# Usage: tools/sim4.sh TOP [--netlist] FILES-AND-OPTIONS...
+# Usage: tools/sim4.sh TOP [--netlist] [--random-start SEED MODULE] FILES-AND-OPTIONS...
 # Runs the four-state simulator on TOP. With --netlist, cell timing paths and
 # checks are switched off, since the project simulates netlists without delays.
+# With --random-start, the state of every instance of MODULE starts from values
+# drawn with SEED, and the rest of the run stays in four states.
 top=$1
 shift
+options=""
 if [ "${1:-}" = "--netlist" ]; then
   shift
-  exec poppy sim --top "$top" -nospecify "$@"
+  options="-nospecify"
 fi
-exec poppy sim --top "$top" "$@"
+if [ "${1:-}" = "--random-start" ]; then
+  options="$options --two-state=random:$2 --two-state-module $3"
+  shift 3
+fi
+exec poppy sim --top "$top" $options "$@"
