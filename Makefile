@@ -15,7 +15,7 @@ BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 TIMED := /usr/bin/time -f 'Elapsed %e s'
 
 .PHONY: all slice top FORCE
-all: slice top
+all: slice top eco
 
 FORCE:
 
@@ -259,6 +259,15 @@ $(SLICE)/xsp_slice_route.png: $(SLICE)/6_final.odb $(SLICE)/route_picture.stamp
 # ---------------------------------------------------------------------------
 
 include flow/top/top.mk
+include flow/eco/eco.mk
+
+# The top's final layout, which sign-off, the project's own scripts and the
+# hand-off read. Release 1.1 is the ECO of the routed 1.0 top.
+TOP_FINAL := $(ECO)
+export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
+
+# The ECO keeps the 1.0 top's scan chains, whose lengths its placement logged
+export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R10_TOP))/logs
 
 # The top's synthesis and floorplan read the slice's views. The views are built
 # before the top's stamps are taken, and those stamps hash the views' content.
@@ -287,7 +296,7 @@ ram-views:
 # or sign-off result stops it, and make signoff builds them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
-HANDOFF_INPUTS = $(foreach level,$(SLICE) $(TOP_BUILD),$(addprefix $(level)/6_final.,odb def v spef gds)) \
+HANDOFF_INPUTS = $(foreach level,$(SLICE) $(TOP_FINAL),$(addprefix $(level)/6_final.,odb def v spef gds)) \
   $(SLICE_VIEWS)/xsp_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/xsp_slice_$(corner).lib)
 
 # Libraries of one corner, for each level
@@ -320,9 +329,9 @@ handoff-inputs:
 
 # Layouts, netlists, parasitics, the slice's views and the power intent
 handoff-copy: handoff-inputs
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/xsp_top.gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/xsp_top.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/xsp_top.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/xsp_top.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/xsp_top.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/xsp_top.spef
 	cp $(SLICE)/6_final.gds $(HANDOFF)/xsp_slice.gds
 	cp $(SLICE)/6_final.v $(HANDOFF)/xsp_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/xsp_slice.spef
@@ -333,7 +342,7 @@ handoff-copy: handoff-inputs
 # $(call top_view,CORNER,corner)
 define top_view
 	@echo "== xsp_top: $(2) timing view"
-	@LIBS="$(call top_libs,$(1),$(2))" VIEW_CORNER=$(2) ODB_FILE=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
+	@LIBS="$(call top_libs,$(1),$(2))" VIEW_CORNER=$(2) ODB_FILE=$(TOP_FINAL)/6_final.odb SPEF_FILE=$(TOP_FINAL)/6_final.spef \
 	  VIEWS=$(HANDOFF) $(PNR_CMD) flow/top/views.tcl > $(HANDOFF_LOGS)/views_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views_$(2).log; exit 1; }
 	@grep -h '^no driving cell' $(HANDOFF_LOGS)/views_$(2).log
@@ -362,9 +371,9 @@ define mode_sdc
 endef
 
 handoff-sdc: handoff-inputs
-	$(call mode_sdc,$(TOP_BUILD),xsp_top,func,$(call top_libs,SS,ss))
-	$(call mode_sdc,$(TOP_BUILD),xsp_top,slices_off,$(call top_libs,SS,ss))
-	$(call mode_sdc,$(TOP_BUILD),xsp_top,scan_shift,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(TOP_FINAL),xsp_top,func,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(TOP_FINAL),xsp_top,slices_off,$(call top_libs,SS,ss))
+	$(call mode_sdc,$(TOP_FINAL),xsp_top,scan_shift,$(call top_libs,SS,ss))
 	$(call mode_sdc,$(SLICE),xsp_slice,func,$(call slice_libs,SS))
 	$(call mode_sdc,$(SLICE),xsp_slice,scan_shift,$(call slice_libs,SS))
 
@@ -378,7 +387,7 @@ handoff-sdc-test: handoff-sdc
 
 # Pin order of the strip, checked against its LEF, and its test: the LEF with
 # one pin moved by 2 nm must fail the check
-PIN_ORDER = python3 flow/top/pin_order.py $(TOP_BUILD)/6_final.def
+PIN_ORDER = python3 flow/top/pin_order.py $(TOP_FINAL)/6_final.def
 
 handoff-pin-order-test: VERIF = $(HANDOFF_LOGS)
 handoff-pin-order-test: handoff-views
@@ -400,7 +409,7 @@ IR_LIMIT := 3
 SLICE_IR = $(BUILD)/signoff/xsp_slice/ir
 TOP_IR = $(BUILD)/signoff/xsp_top/ir
 SLICE_OUTLINE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(SLICE_VIEWS)/xsp_slice.lef 2>/dev/null)
-TOP_OUTLINE = $(shell awk '/^UNITS/{ units = $$4 } /^DIEAREA/{ print $$7 / units, $$8 / units; exit }' $(TOP_BUILD)/6_final.def)
+TOP_OUTLINE = $(shell awk '/^UNITS/{ units = $$4 } /^DIEAREA/{ print $$7 / units, $$8 / units; exit }' $(TOP_FINAL)/6_final.def)
 
 # $(call ir_maps,FOLDER)
 define ir_maps
@@ -431,7 +440,7 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 	$(PIN_ORDER) $(HANDOFF)/xsp_top.lef $(HANDOFF)/pin_order.rst
 	@echo "== the slice's views against flat timing"
 	COMPARE_OUT=$(HANDOFF)/compare SLICE_VIEWS=$(SLICE_VIEWS) SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
-	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef PNR_CMD="$(PNR_CMD)" \
+	  TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef PNR_CMD="$(PNR_CMD)" \
 	  flow/handoff/compare_views.sh > $(HANDOFF_LOGS)/compare_views.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/compare_views.log; exit 1; }
 	@grep -h "passed, .* failed" $(HANDOFF_LOGS)/compare_views.log
 	@cmp -s $(HANDOFF)/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst $(HANDOFF)/pin_order.rst | head -20; \
@@ -447,7 +456,7 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 # The whole sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
 .PHONY: signoff ram-views
-signoff: slice top-final top-sources ram-views
+signoff: slice eco top-sources ram-views
 	tests/run_signoff.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit

@@ -98,3 +98,8 @@ export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
 # The platform ships no GDS for the fakeram macros, which stay empty cells.
 export ADDITIONAL_GDS = $(wildcard $(SLICE_VIEWS)/../6_final.gds)
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|xsp_slice)
+
+# ECO stages on the routed top, run with RESULTS_DIR set to the ECO's folder
+.PHONY: do-eco-edit do-eco-route do-eco-fill do-eco-report
+do-eco-edit do-eco-route do-eco-fill do-eco-report: do-eco-%:
+	$(OPENROAD_CMD) $(TOP_FLOW)/../eco/$*.tcl
