@@ -8,6 +8,20 @@ stage=$2
 placed_db=build/$level/3_place.odb
 final=build/$level/6_final.v
 
+# The top's final layout may lie in a folder of its own, as an ECO of an
+# earlier layout, and is then the newest netlist whatever the dates
+if [ "$level" = xsp_top ] && [ "${TOP_FINAL_DIR:-build/xsp_top}" != build/xsp_top ]; then
+  final=$TOP_FINAL_DIR/6_final.v
+  if [ "$stage" = newest ]; then
+    if [ ! -f "$final" ]; then
+      echo "no final netlist $final" >&2
+      exit 1
+    fi
+    echo "$final"
+    exit 0
+  fi
+fi
+
 # Take the routed netlist when it is newer than the placement
 if [ "$stage" = newest ] && [ -f "$final" ] && { [ ! -f "$placed_db" ] || [ "$final" -nt "$placed_db" ]; }; then
   echo "$final"

@@ -7,8 +7,10 @@ UTIL_LEFS := $(addprefix $(ASAP7_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p
 
 # Newest DEF of a level: the routed one once it is newer than the placement
 # $(call newest_def,LEVEL)
-newest_def = $$(if [ -f build/$(1)/6_final.def ] && [ build/$(1)/6_final.def -nt build/$(1)/3_place.def ]; \
-  then echo build/$(1)/6_final.def; else echo build/$(1)/3_place.def; fi)
+# The top's final layout is the one in TOP_FINAL_DIR, which may be an ECO's folder
+final_dir = $(if $(filter xsp_top,$(1)),$(TOP_FINAL_DIR),build/$(1))
+newest_def = $$(if [ -f $(final_dir)/6_final.def ] && { [ $(final_dir) != build/$(1) ] || [ $(final_dir)/6_final.def -nt build/$(1)/3_place.def ]; }; \
+  then echo $(final_dir)/6_final.def; else echo build/$(1)/3_place.def; fi)
 
 # Run a check that must fail, and pass when it does
 # $(call must_fail,NAME,COMMAND)
@@ -20,8 +22,8 @@ define must_fail
 	fi
 endef
 
-OWN_CHECKS := check-ir check-scan check-reset4 check-pcycle-netlist check-slvt check-util check-channels check-die check-flat
-OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-slvt-test check-util-test check-channels-test check-die-test \
+OWN_CHECKS := check-ir check-scan check-reset4 check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat
+OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
              check-flat-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
@@ -46,15 +48,17 @@ check-flat-test:
 
 # Scan shift through every chain of the placed netlists
 check-scan:
-	SCAN_STAGE="$(SCAN_STAGE)" PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh
+	SCAN_STAGE="$(SCAN_STAGE)" TOP_SCAN_LOGS="$(TOP_SCAN_LOGS)" PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh
 
 check-scan-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_scan_test,PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh --cut)
 
-# No control output unknown after reset, in four states
+# No control output unknown after reset, in four states, on the RTL and on
+# the newest netlists
 check-reset4:
 	SIM_CMD="$(SIM_CMD)" tests/reset4/run_reset4.sh
+	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/reset4/run_reset4.sh --netlist
 
 check-reset4-test:
 	@mkdir -p $(VERIF)
@@ -64,6 +68,8 @@ check-reset4-test:
 check-pcycle-netlist:
 	PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/run_pcycle_netlist.sh
 
+# Power-on with the request register and the acknowledge synchronizer up high,
+# on the newest netlists
 .PHONY: check-power-on check-power-on-test
 
 # Power-on case on the newest netlists: the power request register and the
@@ -97,17 +103,17 @@ check-util-test:
 
 # Channel widths of the strip
 check-channels:
-	python3 tests/layout/check_channels.py build/xsp_top/2_floorplan.def $(SLICE_VIEWS)/xsp_slice.lef
+	python3 tests/layout/check_channels.py $(call newest_def,xsp_top) $(SLICE_VIEWS)/xsp_slice.lef
 
 check-channels-test:
 	@mkdir -p $(VERIF)/layout
-	awk '/^DIEAREA/{ $$8 = $$8 + 2000 } { print }' build/xsp_top/2_floorplan.def > $(VERIF)/layout/channels_bad.def
+	awk '/^DIEAREA/{ $$8 = $$8 + 2000 } { print }' $(call newest_def,xsp_top) > $(VERIF)/layout/channels_bad.def
 	$(call must_fail,check_channels_test,python3 tests/layout/check_channels.py $(VERIF)/layout/channels_bad.def \
 	  $(SLICE_VIEWS)/xsp_slice.lef)
 
 # Every shape of both levels inside its die, on the newest database
-newest_odb = $$(if [ -f build/$(1)/6_final.odb ] && [ build/$(1)/6_final.odb -nt build/$(1)/3_place.odb ]; \
-  then echo build/$(1)/6_final.odb; else echo build/$(1)/3_place.odb; fi)
+newest_odb = $$(if [ -f $(final_dir)/6_final.odb ] && { [ $(final_dir) != build/$(1) ] || [ $(final_dir)/6_final.odb -nt build/$(1)/3_place.odb ]; }; \
+  then echo $(final_dir)/6_final.odb; else echo build/$(1)/3_place.odb; fi)
 
 check-die:
 	ODB_FILE=$(call newest_odb,xsp_slice) $(PNR_CMD) flow/check_die.tcl

@@ -19,9 +19,9 @@ start=$(date +%s)
 
 # Check the routed databases and the views
 export SLICE_NETLIST=${SLICE_NETLIST:-build/xsp_slice/6_final.v}
-export TOP_NETLIST=${TOP_NETLIST:-build/xsp_top/6_final.v}
+export TOP_NETLIST=${TOP_NETLIST:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.v}
 export SLICE_SPEF=${SLICE_SPEF:-build/xsp_slice/6_final.spef}
-export TOP_SPEF=${TOP_SPEF:-build/xsp_top/6_final.spef}
+export TOP_SPEF=${TOP_SPEF:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.spef}
 for file in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF" \
             "$views/xsp_slice_ss.lib" "$views/xsp_slice_ff.lib"; do
   if [ ! -f "$file" ]; then

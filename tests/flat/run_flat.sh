@@ -22,7 +22,7 @@ if [ "${1:-}" = "--bad" ]; then
   awk '/^\*(CAP|RES)/ { section = 1; print; next }
        /^\*END/ { section = 0 }
        section && NF >= 3 { $NF = $NF * 40 }
-       { print }' build/xsp_top/6_final.spef > "$build/bad_top.spef"
+       { print }' "${TOP_FINAL_DIR:-build/xsp_top}/6_final.spef" > "$build/bad_top.spef"
   export TOP_SPEF=$build/bad_top.spef
   corners=SS
   modes=func
@@ -30,9 +30,9 @@ fi
 
 # Take the routed netlists and parasitics, or the ones given for a test
 export SLICE_NETLIST=${SLICE_NETLIST:-build/xsp_slice/6_final.v}
-export TOP_NETLIST=${TOP_NETLIST:-build/xsp_top/6_final.v}
+export TOP_NETLIST=${TOP_NETLIST:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.v}
 export SLICE_SPEF=${SLICE_SPEF:-build/xsp_slice/6_final.spef}
-export TOP_SPEF=${TOP_SPEF:-build/xsp_top/6_final.spef}
+export TOP_SPEF=${TOP_SPEF:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.spef}
 for file in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"

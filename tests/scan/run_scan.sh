@@ -49,7 +49,7 @@ for chain in 0 1 2 3; do
 done
 top_sum=0
 for chain in 16 17 18 19; do
-  length=$(grep -h "^Scan chain $chain:" build/xsp_top/logs/3_*.log | tail -1 | awk '{print $4}')
+  length=$(grep -h "^Scan chain $chain:" "${TOP_SCAN_LOGS:-build/xsp_top/logs}"/3_*.log | tail -1 | awk '{print $4}')
   [ -n "$length" ] || fail "no length of top chain $chain in the placement logs"
   top_sum=$((top_sum + length))
   lengths[$chain]=$length
