@@ -313,7 +313,7 @@ slice_libs = $(call kit_libs,$(1),$(SLICE_VT)) $(addprefix $(NLDM)/,fakeram7_256
 handoff handoff-%: PNR_THREADS := 4
 
 .PHONY: handoff handoff-inputs handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir \
-        pin-order ir-maps
+        handoff-upf handoff-upf-test handoff-clamps handoff-clamps-test pin-order ir-maps
 
 # Check the inputs and clear what an earlier hand-off wrote
 handoff-inputs:
@@ -336,7 +336,6 @@ handoff-copy: handoff-inputs
 	cp $(SLICE)/6_final.v $(HANDOFF)/xsp_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/xsp_slice.spef
 	cp $(SLICE_VIEWS)/xsp_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/xsp_slice_$(corner).lib) $(HANDOFF)/
-	cp flow/power/xsp_top.upf $(HANDOFF)/
 
 # The strip's timing view of one corner, and with the slow one its LEF
 # $(call top_view,CORNER,corner)
@@ -384,6 +383,59 @@ handoff-sdc-test: handoff-sdc
 	{ cat $(HANDOFF)/xsp_slice_func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } > $(HANDOFF_LOGS)/sdc_bad.sdc
 	$(call must_fail,sdc_read_test,$(call read_back,$(HANDOFF_LOGS)/sdc_bad.sdc,$(call slice_libs,SS),$(SLICE)/6_final.odb,\
 	  $(HANDOFF_LOGS)/sdc_bad_read.log))
+
+# Power intent read into the routed top by the layout tool and written back.
+# Any warning of the read or write fails it, as does a name of the UPF that
+# the top lacks. The written copy is the hand-off's xsp_top.upf.
+# $(call upf_check,UPF,WRITTEN_UPF,LOG)
+upf_check = LIBS="$(call top_libs,SS,ss)" ODB_FILE=$(TOP_FINAL)/6_final.odb UPF_FILE=$(1) OUT_UPF=$(2) \
+  $(PNR_CMD) flow/handoff/upf.tcl > $(3) 2>&1
+
+handoff-upf: handoff-inputs
+	@echo "== xsp_top: power intent"
+	@$(call upf_check,flow/power/xsp_top.upf,$(HANDOFF)/xsp_top.upf,$(HANDOFF_LOGS)/upf.log) \
+	  || { grep '^FAIL' $(HANDOFF_LOGS)/upf.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_LOGS)/upf.log
+
+# Tests of the power intent check: a domain element and an isolation signal
+# that the top lacks must each fail it, on a line that names them
+UPF_BAD = $(HANDOFF_LOGS)/upf_bad
+
+handoff-upf-test: VERIF = $(HANDOFF_LOGS)
+handoff-upf-test: handoff-inputs
+	sed 's/u_slice3}/u_slice9}/' flow/power/xsp_top.upf > $(UPF_BAD)_element.upf
+	sed 's/-isolation_signal clamp_enable /-isolation_signal clamp_enable_missing /' flow/power/xsp_top.upf > $(UPF_BAD)_signal.upf
+	$(call must_fail,upf_element_test,$(call upf_check,$(UPF_BAD)_element.upf,$(UPF_BAD)_element_written.upf,$(UPF_BAD)_element.log) \
+	  || ! grep '^FAIL .*u_slice9' $(UPF_BAD)_element.log)
+	$(call must_fail,upf_signal_test,$(call upf_check,$(UPF_BAD)_signal.upf,$(UPF_BAD)_signal_written.upf,$(UPF_BAD)_signal.log) \
+	  || ! grep '^FAIL .*clamp_enable_missing' $(UPF_BAD)_signal.log)
+
+# Slice output clamps in the routed netlist: each output drives its own clamp
+# alone, and each clamp's other input is clamp_enable
+CHECK_CLAMPS = python3 flow/handoff/check_clamps.py
+
+define clamp_check
+	@echo "== xsp_top: slice output clamps"
+	@$(CHECK_CLAMPS) $(TOP_FINAL)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef > $(HANDOFF_LOGS)/clamps.log 2>&1 \
+	  || { grep -m20 '^FAIL' $(HANDOFF_LOGS)/clamps.log; grep '^u_slice\|passed, .* failed' $(HANDOFF_LOGS)/clamps.log; exit 1; }
+	@grep '^u_slice\|passed, .* failed' $(HANDOFF_LOGS)/clamps.log
+endef
+
+handoff-clamps: handoff-inputs
+	$(clamp_check)
+
+# Tests of the clamp check: a second load on a slice output, and a clamp's B
+# pin on another net, must each fail it, on a line that names them
+handoff-clamps-test: VERIF = $(HANDOFF_LOGS)
+handoff-clamps-test: handoff-inputs
+	awk '/^endmodule/ { print " BUFx2_ASAP7_75t_R extra_load (.A(\\u_clamp1.scan_out[3] ), .Y(extra_load_out));" } { print }' \
+	  $(TOP_FINAL)/6_final.v > $(HANDOFF_LOGS)/clamps_extra_load.v
+	awk '/u_clamp1\.u_and_71 / { clamp = 1 } clamp && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(test_mode)"); clamp = 0 } { print }' \
+	  $(TOP_FINAL)/6_final.v > $(HANDOFF_LOGS)/clamps_enable_moved.v
+	$(call must_fail,clamps_load_test,$(CHECK_CLAMPS) $(HANDOFF_LOGS)/clamps_extra_load.v $(SLICE_VIEWS)/xsp_slice.lef \
+	  > $(HANDOFF_LOGS)/clamps_extra_load.log || ! grep '^FAIL u_slice1 scan_out\[3\]' $(HANDOFF_LOGS)/clamps_extra_load.log)
+	$(call must_fail,clamps_enable_test,$(CHECK_CLAMPS) $(HANDOFF_LOGS)/clamps_enable_moved.v $(SLICE_VIEWS)/xsp_slice.lef \
+	  > $(HANDOFF_LOGS)/clamps_enable_moved.log || ! grep '^FAIL .u_clamp1.u_and_71: B on test_mode' $(HANDOFF_LOGS)/clamps_enable_moved.log)
 
 # Pin order of the strip, checked against its LEF, and its test: the LEF with
 # one pin moved by 2 nm must fail the check
@@ -435,7 +487,8 @@ handoff-ir: handoff-inputs
 
 # Everything above, then the pin order against the committed page, and the
 # slice's views against flat timing
-handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir
+handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir handoff-upf handoff-upf-test \
+         handoff-clamps-test
 	@echo "== pin order"
 	$(PIN_ORDER) $(HANDOFF)/xsp_top.lef $(HANDOFF)/pin_order.rst
 	@echo "== the slice's views against flat timing"
@@ -448,6 +501,8 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 	@echo "doc/pin_order.rst matches the routed DEF"
 	@echo "== wrote into $(HANDOFF)"
 	@cd $(HANDOFF) && find . -path ./logs -prune -o -type f -print | sort | xargs du -h | sed 's|\./||'
+	@echo "The slice output clamps are checked last, so that a fault there leaves every view written"
+	$(clamp_check)
 
 # ---------------------------------------------------------------------------
 # Tests

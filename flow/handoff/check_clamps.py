@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+# Slice output clamps in the routed top netlist
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+SLICES = [f"u_slice{index}" for index in range(4)]
+CLAMP_NAME = re.compile(r"u_clamp(\d+)\.u_and_(\d+)$")
+AND2_CELL = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)$")
+BUFFER_CELL = re.compile(r"BUFx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER_CELL = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
+
+# Flattening keeps one name of the enable net, either the top's wire or the
+# wrapper port that it drives in every clamp instance
+ENABLE_NAMES = ["clamp_enable"] + [f"u_clamp{index}.enable" for index in range(4)]
+
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)|(\S)")
+PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
+
+
+class NetlistError(Exception):
+    pass
+
+
+def tokenize(text):
+    text = re.sub(r"\(\*.*?\*\)|/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
+    tokens = []
+    for match in TOKEN.finditer(text):
+        escaped, name, number, symbol = match.groups()
+        if escaped is not None:
+            tokens.append(("name", escaped))
+        elif name is not None:
+            tokens.append(("name", name))
+        elif number is not None:
+            tokens.append(("number", number))
+        else:
+            tokens.append(("symbol", symbol))
+    return tokens
+
+
+def constant_width(text):
+    if "'" not in text:
+        return 32
+    size = text.split("'")[0]
+    return int(size) if size else 32
+
+
+class Module:
+    def __init__(self, tokens, top):
+        self.tokens = tokens
+        self.position = 0
+        self.ranges = {}
+        self.ports = set()
+        self.instances = {}
+        self.connections = defaultdict(list)
+        self.assigns = 0
+        self.seek_module(top)
+        self.parse_body()
+
+    def peek(self):
+        if self.position >= len(self.tokens):
+            raise NetlistError("the netlist ends inside a module")
+        return self.tokens[self.position]
+
+    def take(self, expected=None):
+        kind, value = self.peek()
+        if expected is not None and value != expected:
+            raise NetlistError(f"expected '{expected}', found '{value}' at token {self.position}")
+        self.position += 1
+        return kind, value
+
+    def seek_module(self, top):
+        for index in range(len(self.tokens) - 1):
+            if self.tokens[index] == ("name", "module") and self.tokens[index + 1] == ("name", top):
+                self.position = index + 2
+                while self.take()[1] != ";":
+                    pass
+                return
+        raise NetlistError(f"no module {top} in the netlist")
+
+    def parse_range(self):
+        self.take("[")
+        high = int(self.take()[1])
+        self.take(":")
+        low = int(self.take()[1])
+        self.take("]")
+        return high, low
+
+    def parse_body(self):
+        while True:
+            kind, word = self.take()
+            if word == "endmodule":
+                return
+            if word in DECLARATIONS:
+                self.parse_declaration(word)
+            elif word == "assign":
+                self.parse_assign()
+            elif kind == "name":
+                self.parse_instance(word)
+            else:
+                raise NetlistError(f"unexpected '{word}' at token {self.position}")
+
+    def parse_declaration(self, keyword):
+        bus = None
+        if self.peek()[1] in ("wire", "reg", "signed"):
+            self.take()
+        if self.peek()[1] == "[":
+            bus = self.parse_range()
+        while True:
+            name = self.take()[1]
+            if bus is not None:
+                self.ranges[name] = bus
+            if keyword in ("input", "output", "inout"):
+                self.ports.add(name)
+            if self.take()[1] == ";":
+                return
+
+    def parse_expression(self):
+        kind, value = self.peek()
+        if value == "{":
+            self.take()
+            if self.peek()[0] == "number" and self.tokens[self.position + 1][1] == "{":
+                count = int(self.take()[1])
+                inner = self.parse_expression()
+                self.take("}")
+                return inner * count
+            bits = self.parse_expression()
+            while self.take()[1] == ",":
+                bits += self.parse_expression()
+            return bits
+        if kind == "number":
+            self.take()
+            return [None] * constant_width(value)
+        if kind != "name":
+            raise NetlistError(f"unexpected '{value}' in a connection at token {self.position}")
+        self.take()
+        if self.peek()[1] == "[":
+            self.take()
+            high = int(self.take()[1])
+            low = high
+            if self.peek()[1] == ":":
+                self.take()
+                low = int(self.take()[1])
+            self.take("]")
+        elif value in self.ranges:
+            high, low = self.ranges[value]
+        else:
+            return [value]
+        step = -1 if high >= low else 1
+        return [f"{value}[{bit}]" for bit in range(high, low + step, step)]
+
+    def parse_assign(self):
+        left = self.parse_expression()
+        self.take("=")
+        right = self.parse_expression()
+        self.take(";")
+        self.assigns += 1
+        for net in left + right:
+            if net is not None:
+                self.connections[net].append(("assign", f"#{self.assigns}"))
+
+    def parse_instance(self, cell):
+        if self.peek()[1] == "#":
+            self.take()
+            self.skip_group()
+        name = self.take()[1]
+        self.take("(")
+        pins = {}
+        while self.peek()[1] != ")":
+            if self.take()[1] != ".":
+                raise NetlistError(f"instance {name}: only named connections are read")
+            pin = self.take()[1]
+            self.take("(")
+            bits = [] if self.peek()[1] == ")" else self.parse_expression()
+            self.take(")")
+            pins[pin] = bits
+            if self.peek()[1] == ",":
+                self.take()
+        self.take(")")
+        self.take(";")
+        self.instances[name] = (cell, pins)
+
+    def skip_group(self):
+        self.take("(")
+        depth = 1
+        while depth:
+            word = self.take()[1]
+            depth += {"(": 1, ")": -1}.get(word, 0)
+
+    def connect(self, pin_widths):
+        for name, (cell, pins) in self.instances.items():
+            for pin, bits in pins.items():
+                width = pin_widths.get((cell, pin))
+                if width is not None and len(bits) != len(width):
+                    raise NetlistError(f"{name} pin {pin}: {len(bits)} bits for a port of {len(width)}")
+                for position, net in enumerate(bits):
+                    if net is None:
+                        continue
+                    pin_name = pin
+                    if width is not None:
+                        pin_name = width[position]
+                    elif len(bits) > 1:
+                        pin_name = f"{pin}[{len(bits) - 1 - position}]"
+                    self.connections[net].append((name, pin_name))
+        for port in self.ports:
+            high_low = self.ranges.get(port)
+            if high_low is None:
+                self.connections[port].append(("port", port))
+            else:
+                high, low = high_low
+                step = -1 if high >= low else 1
+                for bit in range(high, low + step, step):
+                    self.connections[f"{port}[{bit}]"].append(("port", f"{port}[{bit}]"))
+
+
+def read_lef_outputs(path):
+    macro = None
+    outputs = []
+    pins = []
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and macro is None:
+                macro = words[1]
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                pins.append(pin)
+            elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                outputs.append(pin)
+    if macro is None or not outputs:
+        raise NetlistError(f"{path}: no macro with output pins")
+    return macro, outputs, pins
+
+
+def bus_bits(pins):
+    # Order each bus of the LEF from its highest bit, as a concatenation lists it
+    buses = defaultdict(list)
+    for pin in pins:
+        match = re.match(r"(.+)\[(\d+)\]$", pin)
+        if match:
+            buses[match.group(1)].append(int(match.group(2)))
+    return {bus: [f"{bus}[{bit}]" for bit in sorted(bits, reverse=True)] for bus, bits in buses.items()}
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def display(name):
+    return name if PLAIN_NAME.match(name) or re.match(r"[A-Za-z_][A-Za-z0-9_$]*\[\d+\]$", name) else "\\" + name
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the slice output clamps of a routed top netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("slice_lef")
+    parser.add_argument("--top", default="xsp_top")
+    arguments = parser.parse_args()
+
+    # Read the slice's outputs and the top netlist
+    macro, outputs, lef_pins = read_lef_outputs(arguments.slice_lef)
+    print(f"{macro}: {len(outputs)} outputs in {arguments.slice_lef}")
+    with open(arguments.netlist) as handle:
+        module = Module(tokenize(handle.read()), arguments.top)
+    pin_widths = {(macro, bus): bits for bus, bits in bus_bits(lef_pins).items()}
+    module.connect(pin_widths)
+    print(f"{arguments.top}: {len(module.instances)} instances, {len(module.connections)} nets, "
+          f"{module.assigns} assigns in {arguments.netlist}")
+
+    counts = {"passed": 0, "failed": 0}
+
+    def fail(message):
+        print(f"FAIL {message}")
+
+    pin_nets = {}
+    for net, loads in module.connections.items():
+        for load in loads:
+            pin_nets.setdefault(load, net)
+
+    # Find the enable net and the buffers below it. An inverter pair counts as
+    # a buffer, since synthesis builds the enable's fanout from them, and a
+    # clamp whose B pin sits behind an odd number of inverters fails.
+    present = [name for name in ENABLE_NAMES if name in module.connections]
+    tree = {}
+    for root in present:
+        if root in tree:
+            continue
+        reached = {root: (0, 0)}
+        queue = [root]
+        while queue:
+            net = queue.pop(0)
+            depth, inversions = reached[net]
+            for instance, pin in module.connections[net]:
+                if instance in ("port", "assign") or pin != "A":
+                    continue
+                cell = module.instances[instance][0]
+                output = pin_nets.get((instance, "Y"))
+                if output is None or output in reached:
+                    continue
+                if BUFFER_CELL.match(cell):
+                    reached[output] = (depth + 1, inversions)
+                    queue.append(output)
+                elif INVERTER_CELL.match(cell):
+                    reached[output] = (depth + 1, inversions + 1)
+                    queue.append(output)
+        for net in list(tree):
+            if net in reached:
+                del tree[net]
+        tree.update(reached)
+    roots = [net for net, (depth, inversions) in tree.items() if depth == 0]
+    if len(roots) != 1:
+        counts["failed"] += 1
+    if not roots:
+        fail(f"no enable net: none of {', '.join(ENABLE_NAMES)} is in {arguments.top}")
+    elif len(roots) > 1:
+        fail(f"the enable is split into separate nets: {', '.join(map(display, roots))}")
+    else:
+        stages = defaultdict(int)
+        for net, (depth, inversions) in tree.items():
+            if depth:
+                stages["inverters" if inversions % 2 else "buffers or inverter pairs"] += 1
+        others = [f"{display(instance)} ({module.instances[instance][0]}, {pin})"
+                  for instance, pin in module.connections[roots[0]]
+                  if instance not in ("port", "assign") and not CLAMP_NAME.match(instance) and not
+                  (pin == "A" and (BUFFER_CELL.match(module.instances[instance][0]) or
+                                   INVERTER_CELL.match(module.instances[instance][0])))]
+        print(f"enable net {display(roots[0])}: {len(tree) - 1} nets below it through buffers and inverters, "
+              f"at most {max(depth for depth, inversions in tree.values())} stages deep "
+              f"({stages['buffers or inverter pairs']} at the root's polarity, {stages['inverters']} inverted); "
+              f"other pins on it: {', '.join(others) or 'none'}")
+    enable_nets = {net for net, (depth, inversions) in tree.items() if inversions % 2 == 0}
+
+    # Check every clamp gate's cell and its B pin
+    clamps = defaultdict(list)
+    for name, (cell, pins) in module.instances.items():
+        match = CLAMP_NAME.match(name)
+        if match and int(match.group(1)) < len(SLICES):
+            clamps[int(match.group(1))].append(name)
+        elif match:
+            counts["failed"] += 1
+            fail(f"{display(name)} belongs to no slice")
+    gate_summary = {}
+    cells = defaultdict(int)
+    for index in range(len(SLICES)):
+        good_cells = 0
+        good_enables = 0
+        for name in sorted(clamps[index], key=natural_key):
+            cell = module.instances[name][0]
+            cells[cell] += 1
+            enable_net = pin_nets.get((name, "B"))
+            cell_good = bool(AND2_CELL.match(cell))
+            enable_good = enable_net in enable_nets
+            good_cells += cell_good
+            good_enables += enable_good
+            if not cell_good:
+                fail(f"{display(name)} is a {cell}, not the kit's AND2")
+            if not enable_good:
+                fail(f"{display(name)}: B on {display(enable_net) if enable_net else 'no net'}, "
+                     f"not the enable net or a net that buffers or inverter pairs drive from it")
+            counts["passed" if cell_good and enable_good else "failed"] += 1
+        gate_summary[index] = (len(clamps[index]), good_cells, good_enables)
+    print("clamp cells: " + ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items())))
+
+    # Check that every slice output drives one clamp's A pin and nothing else
+    slice_instances = sorted((name for name, (cell, pins) in module.instances.items() if cell == macro),
+                             key=natural_key)
+    for name in slice_instances:
+        if name not in SLICES:
+            counts["failed"] += 1
+            fail(f"unexpected {macro} instance {display(name)}")
+    for index, slice_name in enumerate(SLICES):
+        if slice_name not in module.instances:
+            counts["failed"] += 1
+            fail(f"no instance {slice_name} of {macro}")
+            continue
+        alone = 0
+        for output in sorted(outputs, key=natural_key):
+            net = pin_nets.get((slice_name, output))
+            if net is None:
+                counts["failed"] += 1
+                fail(f"{slice_name} {output}: drives no net")
+                continue
+            loads = [load for load in module.connections[net] if load != (slice_name, output)]
+            clamp_match = CLAMP_NAME.match(loads[0][0]) if len(loads) == 1 else None
+            if clamp_match and int(clamp_match.group(1)) == index and loads[0][1] == "A":
+                alone += 1
+                counts["passed"] += 1
+                continue
+            counts["failed"] += 1
+            shown = ", ".join(f"{display(instance)}/{pin}" for instance, pin in loads[:3])
+            more = f" and {len(loads) - 3} more" if len(loads) > 3 else ""
+            fail(f"{slice_name} {output}: net {display(net)} drives {shown or 'nothing'}{more}, "
+                 f"not one A pin of u_clamp{index}")
+        gates, good_cells, good_enables = gate_summary[index]
+        if gates != len(outputs):
+            counts["failed"] += 1
+            fail(f"u_clamp{index}: {gates} clamp gates for the {len(outputs)} outputs of {slice_name}")
+        print(f"{slice_name}: {len(outputs)} outputs, {alone} alone on a clamp's A pin, "
+              f"u_clamp{index}: {gates} gates, {good_cells} AND2, {good_enables} with B on the enable")
+
+    print(f"{counts['passed']} passed, {counts['failed']} failed")
+    return 1 if counts["failed"] else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (NetlistError, OSError, ValueError, IndexError) as error:
+        print(f"FAIL {error}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
