@@ -186,7 +186,108 @@ runs are named by their ``+test=`` value.
        end of each dump and keeps them while the slices are off.
      - ``saturate``, which reads the flags after a power-down.
 
-The full list of bench runs is ``workload``, ``power_cycle``, ``reset_core``,
-``reset_reg``, ``reset_min``, ``protocol``, ``host``, ``saturate``,
-``pwr_loss`` and ``cases``. The power-cycle simulation ``xsp_pcycle_tb`` runs
-on the final netlist in the four-state simulator.
+The full list of bench runs is ``workload``, ``power_cycle``, ``power_on``
+(which also runs the core resets), ``reset_reg``, ``reset_min``,
+``protocol``, ``host``, ``saturate``, ``pwr_loss``, ``cases``, ``constant``
+and ``dump_edge``. The power-cycle simulation ``xsp_pcycle_tb`` runs on the
+final netlist in the four-state simulator.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the power sequencer after release 1.0. A review given
+the requirements, the plan and the released project read the first plan of
+the change, and a second one, given the requirements, the plan and the fix,
+worked power-on, each reset alone and together, a loss and ``test_mode``
+through the fix in its own simulations. The fixes are part of
+:doc:`interface`, :doc:`integration` and :doc:`plan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first plan captured ``pwr_ack`` in a ``clk_reg`` flop at its pin,
+       to save the hold buffers of its check into ``clk_core``. With
+       ``clk_reg`` stopped while the register port is idle, a loss of
+       ``VDD_SW`` in a sweep is then never seen, and the unpowered slices
+       stay unisolated.
+     - serious
+     - The capture is dropped. ``pwr_ack`` goes straight into its
+       ``clk_core`` synchronizer, and its hold buffers stay.
+     - ``pwr_loss``, unchanged from 1.0.
+   * - G2
+     - At power-on the request register comes up 1 and a flop of the
+       acknowledge synchronizer comes up 1, with ``rst_core_n`` low and both
+       clocks running. The register falls at the first or second
+       ``clk_core`` edge on an acknowledge that never came. A ``clk_reg``
+       edge before that puts the 1 into the ``pwr_req`` synchronizer, so
+       ``pwr_req`` is high for one ``clk_reg`` cycle and falls with
+       ``pwr_ack`` low. The monitor judged ``pwr_req`` only from the first
+       time it was seen low, so no run saw it.
+     - serious
+     - The request register holds its value while the core reset is
+       asserted. The monitor judges ``pwr_req`` from its first known value.
+     - ``power_on`` (every flop up at 1, ``clk_reg`` first), which fails on
+       1.0. ``make check-power-on`` on the final netlists, with the three
+       flops forced to 1. ``reset_min`` from random starts.
+   * - G3
+     - ``pwr_ack`` falls during ``rst_core_n`` while the request is high. The
+       held request stays high after the reset, where the sequencer is in
+       Off and sees no loss, and the testbench's power controller, which
+       waited for ``pwr_req`` low after a loss, waits for good: the power-up
+       never completes and no reset of the block mends it. No flop without
+       a reset can tell this case from a request that came up high.
+     - serious
+     - The power controller takes a ``pwr_req`` that is still high 16
+       ``clk_reg`` cycles after a loss as a new request. The block drops
+       ``pwr_req`` within 4 ``clk_reg`` cycles of a loss outside a reset.
+       The integration notes give the obligation, and the testbench's
+       controller keeps it.
+     - ``pwr_loss``, with a loss during the core reset while on and while a
+       power-up waits, each followed by a power-up.
+   * - G4
+     - At power-on the ``pwr_req`` synchronizer's own start values can make
+       the pin rise and fall in the first two ``clk_reg`` cycles, with
+       ``pwr_ack`` low.
+     - moderate
+     - The interface and the integration notes give ``pwr_req`` as valid
+       from the second ``clk_reg`` edge after power-on, with ``pwr_ack`` low
+       at power-on.
+     - The monitor judges ``pwr_req`` from the second ``clk_reg`` edge.
+   * - G5
+     - ``rst_core_n`` asserted only after the first ``clk_core`` edge lets
+       the request register act on the synchronizer's start value, as in
+       1.0.
+     - minor
+     - ``rst_core_n`` must be low from the moment ``VDD`` is good, before
+       the first clock edge, as the integration notes now say.
+     - The testbench lowers both resets 1 ps after time 0.
+   * - G6
+     - Five places in the documents disagreed with the fix: the request
+       after leaving scan, the loss row during a reset, the edge at which
+       the request falls after a core reset (the third after
+       ``rst_core_n`` rises), a table keyed by the pin rather than the
+       register, and power-on statements without G4 and G5.
+     - minor
+     - The documents are mended.
+     - Reading.
+   * - G7
+     - The routed top does not keep the clamps as the RTL draws them: the
+       layout's repair merged 146 of the 288 clamp gates into other logic,
+       and 93 slice outputs reach their clamp through buffers. Those cells
+       are on ``VDD`` and see the slice outputs unclamped while ``VDD_SW``
+       is off. The values at every register are still clamped.
+     - serious
+     - None in 1.1: an ECO that put each clamp back at its slice pin missed
+       setup by 522 ps, because ``clamp_enable`` then has to reach the pins
+       under the outer slices and the data has to come back within one
+       cycle. A new layout must keep the clamps and the nets from the slice
+       pins through repair, and needs an enable that meets timing at the
+       pins.
+     - The clamp check of ``make handoff``, which fails on 1.0 and 1.1.

@@ -193,15 +193,35 @@ The UPF (``xsp_top.upf``) has ``xsp_top`` as its scope.
 ``VDD_SW`` on with ``VDD`` off is not a legal state, so bring ``VDD`` up
 before ``VDD_SW`` and take it down after.
 
-The isolation strategy describes clamps that already exist. They are the 288
-``AND2x2_ASAP7_75t_R`` cells of ``u_clamp0`` to ``u_clamp3``, one on each of
-the 72 outputs of each slice, on ``VDD`` in the south channel and kept
-through synthesis. Insert no isolation cells for this strategy. If your
-power-intent flow would insert them, map the strategy onto the existing
-clamps. The second input of each clamp is ``clamp_enable``, the inverse of
-the sequencer's isolation register ``u_power/iso_q``, forced high while
-``test_mode`` is high. The names are those of the RTL. No tool of the
-project reads the UPF, so it has been checked only by reading.
+The isolation strategy describes clamps that already exist. In the RTL they
+are the 288 AND gates of ``u_clamp0`` to ``u_clamp3``, one on each of the 72
+outputs of each slice, on ``VDD`` and kept through synthesis. Insert no
+isolation cells for this strategy. If your power-intent flow would insert
+them, map the strategy onto the existing clamps. The second input of each
+clamp is ``clamp_enable``, the inverse of the sequencer's isolation register
+``u_power/iso_q``, forced high while ``test_mode`` is high. The names are
+those of the RTL, and from release 1.1 the routed netlist also names the
+enable net ``clamp_enable``.
+
+The layout tool reads ``flow/power/xsp_top.upf`` into the routed strip and
+writes it back, and the written copy is the ``xsp_top.upf`` of the
+hand-off. It holds the same domains, supplies, isolation strategy and power
+states as the source, without its comments and with the scope given as the
+element ``.``. ``make handoff`` fails on any warning or error of that read
+or write, on a name in the UPF that the strip lacks, on a cell off its
+domain's primary supplies and on any object that the written copy lacks.
+The reader itself does not check domain elements or isolation signals, so
+the script does.
+
+Note that the routed strip does not keep the clamps as the RTL draws them.
+The layout's timing repair merged 146 of the 288 clamp gates into other
+logic, and 93 outputs reach their clamp through one to seven buffers. Every
+slice output is still ANDed with ``clamp_enable`` before any register, so
+the clamped values are those of the RTL, but those buffers and merged gates
+are on ``VDD`` and see the slice outputs unclamped while ``VDD_SW`` is off.
+``make handoff`` checks the clamp structure last and fails on it (191 of
+434 items pass). The fault dates from release 1.0 and is open: mending it
+needs a new layout of the strip.
 The timing mode ``slices_off`` holds isolation on, so that no path leaves a
 slice.
 
@@ -409,10 +429,22 @@ controller must act as follows.
    * - low
      - low
      - Keep ``VDD_SW`` off and ``pwr_ack`` low until ``pwr_req`` rises.
+   * - high, 16 ``clk_reg`` cycles after you lowered ``pwr_ack`` on a loss
+     - low
+     - Take it as a request: bring ``VDD_SW`` up and raise ``pwr_ack`` once
+       it is good.
 
 Never remove ``VDD_SW`` or lower ``pwr_ack`` while ``pwr_req`` is high, and
 never raise ``pwr_ack`` while ``pwr_req`` is low or before ``VDD_SW`` is
-good.
+good, except on a loss of ``VDD_SW``. After a loss the block drops
+``pwr_req`` within 4 ``clk_reg`` cycles, unless ``rst_core_n`` is low. A
+core reset holds the request, and a request that outlives a loss in this
+way stays high after the reset as a new request, so your controller must
+answer it and not wait for ``pwr_req`` to fall.
+
+``pwr_ack`` must be low at power-on, and ``pwr_req`` is valid from the
+second ``clk_reg`` edge after power-on. Before that it shows the start
+values of its synchronizer, so ignore it until then.
 
 Sequence
 ~~~~~~~~
@@ -477,7 +509,8 @@ Special cases
    * - Case
      - What the block does
    * - ``pwr_ack`` falls while the slices are powered, from the acknowledge
-       of a power-up until the request register falls
+       of a power-up until the request register falls, with ``rst_core_n``
+       high
      - At the third edge after the fall at the pin it raises isolation and
        ``slice_rst``, stops the slice clocks and drops its request. A
        running sweep or dump is aborted, ``SNAP_VALID`` is cleared, waiting
@@ -491,27 +524,35 @@ Special cases
        and a ``POWER_UP`` written meanwhile is ignored. The host must write
        it again once ``PWR_BUSY`` is low. The testbench's model of your controller
        answers after 400 ``clk_reg`` cycles on the way up and 300 on the
-       way down.
+       way down, and takes a request still high 16 cycles after a loss as
+       a new one.
    * - ``rst_core_n`` while the slices are on
      - At the first edge of the reset the sequencer raises isolation and
        ``slice_rst`` and stops the slice clocks. The request register
-       keeps its value while the reset is asserted and falls at the first
-       or second edge after the reset, once it sees ``pwr_ack`` high. A
-       core reset thus powers the slices down. ``PWR_LOST`` is not set,
-       and the host must write ``POWER_UP`` after the reset.
+       keeps its value while the reset is asserted and falls at the third
+       edge after ``rst_core_n`` rises, since ``pwr_ack`` is high. A core
+       reset thus powers the slices down. ``PWR_LOST`` is not set, and the
+       host must write ``POWER_UP`` after the reset.
+   * - ``pwr_ack`` falls during ``rst_core_n`` while the request is high
+     - The slices are already isolated and in reset. The request register
+       is held, ``PWR_LOST`` is not set, and ``pwr_req`` stays high after
+       the reset as a new request, until your controller raises
+       ``pwr_ack`` again. It then falls, and a ``POWER_UP`` written
+       meanwhile waits for ``pwr_ack`` low.
    * - ``rst_core_n`` during a power-up
      - Neither reset clears the request register. A request that waits for
        its acknowledge stays high through the reset and until ``pwr_ack``
        rises, and then falls, so the handshake is completed and ``pwr_req``
-       can be high for a while after the reset. This also holds when
-       ``pwr_ack`` falls during the reset.
+       can be high for a while after the reset.
    * - Power-on
      - The request register comes up with either value and holds it while
-       ``rst_core_n`` is low, and ``pwr_req`` follows it after two
-       ``clk_reg`` edges. If it comes up high, ``pwr_req`` stays high until
+       ``rst_core_n`` is low, and ``pwr_req`` follows it from the second
+       ``clk_reg`` edge. If it comes up high, ``pwr_req`` stays high until
        ``pwr_ack`` rises, so answer it as an ordinary request. The
        acknowledge synchronizer also comes up with any value, and the
-       register ignores it until the reset ends.
+       register ignores it until the reset ends. This needs ``rst_core_n``
+       low from the moment ``VDD`` is good, before the first ``clk_core``
+       edge, and ``pwr_ack`` low.
    * - ``test_mode`` high
      - ``pwr_req`` is held high, whatever the sequencer does. Your
        controller answers it as usual, so the slices are powered for scan
@@ -647,8 +688,8 @@ reset is low.
      - driven by the power sequencer in every power-up
 
 The two resets are independent and need no order. At power-on, hold both
-low for at least their minimum lengths with both clocks running once
-``VDD`` is good. Sample beats are dropped while ``rst_core_n`` is low and in
+low from the moment ``VDD`` is good, before the first clock edge, and for at
+least their minimum lengths with both clocks running. Sample beats are dropped while ``rst_core_n`` is low and in
 the two ``clk_core`` cycles after it rises. The register port answers no
 request while either reset is active. A request raised at least 4
 ``clk_reg`` cycles after both resets have ended is captured at the first
@@ -706,8 +747,9 @@ chains. The flops hold shifted data after shift, the power sequencer's
 included. To leave test mode, lower ``scan_en``, hold both resets low for at
 least their minimum lengths with both clocks running, lower ``test_mode`` and
 then release the resets. The core reset puts the sequencer in Off with
-isolation on, and clears its request while ``pwr_ack`` is high, before
-``pwr_req`` follows the request register again.
+isolation on. ``pwr_req`` then follows the request register again, which
+holds whatever shift left in it through the reset: a 1 falls at the third
+``clk_core`` edge after the resets, since ``pwr_ack`` is high.
 
 Only shift is constrained and verified. The block has no capture mode
 constraints, no test patterns beyond the shift check and no test

@@ -467,7 +467,8 @@ was 1 when the dump began.
    * - ``START`` while a sweep or dump runs, or while ``ON`` is 0
      - Refused with ``START_REFUSED``; the running sweep and the snapshot
        are not touched.
-   * - ``pwr_ack`` falls while the slices are powered
+   * - ``pwr_ack`` falls while the slices are powered and ``rst_core_n``
+       is high
      - The slices are isolated and reset at once, a running sweep or dump
        is aborted, ``SNAP_VALID`` is cleared, waiting host reads are
        released, ``pwr_req`` is dropped and ``PWR_LOST`` is set. The
@@ -489,34 +490,41 @@ length of 8 cycles allows, and a handshake in progress at a reset is
 completed after the reset ends. At power-on the register comes up with
 either value and holds it through the reset. A request that comes up high
 stays high until ``pwr_ack`` rises, and one that comes up low stays low
-until a power-up.
+until a power-up. This needs ``rst_core_n`` low from the moment ``VDD`` is
+good and ``pwr_ack`` low at power-on. ``pwr_req`` carries the register from
+the second ``clk_reg`` edge after power-on, and before that shows the start
+values of its synchronizer.
+
+The table gives the request register (``pwr_req`` two ``clk_reg`` edges
+later) during and after a core reset, by the handshake's phase when the
+reset is asserted.
 
 .. list-table::
    :header-rows: 1
 
-   * - State when ``rst_core_n`` is asserted
-     - ``pwr_req`` during the reset
-     - ``pwr_req`` after the reset
-   * - Off, ``pwr_req`` and ``pwr_ack`` low
+   * - Phase when ``rst_core_n`` is asserted
+     - Request during the reset
+     - Request after the reset
+   * - Off: request and ``pwr_ack`` low
      - low
      - low until ``POWER_UP``
-   * - Power-up, ``pwr_req`` high and ``pwr_ack`` low
+   * - Power-up: request high, ``pwr_ack`` low
      - high
      - high until ``pwr_ack`` rises, then falls. The slices stay off.
-   * - On, ``pwr_req`` and ``pwr_ack`` high
+   * - On: request and ``pwr_ack`` high
      - high
-     - falls at the first or second edge after the reset, so the core
-       reset powers the slices down. They are isolated and in reset from
-       the reset's first edge.
-   * - Power-down, ``pwr_req`` low and ``pwr_ack`` high
+     - falls at the third ``clk_core`` edge after ``rst_core_n`` rises, so
+       the core reset powers the slices down. They are isolated and in
+       reset from the reset's first edge.
+   * - Power-down: request low, ``pwr_ack`` high
      - low
      - low. ``pwr_ack`` falls when ``VDD_SW`` is off.
-   * - ``pwr_ack`` falls during the reset while ``pwr_req`` is high
+   * - ``pwr_ack`` falls during the reset while the request is high
      - high
-     - high until ``pwr_ack`` rises again, then falls. ``PWR_LOST`` is
-       not set.
+     - high as a new request, until ``pwr_ack`` rises again, then falls.
+       ``PWR_LOST`` is not set.
    * - Power-on, both resets low
-     - the value the register came up with, two ``clk_reg`` edges later
+     - the value the register came up with
      - as in the row of that value
 
 ``rst_reg_n`` alone changes nothing in this handshake, because the flops of

@@ -535,7 +535,11 @@ acknowledge synchronized after the reset began. A reset during a handshake
 thus never withdraws a request before its acknowledge, and the handshake
 in progress is completed after the reset. At power-on the register holds
 its first value through the reset: a request that comes up high waits for
-``pwr_ack``, and one that comes up low waits for a power-up.
+``pwr_ack``, and one that comes up low waits for a power-up. No flop
+without a reset can tell power-on from a core reset, so a loss of
+``pwr_ack`` during a core reset looks after it like a request that came up
+high: the request stays high, and the power controller must take it as a
+new request. The integration notes give that obligation.
 In ``test_mode`` an OR gate after the last synchronizer stage holds
 ``pwr_req`` high.
 
@@ -545,6 +549,12 @@ The clamps are ordinary two-input AND gates of the kit, in the module
 so there are 288 clamps. The second input of each clamp is the inverse of
 ``iso_q``, forced high in ``test_mode``. The mode ``slices_off`` times the top
 with ``iso_q`` held high by case analysis, so no timing path leaves a slice.
+Note that the routed top of releases 1.0 and 1.1 does not keep them so: its
+timing repair merged 146 clamps into other gates and put buffers ahead of
+93 others (finding G7 of :doc:`design_review`). A clamp at each slice pin
+also puts ``clamp_enable`` on a path out to the outer slices and back within
+one cycle, so a layout that keeps them needs an enable that meets timing
+there.
 
 The power-cycle simulation (``xsp_pcycle_tb``) runs this sequence in the
 four-state simulator on RTL and on the final netlist: an eight-frame sweep, a
@@ -1006,7 +1016,8 @@ whole sign-off runs, and :doc:`integration` tells how to use them.
        slice).
    * - UPF
      - ``xsp_top``
-     - The two power domains, their supplies and the isolation.
+     - The two power domains, their supplies and the isolation, as the
+       layout tool wrote it back after reading it into the routed strip.
    * - Pin order
      - ``xsp_top``
      - The pins of the north edge for the receiver front end and of the
