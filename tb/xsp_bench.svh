@@ -320,6 +320,9 @@
   end
 
   // Power controller, with long delays. An unknown request at power-on counts as a request.
+  // After a loss it waits for pwr_req low, but a request still high LOSS_ANSWER_CYCLES after
+  // the loss is taken as a new one, because a core reset holds the request through a loss.
+  localparam int LOSS_ANSWER_CYCLES = 16;
   int     pwr_up_cycles = 400;
   int     pwr_down_cycles = 300;
   logic   pwr_enable = 1'b1;
@@ -342,9 +345,12 @@
         loss_cycle <= reg_cycles;
       end
     end else if (pwr_loss_wait) begin
-      pwr_count <= 0;
-      if (pwr_req === 1'b0)
+      if (pwr_req === 1'b0 || pwr_count + 1 >= LOSS_ANSWER_CYCLES) begin
         pwr_loss_wait <= 1'b0;
+        pwr_count <= 0;
+      end else begin
+        pwr_count <= pwr_count + 1;
+      end
     end else if (!pwr_enable) begin
       pwr_count <= 0;
     end else if (!pwr_ack && pwr_req !== 1'b0) begin

@@ -921,7 +921,104 @@ module xsp_tb;
       reg_write(ADDR_FRAMES, 32'(case_frames));
     endtask
 
-    // pwr_ack falls in a sweep and in a dump
+    // pwr_ack lost inside a core reset, with the slices on or with a power-up waiting for its
+    // acknowledge. The request is held through the reset and stays high after it as a new request,
+    // so the controller must answer it before a POWER_UP written right after the reset can complete.
+    task loss_in_core_reset(input int cycles, input logic in_power_up, input string where);
+      longint since;
+      longint answer_cycle;
+      logic lost;
+      logic rose_in_reset;
+      logic answered;
+      int lows;
+      int waited;
+
+      // Bring the handshake to its phase
+      if (in_power_up) begin
+        power_up_command(where);
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (!(pwr_req === 1'b1 && pwr_ack === 1'b0 && pwr_count >= pwr_up_cycles - 1)
+                   && waited < pwr_up_cycles + 200);
+        if (pwr_req !== 1'b1 || pwr_ack !== 1'b0 || pwr_count < pwr_up_cycles - 1)
+          fail($sformatf("%s: no power-up about to be acknowledged, pwr_req %b, pwr_ack %b, controller count %0d", where,
+                         pwr_req, pwr_ack, pwr_count));
+      end else begin
+        expect_status(ST_STATE | ST_PWR_LOST, ST_ON, {where, ", before the reset"});
+        if (pwr_req !== 1'b1 || pwr_ack !== 1'b1)
+          fail($sformatf("%s: slices on with pwr_req %b, pwr_ack %b", where, pwr_req, pwr_ack));
+      end
+
+      // Reset with the loss inside it, then POWER_UP at once
+      lost = 1'b0;
+      rose_in_reset = 1'b0;
+      lows = 0;
+      fork
+        begin
+          core_reset(cycles, where);
+          since = reg_cycles;
+          power_up_command({where, ", POWER_UP right after the reset"});
+        end
+        begin
+          wait (rst_core_n === 1'b0);
+          if (in_power_up) begin
+            wait (pwr_ack === 1'b1 || rst_core_n === 1'b1);
+            rose_in_reset = pwr_ack === 1'b1 && rst_core_n === 1'b0;
+          end
+          @(posedge clk_reg);
+          #(0.1);
+          pwr_loss_request = 1'b1;
+          @(negedge clk_reg);
+          #(0.01);
+          if (pwr_ack !== 1'b0 || rst_core_n !== 1'b0)
+            fail($sformatf("%s: loss not inside the reset, pwr_ack %b, rst_core_n %b", where, pwr_ack, rst_core_n));
+          else
+            note($sformatf("%s: pwr_ack dropped inside the reset at clk_reg cycle %0d", where, loss_cycle));
+          lost = 1'b1;
+        end
+
+        // Watch pwr_req from the reset until the controller answers it
+        begin
+          wait (rst_core_n === 1'b0);
+          waited = 0;
+          while (!(lost && pwr_ack === 1'b1) && waited < LOSS_ANSWER_CYCLES + pwr_up_cycles + 64) begin
+            @(negedge clk_reg);
+            waited++;
+            if (pwr_req !== 1'b1)
+              lows++;
+          end
+        end
+      join
+
+      // Check the held request
+      answered = lost && pwr_ack === 1'b1 && ack_rise_cycle > loss_cycle;
+      answer_cycle = ack_rise_cycle;
+      if (in_power_up && !rose_in_reset)
+        fail($sformatf("%s: pwr_ack did not rise inside the reset", where));
+      if (lows > 0) begin
+        fail($sformatf("%s: request not held, pwr_req low in %0d clk_reg cycles from the reset to the next pwr_ack",
+                       where, lows));
+      end else if (!answered) begin
+        fail($sformatf("%s: pwr_ack not raised again after the loss, pwr_req %b, pwr_ack %b", where, pwr_req, pwr_ack));
+      end else begin
+        note($sformatf("%s: held request answered, pwr_ack rose %0d clk_reg cycles after the loss", where,
+                       answer_cycle - loss_cycle));
+        expect_pwr_req_low(LOSS_REG_CYCLES + 4, {where, ", held request after pwr_ack"});
+        expect_status(ST_STATE | ST_PWR_LOST, ST_PWR_BUSY, {where, ", POWER_UP waiting for pwr_ack low"});
+      end
+
+      // POWER_UP completes with its own handshake, then a normal power-down
+      wait_on(since, where);
+      if (lows == 0 && answered && (ack_fall_cycle <= answer_cycle || ack_rise_cycle <= ack_fall_cycle))
+        fail($sformatf("%s: ON without pwr_ack falling and rising again after the held request", where));
+      expect_status(ST_STATE | ST_PWR_LOST, ST_ON, {where, ", on after the power-up"});
+      power_down(where);
+      expect_status(ST_STATE | ST_PWR_LOST, 32'h0, {where, ", after the power-down"});
+    endtask
+
+    // pwr_ack falls in a sweep, in a dump, in power-up, while idle and inside core resets
     task test_pwr_loss();
       logic [127:0] word;
       longint seen;
@@ -1003,6 +1100,20 @@ module xsp_tb;
       expect_pwr_req_low(LOSS_REG_CYCLES, "loss while idle");
       expect_idle(1'b0, "after a loss while idle");
       expect_counters("after a loss while idle");
+
+      // Losses inside core resets, with the slices on and in power-up
+      clear_sticky();
+      power_up("power-up before a loss in a minimum core reset");
+      loss_in_core_reset(CORE_RESET_CYCLES, 1'b0, "loss in a minimum core reset with the slices on");
+      power_up("power-up before a loss in a long core reset");
+      loss_in_core_reset(20, 1'b0, "loss in a 20-cycle core reset with the slices on");
+      loss_in_core_reset(CORE_RESET_CYCLES, 1'b1, "loss in a minimum core reset in power-up");
+      loss_in_core_reset(20, 1'b1, "loss in a 20-cycle core reset in power-up");
+
+      // The slices still work
+      apply_config();
+      power_up("power-up after the losses in core resets");
+      run_sweep(0, 2, 0, 16, "sweep after the losses in core resets");
     endtask
 
     // Slice-distinct frames, accumulation and carrier phase
