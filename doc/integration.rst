@@ -388,7 +388,7 @@ your bumps, package and board comes on top of the block's budget of 3% per
 rail at 1.25 times peak power.
 
 The chip must supply the load below. These are estimates from the release
-runs of release 1.0 on the full-rate workload with all
+runs of release 1.1 on the full-rate workload with all
 four slices busy, with every RAM counted at the specification's power
 estimate.
 
@@ -755,10 +755,38 @@ Only shift is constrained and verified. The block has no capture mode
 constraints, no test patterns beyond the shift check and no test
 compression.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the power sequencer's request register and nothing
+else that you connect to.
+
+- At power-on, ``pwr_req`` no longer rises and falls without ``pwr_ack``. A
+  request that comes up high stays high until ``pwr_ack`` rises.
+- With the slices on, the request register now falls at the third
+  ``clk_core`` edge after ``rst_core_n`` rises, and ``pwr_req`` two
+  ``clk_reg`` edges later, where 1.0 dropped the request in the reset's
+  first cycle. ``VDD_SW`` thus stays on for the reset's length while the
+  slices are isolated and in reset.
+- A loss of ``pwr_ack`` during ``rst_core_n`` leaves ``pwr_req`` high after
+  the reset as a new request, which your controller must answer (see
+  *Power handshake*).
+- ``rst_core_n`` must be low from the moment ``VDD`` is good, and
+  ``pwr_ack`` low at power-on.
+
+The pins, their order, the outline, the slices, the clock tree and every
+cell and wire of release 1.0 are unchanged but for seven gates added and
+four removed next to ``u_power``, 26 nets routed again, and the net
+``clamp_enable`` named as in the RTL. The GDS, the strip's LEF and
+Liberty, the netlist, the SPEF and the SDC are written again from the new
+layout, the slice's views and GDS are release 1.0's, and the UPF is the
+layout tool's written copy.
+
 Figures and estimates
 ---------------------
 
-The figures below come from the release runs of release 1.0.
+The figures below come from the release runs of release 1.1, and equal
+those of release 1.0.
 The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
 with a 10% derate, and their power is the specification's estimate. Every
 figure that rests on them, or on the slice's abstract in place of its
@@ -794,8 +822,8 @@ layout, is an estimate.
      - ``VDD`` 1.97%, ``VDD_SW`` 1.94%, ``VSS`` 2.29%
      - Estimate, as above.
 
-The drop percentages are relative to 0.7 V. The run records *Release 1.0*
-and *IR drop maps* give the reports and the maps, and *Slice views against
+The drop percentages are relative to 0.7 V. The run records *Release 1.0*,
+*Release 1.1* and *IR drop maps* give the reports and the maps, and *Slice views against
 flat timing* compares the slice's views with flat timing port by port.
 
 What the block does not check or provide

@@ -170,6 +170,36 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um, 72.5%
+   * - :doc:`release_1_1` clamp trial
+     - top
+     - an edit of ``flow/eco/edit.tcl`` before ``6743d5c``, not committed
+     - ECO routed, final report only
+     - -522.2
+     - -32,869.6
+     - +13.3
+     - not read
+     - not read
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_1` release 1.1
+     - slice
+     - ``738c24d``, release 1.0's layout
+     - GDS, sign-off with the release bars
+     - +28.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.7%
+   * - :doc:`release_1_1` release 1.1
+     - top
+     - ``738c24d``, ECO of release 1.0
+     - GDS, sign-off with the release bars
+     - +14.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 828.8 x 138.0 um, 72.5%
 
 Records
 -------
@@ -189,3 +219,4 @@ Records
    ir_maps
    view_compare
    release
+   release_1_1

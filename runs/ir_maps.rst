@@ -2,8 +2,10 @@ IR drop maps
 ============
 
 The maps show the static drop of every rail of both levels on the full-rate
-workload, from the ``ir`` checks of the release runs (release 1.0, the clean
-build of commit ``c0a7803``). Static drop is linear in the load current, so
+workload, from the ``ir`` checks of the release runs (release 1.1, the clean
+build of commit ``738c24d``, whose figures equal those of release 1.0 on the
+clean build of ``c0a7803``; the top's ``VDD`` and ``VSS`` maps differ from
+1.0's only by the ECO's seven gates). Static drop is linear in the load current, so
 each map at 1.25 times peak is the peak map with every drop multiplied by
 1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
 ``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
