@@ -22,7 +22,7 @@ define must_fail
 	fi
 endef
 
-OWN_CHECKS := check-ir check-scan check-reset4 check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat
+OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat
 OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
              check-flat-test
 
@@ -46,18 +46,21 @@ check-flat-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_flat_test,PNR_CMD="$(PNR_CMD)" tests/flat/run_flat.sh --bad)
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the placed netlists, or of the newest,
+# whose top keeps release 1.0's chains and their logged lengths
 check-scan:
-	SCAN_STAGE="$(SCAN_STAGE)" TOP_SCAN_LOGS="$(TOP_SCAN_LOGS)" PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh
+	SCAN_STAGE="$(SCAN_STAGE)" TOP_SCAN_LOGS="$(if $(filter newest,$(SCAN_STAGE)),$(TOP_SCAN_LOGS),build/xsp_top/logs)" PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh
 
 check-scan-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_scan_test,PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh --cut)
 
-# No control output unknown after reset, in four states, on the RTL and on
-# the newest netlists
+# No control output unknown after reset, in four states, on the RTL
 check-reset4:
 	SIM_CMD="$(SIM_CMD)" tests/reset4/run_reset4.sh
+
+# The same on the newest netlists, from random starts of the top's flops
+check-reset4-netlist:
 	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/reset4/run_reset4.sh --netlist
 
 check-reset4-test:
