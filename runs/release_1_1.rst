@@ -141,6 +141,14 @@ runs and the project's own scripts, in 50.2 minutes.
 Mutants: 29 of 30 and 19 of 20 at both levels, with the same four
 survivors as in 1.0. ``signoff/pending`` is empty.
 
+CI then failed two steps at ``8d975f2``, because the scan check of the
+placed netlists read release 1.0's chain lengths and the reset check ran
+its netlist part, both of which only the ECO's build has. ``e640610``
+keeps them to the newest stage and makes the netlist reset run a check of
+its own, and ``make signoff-own SCAN_STAGE=newest`` at ``e640610`` on the
+same build passed 20 of 20. ``.ci/run`` in a clean clone of ``e640610``
+with an empty ``HOME`` then passed 16 of 16 steps in 9.2 minutes.
+
 ``make handoff`` on that build then wrote every view from the ECO's
 database in 1.8 minutes. The layout tool read the UPF into the final top
 and wrote it back without a warning (``PASS power intent read and written
