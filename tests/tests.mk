@@ -22,9 +22,10 @@ define must_fail
 	fi
 endef
 
-OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat
+OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
+              check-clamps check-xprop check-dump-loss
 OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
-             check-flat-test
+             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -125,6 +126,46 @@ check-die:
 check-die-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_die_test,env CHECK_DIE_SHRINK=0.005 ODB_FILE=$(call newest_odb,xsp_top) $(PNR_CMD) flow/check_die.tcl)
+
+# Slice output clamps of the final top: each output alone on the A pin of its
+# own AND2 clamp, whose B pin is its own slice's enable
+ISO = $(VERIF)/iso
+CHECK_CLAMPS_PY = python3 flow/handoff/check_clamps.py
+
+check-clamps:
+	$(CHECK_CLAMPS_PY) $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef
+
+# Its test: the bad copy, with a buffer before one clamp and another clamp
+# merged into an AO21, must fail it on lines that name both
+check-clamps-test:
+	@mkdir -p $(ISO)
+	python3 tests/iso/make_bad_netlist.py $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef $(ISO)/xsp_top_bad.v
+	$(call must_fail,check_clamps_test,$(CHECK_CLAMPS_PY) $(ISO)/xsp_top_bad.v $(SLICE_VIEWS)/xsp_slice.lef > $(ISO)/clamps_bad.log \
+	  || ! grep '^FAIL .*bad_buffer' $(ISO)/clamps_bad.log || ! grep '^FAIL .*bad_merged' $(ISO)/clamps_bad.log)
+
+# Unknowns at the top's cell inputs while the slices are off, on the newest
+# netlists: only a clamp's data pin may be unknown with the slice outputs
+# unknown and known with them at 0
+check-xprop:
+	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh xprop
+
+check-xprop-test:
+	@mkdir -p $(ISO)
+	$(call must_fail,check_xprop_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh xprop --bad > $(ISO)/xprop_bad.log \
+	  || ! grep '^FAIL bad_buffer ' $(ISO)/xprop_bad/compare.log || ! grep '^FAIL bad_merged ' $(ISO)/xprop_bad/compare.log)
+
+# Loss of pwr_ack in mid-dump on the newest netlists, with the slice outputs
+# unknown from the loss: the dump aborts, no register or control flop stays
+# unknown, and the next sweep matches the model
+check-dump-loss:
+	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh dump-loss
+
+# Its test: the flops checked from the loss on, before isolation can act, must
+# fail on the port registers that take the unclamped slice outputs
+check-dump-loss-test:
+	@mkdir -p $(ISO)
+	$(call must_fail,check_dump_loss_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh dump-loss --from-loss \
+	  > $(ISO)/dump_loss_early.log || ! grep '^FAIL .u_port[0-3]\.' $(ISO)/dump_loss_early/flops.log)
 
 # All of them, each run whatever the others gave
 signoff-own:
