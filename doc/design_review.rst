@@ -287,7 +287,91 @@ through the fix in its own simulations. The fixes are part of
      - None in 1.1: an ECO that put each clamp back at its slice pin missed
        setup by 522 ps, because ``clamp_enable`` then has to reach the pins
        under the outer slices and the data has to come back within one
-       cycle. A new layout must keep the clamps and the nets from the slice
-       pins through repair, and needs an enable that meets timing at the
-       pins.
+       cycle. Fixed in release 1.2, which lays the top out again with every
+       clamp and its input net kept as drawn, and an enable per slice (H1).
      - The clamp check of ``make handoff``, which fails on 1.0 and 1.1.
+       From release 1.2, ``make check-clamps`` and ``make check-xprop``
+       (H2).
+
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again, so that it keeps the 288 clamps as the
+RTL draws them (G7), and gives each slice its own copy of the isolation
+register and its own clamp enable. The table gives the failing cases of
+that change and of its checks. The fixes are part of :doc:`plan`,
+:doc:`interface` and :doc:`integration`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - One enable from the top region for all 288 clamps fails timing at
+       the far clamps. Those of ``u_slice3`` lie about 410 um from the
+       sequencer, so the enable arrives about 0.4 ns after the edge, no
+       earlier than the slice data, on the paths into the port registers
+       that hold the top's worst slack (``u_slice3`` ``rb_valid`` into
+       ``u_port3``, +14.8 ps in 1.1).
+     - serious
+     - Each slice has a copy of the isolation register in its south band,
+       which takes the sequencer's next state and so equals
+       ``u_power.iso_q`` in every cycle. One enable net per slice reaches
+       only its 72 clamps, and the long wire is on the copy's D side, with
+       the whole cycle.
+     - ``make check-flat`` and the sign-off timing of the top in ``func``
+       at SS, on the enable paths. The bench's assertions that every copy
+       equals the sequencer's register and that each enable follows its
+       formula, and ``tests/top/iso_mutants.sh``. The power intent check
+       of ``make handoff``, which traces each slice's isolation signal to
+       its own clamps.
+   * - H2
+     - A comparison of nets cannot see a merged clamp. A clamp merged as
+       AO21(``sts_overflow``, enable, ``status_q``) gives ``status_q`` in
+       both runs, so no net but the exempt slice output differs.
+     - moderate
+     - Cell input pins are compared. Only a clamp's data pin may be
+       unknown with the slice outputs unknown and known with them at 0.
+       Slice outputs are found by their connection to the slice pins.
+     - ``make check-xprop``, which compares the cell input pins between
+       runs with the slice outputs unknown and at 0, and ``make
+       check-clamps``. Each fails on the final netlist of 1.1 and on the
+       scripted bad input (``check-xprop-test``, ``check-clamps-test``).
+   * - H3
+     - ``test_mode`` opened the clamps with ``VDD_SW`` off and hid the
+       enable pins from test. After ``rst_core_n`` the slices are off.
+       Raising ``test_mode`` lifted isolation at once, before ``VDD_SW``
+       ramped, and held it off in capture, so a clamp stuck open was never
+       detected.
+     - moderate
+     - The test term ``test_mode & scan_en & pwr_ack``. The clamps open
+       only in shift with ``VDD_SW`` on, and follow the copies in capture.
+     - The scan shift check ``make check-scan`` through every chain, and
+       the bench's test-term phase.
+   * - H4
+     - A loss of ``pwr_ack`` lets the port registers take unclamped slice
+       outputs for up to three ``clk_core`` edges, until the copies set
+       isolation.
+     - moderate
+     - None in the data path. The sweep or dump is aborted,
+       ``SNAP_VALID`` is cleared and ``PWR_LOST`` is set, and the
+       integration notes state the window.
+     - ``make check-dump-loss``, a loss of ``pwr_ack`` in mid-dump on the
+       final netlist.
+   * - H5
+     - A fix in the shared flow could erase the checks' failing case: a 1.1
+       rebuilt with it would keep every clamp, and the checks would no
+       longer be seen to fail.
+     - moderate
+     - Moot in part, since ``make release-1.0`` builds release 1.0 from its
+       own commit and ``make release-1.1`` builds release 1.1 from its own
+       commit as an ECO of it. A script makes a fixed bad input from the
+       1.2 netlist.
+     - ``check-clamps-test`` and ``check-xprop-test`` on a bad input made
+       from the 1.2 netlist in every run, and the checks' failing lines on
+       the 1.1 netlist, recorded in ``runs/release_1_2_checks_on_1_1.txt``.

@@ -139,8 +139,8 @@ is retained.
      - Feeds
      - Switched
    * - ``VDD``
-     - the top region, both channels, the clamps, the power sequencer and
-       the five RAMs of the top
+     - the top region, both channels, the clamps, the power sequencer, the
+       isolation copies and the five RAMs of the top
      - never
    * - ``VDD_SW``
      - the four slices, at their supply pin ``VDD``
@@ -167,9 +167,9 @@ The UPF (``xsp_top.upf``) has ``xsp_top`` as its scope.
      - ``PD_SLICES``
      - ``u_slice0`` to ``u_slice3``, on ``VDD_SW`` and ``VSS``
    * - Isolation
-     - ``iso_slice_outputs``
-     - every output of ``PD_SLICES``, clamped to 0 in the parent on
-       ``VDD``, active while ``clamp_enable`` is low
+     - ``iso_slice0_outputs`` to ``iso_slice3_outputs``
+     - every output of ``u_slice<n>``, clamped to 0 in the parent on
+       ``VDD``, active while ``u_clamp<n>.enable`` is low
    * - Power state table
      - ``xsp_states``
      - the two states below
@@ -193,15 +193,19 @@ The UPF (``xsp_top.upf``) has ``xsp_top`` as its scope.
 ``VDD_SW`` on with ``VDD`` off is not a legal state, so bring ``VDD`` up
 before ``VDD_SW`` and take it down after.
 
-The isolation strategy describes clamps that already exist. In the RTL they
+The isolation strategies describe clamps that already exist. In the RTL they
 are the 288 AND gates of ``u_clamp0`` to ``u_clamp3``, one on each of the 72
-outputs of each slice, on ``VDD`` and kept through synthesis. Insert no
-isolation cells for this strategy. If your power-intent flow would insert
-them, map the strategy onto the existing clamps. The second input of each
-clamp is ``clamp_enable``, the inverse of the sequencer's isolation register
-``u_power/iso_q``, forced high while ``test_mode`` is high. The names are
-those of the RTL, and from release 1.1 the routed netlist also names the
-enable net ``clamp_enable``.
+outputs of each slice, on ``VDD``. Insert no isolation cells for these
+strategies. If your power-intent flow would insert them, map each strategy
+onto the existing clamps of its slice. The second input of each clamp is its
+slice's enable, ``clamp_enable[n]`` in the RTL::
+
+   clamp_enable[n] = ~u_iso<n>/iso_q | (test_mode & scan_en & pwr_ack)
+
+``u_iso<n>/iso_q`` is the slice's copy of the sequencer's isolation register
+``u_power/iso_q`` and equals it in every cycle. The routed netlist names the
+four enable nets ``u_clamp0.enable`` to ``u_clamp3.enable``, and the UPF
+gives these names as the isolation signals.
 
 The layout tool reads ``flow/power/xsp_top.upf`` into the routed strip and
 writes it back, and the written copy is the ``xsp_top.upf`` of the
@@ -211,19 +215,17 @@ element ``.``. ``make handoff`` fails on any warning or error of that read
 or write, on a name in the UPF that the strip lacks, on a cell off its
 domain's primary supplies and on any object that the written copy lacks.
 The reader itself does not check domain elements or isolation signals, so
-the script does.
+the script does. It also traces each strategy's signal through buffers and
+inverters and fails unless it reaches every load of its slice's outputs,
+and unless each slice has exactly one strategy.
 
-Note that the routed strip does not keep the clamps as the RTL draws them.
-The layout's timing repair merged 146 of the 288 clamp gates into other
-logic, and 93 outputs reach their clamp through one to seven buffers. Every
-slice output is still ANDed with ``clamp_enable`` before any register, so
-the clamped values are those of the RTL, but those buffers and merged gates
-are on ``VDD`` and see the slice outputs unclamped while ``VDD_SW`` is off.
-``make handoff`` checks the clamp structure last and fails on it (191 of
-434 items pass). The fault dates from release 1.0 and is open: mending it
-needs a new layout of the strip.
-The timing mode ``slices_off`` holds isolation on, so that no path leaves a
-slice.
+The routed strip keeps the clamps as the RTL draws them. Each slice output
+has exactly one load, its clamp, with no buffer and no merged gate between,
+and each clamp keeps its instance name and an AND2 cell, so no cell on
+``VDD`` sees a slice output unclamped while ``VDD_SW`` is off. ``make
+handoff`` checks this structure. Releases 1.0 and 1.1 did not keep it (see
+*Changes from release 1.1 to 1.2*). The timing mode ``slices_off`` holds
+isolation on at all four copies, so that no path leaves a slice.
 
 Bumps and power grid
 --------------------
@@ -516,7 +518,15 @@ Special cases
        running sweep or dump is aborted, ``SNAP_VALID`` is cleared, waiting
        host reads are released, ``STATUS.PWR_LOST`` is set and the sequencer
        goes to Off. The host must write ``POWER_UP`` to use the slices
-       again. The slice outputs are not clamped until that edge.
+       again. The slice outputs are not clamped until that edge, and the
+       block's registers can take floating values from them in those
+       cycles. The window counts from the fall of ``pwr_ack``, so lower
+       ``pwr_ack`` as soon as ``VDD_SW`` fails. A dump that ends inside the
+       window still latches ``SNAP_FLAGS`` and counts in ``SWEEP_COUNT``,
+       and a frame that ends inside it can write ``FRAME_CYCLES``. After
+       ``PWR_LOST`` take ``SNAP_FLAGS``, the overrun and overflow bits of
+       ``STATUS`` and ``FRAME_CYCLES`` as unknown until the next sweep has
+       set ``SNAP_VALID``.
    * - ``pwr_ack`` is slow to rise or to fall
      - The sequencer has no time-out. In a power-up it waits with
        ``PWR_BUSY`` high and ``ON`` low, so the block refuses ``START`` and
@@ -556,8 +566,9 @@ Special cases
    * - ``test_mode`` high
      - ``pwr_req`` is held high, whatever the sequencer does. Your
        controller answers it as usual, so the slices are powered for scan
-       shift. When ``test_mode`` falls, ``pwr_req`` follows the request
-       register again.
+       shift, and the clamps open in shift only once ``pwr_ack`` is high.
+       When ``test_mode`` falls, ``pwr_req`` follows the request register
+       again.
 
 ``rst_reg_n`` does not touch the handshake.
 
@@ -654,10 +665,12 @@ its hold check. The resets have no input delay. Each is held to one
 ``clk_core`` period from the pin to the flops of its synchronizers, and
 through the test bypass, without a hold check, because both are asynchronous
 to every clock. ``test_mode`` and ``scan_en`` are 0 in ``func`` and
-``slices_off`` and 1 in ``scan_shift``. Note that ``test_mode`` reaches
-``pwr_req``, and ``scan_en`` reaches ``scan_out``, through gates with no flop
-between. No mode times these paths, because both inputs are constant in
-every mode.
+``slices_off`` and 1 in ``scan_shift``, where ``pwr_ack`` is also held at 1.
+Note that ``test_mode`` reaches ``pwr_req``, ``scan_en`` reaches
+``scan_out``, and all three reach the clamp enables, through gates with no
+flop between. No mode times these paths from ``test_mode`` and ``scan_en``,
+because both are constant in every mode, and ``pwr_ack`` passes the clamp
+enables only in ``scan_shift``, where it is constant too.
 
 Inside the strip each slice assumes that its inputs arrive 600 ps after
 ``clk_core`` and that its outputs are due 600 ps before the next edge, in
@@ -737,23 +750,58 @@ and a buffer, so ``scan_out`` is 0 outside shift.
        test enable.
    * - Reset synchronizers
      - Bypassed, so the reset pins act on the flops directly.
-   * - Isolation
-     - Off, so the slice chains pass the clamps.
+   * - Clamps
+     - Open while ``scan_en`` and ``pwr_ack`` are high, so the slice chains
+       pass once ``VDD_SW`` is on. In capture they follow the isolation
+       copies.
    * - ``pwr_req``
      - Held high, so the slices stay powered.
 
-Wait until your controller has raised ``pwr_ack`` before you shift the slice
-chains. The flops hold shifted data after shift, the power sequencer's
-included. To leave test mode, lower ``scan_en``, hold both resets low for at
-least their minimum lengths with both clocks running, lower ``test_mode`` and
-then release the resets. The core reset puts the sequencer in Off with
-isolation on. ``pwr_req`` then follows the request register again, which
-holds whatever shift left in it through the reset: a 1 falls at the third
-``clk_core`` edge after the resets, since ``pwr_ack`` is high.
+After a core reset the slices are off. Raise ``test_mode`` and wait until your
+controller has raised ``pwr_ack`` before you shift, because the slice chains
+give 0 until then. The flops hold shifted data after shift, the power
+sequencer's and the isolation copies' included. To leave test mode, lower
+``scan_en``, hold both resets low for at least their minimum lengths with both
+clocks running, lower ``test_mode`` and then release the resets. The core
+reset puts the sequencer in Off with isolation on at every copy. ``pwr_req``
+then follows the request register again, which holds whatever shift left in it
+through the reset: a 1 falls at the third ``clk_core`` edge after the resets,
+since ``pwr_ack`` is high.
 
 Only shift is constrained and verified. The block has no capture mode
 constraints, no test patterns beyond the shift check and no test
 compression.
+
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 lays the strip out again, so that it keeps the slice output
+clamps as the RTL draws them, and gives each slice its own clamp enable.
+
+- Each slice's 72 clamps have their own enable, driven by a copy of the
+  sequencer's isolation register next to them. Isolation rises and falls at
+  the same ``clk_core`` edges as in release 1.1.
+- In ``test_mode`` the clamps open only in scan shift with ``pwr_ack``
+  high. Release 1.1 opened them as soon as ``test_mode`` rose, before
+  ``VDD_SW`` had ramped. Your test program must raise ``pwr_ack``, that is
+  power the slices, before it shifts. In shift with ``pwr_ack`` low the
+  clamps follow the isolation copies, which then hold chain data, so never
+  shift with ``VDD_SW`` off.
+- A loss of ``VDD_SW`` leaves the slice outputs unclamped until the third
+  ``clk_core`` edge after ``pwr_ack`` falls, as in release 1.1 (see *Power
+  handshake*).
+- The UPF names four isolation strategies, one per slice, with the
+  isolation signals ``u_clamp0.enable`` to ``u_clamp3.enable``, in place of
+  ``iso_slice_outputs`` on ``clamp_enable``. Its domains, supplies and power
+  states are unchanged.
+- The mode ``slices_off`` holds isolation on at the four copies, and
+  ``scan_shift`` also holds ``pwr_ack`` at 1.
+
+No pin is added, removed or changed. The top is placed and routed again by
+the full flow, not by an ECO, so the pin positions of :doc:`pin_order` and
+every view of the strip (GDS, LEF, Liberty, netlist, SPEF, SDC and UPF) are
+written from the new layout. The slice keeps the layout of release 1.0,
+which its GDS digest checks.
 
 Changes in release 1.1
 ----------------------

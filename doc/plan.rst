@@ -105,9 +105,13 @@ Top level
      - The register map and commands of :doc:`interface`.
    * - Power sequencer
      - ``u_power`` (``xsp_power_seq``)
-     - Power states, the isolation register ``iso_q``, ``slice_rst``, the
-       slice clock gates ``u_slice_cg0`` to ``u_slice_cg3`` and the power
-       request register.
+     - Power states, the isolation register ``iso_q`` and its next state,
+       ``slice_rst``, the slice clock gates ``u_slice_cg0`` to
+       ``u_slice_cg3`` and the power request register.
+   * - Isolation copies
+     - ``u_iso0`` to ``u_iso3`` (``xsp_iso_copy``)
+     - A copy of the isolation register for each slice and the enable of
+       its clamps.
    * - Clamps
      - ``u_clamp0`` to ``u_clamp3`` (``xsp_clamp``)
      - One ``AND2x2_ASAP7_75t_R`` per slice output bit.
@@ -442,9 +446,10 @@ Power states
 The slices form one power domain on ``VDD_SW``, which the board regulator
 switches. The top, the channels and the clamps are on ``VDD``, which is always
 on, and ``VSS`` is shared. There is no power switch on the die. The UPF,
-``flow/power/xsp_top.upf`` (IEEE 1801), declares the two domains and their supplies, and names the clamps as the
-isolation of the outputs of the slice domain, with clamp value 0, placed in
-the parent and enabled by ``iso_q``. Both domains run at one voltage, so there
+``flow/power/xsp_top.upf`` (IEEE 1801), declares the two domains and their
+supplies, and names the clamps of each slice as the isolation of that
+slice's outputs, with clamp value 0, placed in the parent and controlled by
+the slice's own enable. Both domains run at one voltage, so there
 are no level shifters. Nothing is retained, because the slices hold only the
 state of the running sweep, and the snapshot lies in the top.
 
@@ -520,6 +525,15 @@ aborted, ``SNAP_VALID`` is cleared, waiting host reads are released, the
 request is dropped, ``PWR_LOST`` is set, and the sequencer goes to Off. You
 must write ``POWER_UP`` to use the slices again.
 
+A loss of ``VDD_SW`` without a power-down is seen only when ``pwr_ack``
+falls. The sequencer's register and the copies at the clamps set isolation
+at the third ``clk_core`` edge after the fall, two edges for the
+synchronizer and one for the register. Until that edge the slice outputs are
+not clamped, and the port registers can take floating ``rb_valid``,
+``rb_data`` and ``sts_`` values. From that edge on no snapshot written from
+them is marked valid, because the dump is aborted and ``SNAP_VALID`` is
+cleared, and ``PWR_LOST`` tells you of the loss.
+
 The power request register is cleared by neither reset, and its synchronizer
 into ``clk_reg`` has no reset either. It rises only while ``pwr_ack`` is seen
 low and falls only while ``pwr_ack`` is seen high, or after a loss. While
@@ -544,17 +558,47 @@ In ``test_mode`` an OR gate after the last synchronizer stage holds
 ``pwr_req`` high.
 
 The clamps are ordinary two-input AND gates of the kit, in the module
-``xsp_clamp``, and are kept through synthesis. Each slice has 72 outputs
-(``rb_valid``, ``rb_data``, three ``sts_`` bits and four ``scan_out`` bits),
-so there are 288 clamps. The second input of each clamp is the inverse of
-``iso_q``, forced high in ``test_mode``. The mode ``slices_off`` times the top
-with ``iso_q`` held high by case analysis, so no timing path leaves a slice.
-Note that the routed top of releases 1.0 and 1.1 does not keep them so: its
-timing repair merged 146 clamps into other gates and put buffers ahead of
-93 others (finding G7 of :doc:`design_review`). A clamp at each slice pin
-also puts ``clamp_enable`` on a path out to the outer slices and back within
-one cycle, so a layout that keeps them needs an enable that meets timing
-there.
+``xsp_clamp``. Each slice has 72 outputs (``rb_valid``, ``rb_data``, three
+``sts_`` bits and four ``scan_out`` bits), so there are 288 clamps. They are
+kept as the RTL draws them through synthesis and layout. Each slice output
+net has exactly one load, its clamp, with no buffer and no merged gate, and
+each clamp keeps its instance name and an AND2 cell. A cell on ``VDD`` with
+an input on a slice output would see that input float while ``VDD_SW`` is
+off. The routed top of releases 1.0 and 1.1 had such cells, because its
+timing repair merged 146 clamps into other gates and put buffers ahead of 93
+others (finding G7 of :doc:`design_review`).
+
+Each slice has its own copy of the isolation register, ``u_iso<n>.iso_q``,
+and its own enable ``clamp_enable[n]``, which reaches only the 72 clamps of
+that slice::
+
+   clamp_enable[n] = ~u_iso<n>.iso_q | (test_mode & scan_en & pwr_ack)
+
+Each copy takes the sequencer's isolation next state on its D pin, so it
+equals ``u_power.iso_q`` in every cycle, and isolation rises and falls at the
+edges given above. The copies have no reset of their own, because that next
+state is already set while the core reset is asserted. A single enable from
+the top region would not meet timing. The far clamps of ``u_slice3`` lie
+about 410 um from the sequencer, so the enable would arrive about 0.4 ns
+after the edge, no earlier than the slice data, on the paths into the port
+registers that hold the top's worst slack (``u_slice3`` ``rb_valid`` into
+``u_port3``, +14.8 ps in release 1.1). A copy sits in its slice's south band
+next to the clamps, so the long wire lies on its D side, which has the whole
+cycle.
+
+The term ``test_mode & scan_en & pwr_ack`` opens the clamps in scan shift
+while ``pwr_ack`` is high, that is while ``VDD_SW`` is on (see `Test`_). In
+capture the clamps follow the copies, which are scan flops, so both values of
+every clamp's enable pin can be tested. Note that in shift with ``pwr_ack``
+low the enables follow the copies too, which then hold chain data, so the
+test program must not shift while ``VDD_SW`` is off.
+
+The timing modes fix the enables by case analysis, without a timing
+exception. ``func`` holds ``test_mode`` at 0. ``slices_off`` holds
+``test_mode`` at 0 and the four copies at isolation (their QN pins at 0), so
+every clamp drives 0 and no timing path leaves a slice. ``scan_shift``
+holds ``test_mode``, ``scan_en`` and ``pwr_ack`` at 1, as the scan program
+drives them.
 
 The power-cycle simulation (``xsp_pcycle_tb``) runs this sequence in the
 four-state simulator on RTL and on the final netlist: an eight-frame sweep, a
@@ -595,13 +639,16 @@ runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` high. In
 - the clock gates pass the clock while ``scan_en`` is high,
 - the reset synchronizers are bypassed, so the reset pins act on the flops
   directly,
-- isolation is off, so the slice chains pass the clamps,
+- the clamps pass the slice outputs while ``scan_en`` and ``pwr_ack`` are
+  high, so the slice chains pass once ``VDD_SW`` is on, and in capture the
+  clamps follow the isolation copies,
 - ``pwr_req`` is held high, so shift never reaches the power controller and
   the slices stay powered.
 
-No chain ends on the first stage of a synchronizer. The scan shift simulation
-shifts a pattern through each chain and checks that ``pwr_req`` is high in
-each shift cycle.
+After a core reset the slices are off, so the test program must raise
+``test_mode`` and wait for ``pwr_ack`` before it shifts. No chain ends on the
+first stage of a synchronizer. The scan shift simulation shifts a pattern
+through each chain and checks that ``pwr_req`` is high in each shift cycle.
 
 Sizes and margins
 -----------------
@@ -876,12 +923,16 @@ front of each pin, and the floorplan leaves room for them.
 Only M7 lies above a slice, and M7 runs north and south, so no east-west bus
 can cross a slice. Two channels of at most 10 um run the length of the strip.
 The north channel carries the broadcast (``in_``, ``tw_``, ``ctl_``) and the
-clock trunk. The south channel holds the clamps beside each slice's output
-pins and carries the four readback buses to the top region. Both channels
-have standard-cell rows on the ``VDD`` grid. In the top region the sample
-capture, CORDIC, conditioning and window macro take the north half, and the
-dump adder, the snapshot macros, the register port and the power sequencer
-the south half.
+clock trunk. The south channel carries the four readback buses to the top
+region, and its band under each slice holds that slice's clamps and isolation
+copy. The floorplan script places each clamp in the row of the band nearest
+the slice, under the output pin that it takes, and fixes it there. Every
+repair keeps the clamps and their input nets as drawn, with no resizing,
+merging or buffering, so hold fixing on a path out of a slice goes after the
+clamp. Both channels have standard-cell rows on the ``VDD`` grid. In the top
+region the sample capture, CORDIC, conditioning and window macro take the
+north half, and the dump adder, the snapshot macros, the register port and the
+power sequencer the south half.
 
 A 10 um channel has 208 horizontal tracks on M4 (48 nm pitch) and 156 on M6
 (64 nm pitch), 364 in all, less what the M6 straps take. Beside an inner slice
@@ -1016,8 +1067,9 @@ whole sign-off runs, and :doc:`integration` tells how to use them.
        slice).
    * - UPF
      - ``xsp_top``
-     - The two power domains, their supplies and the isolation, as the
-       layout tool wrote it back after reading it into the routed strip.
+     - The two power domains, their supplies and the isolation of each
+       slice, as the layout tool wrote it back after reading it into the
+       routed strip.
    * - Pin order
      - ``xsp_top``
      - The pins of the north edge for the receiver front end and of the
