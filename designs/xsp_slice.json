@@ -43,6 +43,7 @@
       "rtl/top/xsp_dealer.sv",
       "rtl/top/xsp_dump.sv",
       "rtl/top/xsp_frame_timer.sv",
+      "rtl/top/xsp_iso_copy.sv",
       "rtl/top/xsp_power_seq.sv",
       "rtl/top/xsp_quarter_wave.sv",
       "rtl/top/xsp_reg_core.sv",

@@ -13,7 +13,7 @@ module xsp_power_seq
   input  logic power_down,
   input  logic twiddle_done,
 
-  output logic iso,
+  output logic iso_next,
   output logic slice_clock_enable,
   output logic slice_reset,
   output logic twiddle_enable,
@@ -41,6 +41,7 @@ module xsp_power_seq
 
   state_t      state_q;
   logic        iso_q;
+  logic        iso_d;
   logic        clock_enable_q;
   logic        slice_reset_q;
   logic        request_q;
@@ -87,17 +88,32 @@ module xsp_power_seq
     end
   end
 
+  // Isolation, set in reset and on a loss, lifted once the twiddles are loaded
+  // and set again at power-down. The copies at the clamps take this next state.
+  always_comb begin
+    iso_d = iso_q;
+    if (rst | lost) begin
+      iso_d = 1'b1;
+    end else if ((state_q == TWIDDLE_LOAD) & twiddle_done) begin
+      iso_d = 1'b0;
+    end else if ((state_q == SLICES_ON) & power_down) begin
+      iso_d = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    iso_q <= iso_d;
+  end
+
   // Power states
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= OFF;
-      iso_q <= 1'b1;
       clock_enable_q <= 1'b0;
       slice_reset_q <= 1'b1;
       count_q <= 5'd0;
     end else if (lost) begin
       state_q <= OFF;
-      iso_q <= 1'b1;
       clock_enable_q <= 1'b0;
       slice_reset_q <= 1'b1;
       count_q <= 5'd0;
@@ -140,14 +156,12 @@ module xsp_power_seq
         TWIDDLE_LOAD: begin
           if (twiddle_done) begin
             state_q <= SLICES_ON;
-            iso_q <= 1'b0;
           end
         end
 
         SLICES_ON: begin
           if (power_down) begin
             state_q <= DOWN_STOP;
-            iso_q <= 1'b1;
           end
         end
 
@@ -171,7 +185,7 @@ module xsp_power_seq
   end
 
   assign request = request_q;
-  assign iso = iso_q;
+  assign iso_next = iso_d;
   assign slice_clock_enable = clock_enable_q;
   assign slice_reset = slice_reset_q;
   assign twiddle_enable = (state_q == TWIDDLE_LOAD);

@@ -118,8 +118,9 @@ module xsp_top
 
   logic        power_request;
   logic        power_request_synced;
-  logic        iso;
-  logic        clamp_enable;
+  logic        iso_next;
+  logic        test_open;
+  logic [3:0]  clamp_enable;
   logic        slice_clock_enable;
   logic        slice_reset;
   logic        twiddle_enable;
@@ -500,7 +501,7 @@ module xsp_top
     .power_up(power_up),
     .power_down(power_down),
     .twiddle_done(twiddle_done),
-    .iso(iso),
+    .iso_next(iso_next),
     .slice_clock_enable(slice_clock_enable),
     .slice_reset(slice_reset),
     .twiddle_enable(twiddle_enable),
@@ -521,8 +522,9 @@ module xsp_top
 
   assign pwr_req = power_request_synced | test_mode;
 
-  // Isolation is off in test mode so that the slice chains pass
-  assign clamp_enable = ~iso | test_mode;
+  // Isolation opens in scan shift only while VDD_SW is up, so that the slice
+  // chains pass and a capture still sees the clamps follow the copies
+  assign test_open = test_mode & scan_en & pwr_ack;
 
   // Slice 0
   xsp_slice_port u_port0 (
@@ -592,8 +594,15 @@ module xsp_top
     .scan_out(slice0_scan_out)
   );
 
+  xsp_iso_copy u_iso0 (
+    .clk(clk_core),
+    .iso_next(iso_next),
+    .test_open(test_open),
+    .enable(clamp_enable[0])
+  );
+
   xsp_clamp u_clamp0 (
-    .enable(clamp_enable),
+    .enable(clamp_enable[0]),
     .rb_valid(slice0_rb_valid),
     .rb_data(slice0_rb_data),
     .sts_busy(slice0_sts_busy),
@@ -676,8 +685,15 @@ module xsp_top
     .scan_out(slice1_scan_out)
   );
 
+  xsp_iso_copy u_iso1 (
+    .clk(clk_core),
+    .iso_next(iso_next),
+    .test_open(test_open),
+    .enable(clamp_enable[1])
+  );
+
   xsp_clamp u_clamp1 (
-    .enable(clamp_enable),
+    .enable(clamp_enable[1]),
     .rb_valid(slice1_rb_valid),
     .rb_data(slice1_rb_data),
     .sts_busy(slice1_sts_busy),
@@ -760,8 +776,15 @@ module xsp_top
     .scan_out(slice2_scan_out)
   );
 
+  xsp_iso_copy u_iso2 (
+    .clk(clk_core),
+    .iso_next(iso_next),
+    .test_open(test_open),
+    .enable(clamp_enable[2])
+  );
+
   xsp_clamp u_clamp2 (
-    .enable(clamp_enable),
+    .enable(clamp_enable[2]),
     .rb_valid(slice2_rb_valid),
     .rb_data(slice2_rb_data),
     .sts_busy(slice2_sts_busy),
@@ -844,8 +867,15 @@ module xsp_top
     .scan_out(slice3_scan_out)
   );
 
+  xsp_iso_copy u_iso3 (
+    .clk(clk_core),
+    .iso_next(iso_next),
+    .test_open(test_open),
+    .enable(clamp_enable[3])
+  );
+
   xsp_clamp u_clamp3 (
-    .enable(clamp_enable),
+    .enable(clamp_enable[3]),
     .rb_valid(slice3_rb_valid),
     .rb_data(slice3_rb_data),
     .sts_busy(slice3_sts_busy),
