@@ -42,7 +42,7 @@ files+=(tb/models/*.v tb/xsp_bench_if.sv tb/xsp_tb.sv)
 # Build
 echo "Building xsp_tb from $rtl in $build"
 start=$(date +%s.%N)
-if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -Itb \
+if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -Itb +define+XSP_RTL_PROBES \
     --top-module xsp_tb -Mdir "$build/obj" -o xsp_tb "${files[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "Build failed, see $build/build.log"

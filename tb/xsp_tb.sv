@@ -6,6 +6,47 @@ module xsp_tb;
 
 `include "xsp_bench.svh"
 
+  // Isolation copies and clamp enables
+  // These probes name the copies and the enables inside the top, which a
+  // netlist does not have, so they are built only for runs on the RTL
+  // (tb/run_bench.sh defines XSP_RTL_PROBES). With them the host run also
+  // steps test_mode, scan_en and pwr_ack, which on a netlist would shift the
+  // scan chains.
+`ifdef XSP_RTL_PROBES
+
+  // Relay scan_en from the class at the falling edge, because Verilator schedules no logic on a
+  // module variable that a class method writes
+  logic scan_en_request = 1'b0;
+
+  always @(negedge clk_core)
+    scan_en <= scan_en_request;
+
+  // Compare at the rising edge of clk_core, where the flops still hold the last cycle's values and
+  // no pin moves, so the combinational enable is seen settled. The copies have no reset, so the
+  // checks start after the first edge that sees rst_core_n low, where the sequencer's reset acts.
+  logic       iso_checks = 1'b0;
+  wire  [3:0] iso_copies = {dut.u_iso3.iso_q, dut.u_iso2.iso_q, dut.u_iso1.iso_q, dut.u_iso0.iso_q};
+  wire        enable_expected = ~dut.u_power.iso_q | (test_mode & scan_en & pwr_ack);
+  wire  [3:0] iso_setting = {dut.u_power.iso_q, test_mode, scan_en, pwr_ack};
+  longint     iso_edges [16] = '{default: 0};
+
+  always @(posedge clk_core) begin
+    if (iso_checks) begin
+      for (int n = 0; n < 4; n++) begin
+        if (iso_copies[n] !== dut.u_power.iso_q)
+          fail($sformatf("slice %0d: u_iso%0d.iso_q %b, u_power.iso_q %b", n, n, iso_copies[n], dut.u_power.iso_q));
+        if (dut.clamp_enable[n] !== enable_expected)
+          fail($sformatf("slice %0d: clamp_enable %b, expected %b from iso_q %b, test_mode %b, scan_en %b, pwr_ack %b",
+                         n, dut.clamp_enable[n], enable_expected, dut.u_power.iso_q, test_mode, scan_en, pwr_ack));
+      end
+      iso_edges[iso_setting] <= iso_edges[iso_setting] + 1;
+    end
+    if (rst_core_n === 1'b0)
+      iso_checks <= 1'b1;
+  end
+
+`endif
+
   class xsp_tests extends xsp_bench;
 
     // Full-rate averaging with every slice busy, and the whole snapshot
@@ -872,7 +913,103 @@ module xsp_tb;
       if (pwr_req !== 1'b0)
         fail($sformatf("pwr_req %b after test_mode", pwr_req));
       pwr_enable = 1'b1;
+
+`ifdef XSP_RTL_PROBES
+      clamp_enables();
+`endif
     endtask
+
+`ifdef XSP_RTL_PROBES
+
+    // Move test_mode and scan_en at falling edges of clk_core
+    task drive_test_pins(input logic mode, input logic shift);
+      @(negedge clk_core);
+      bus.test_mode = mode;
+      scan_en_request = shift;
+      repeat (2) @(negedge clk_core);
+    endtask
+
+    task step_test_pins(input string where);
+      for (int setting = 0; setting < 4; setting++) begin
+        drive_test_pins(setting[1], setting[0]);
+        repeat (8) @(negedge clk_core);
+      end
+      drive_test_pins(1'b0, 1'b0);
+      note($sformatf("%s: test_mode and scan_en stepped", where));
+    endtask
+
+    // Clamp enables under every value of test_mode, scan_en and pwr_ack, with the slices off and on
+    task clamp_enables();
+      longint edges_before [16];
+      string counts;
+      int cycles;
+      edges_before = iso_edges;
+
+      // Slices off, pwr_ack low. The controller is frozen, because test_mode holds pwr_req high.
+      pwr_enable = 1'b0;
+      step_test_pins("slices off, pwr_ack low");
+
+      // Slices off, pwr_ack high: the controller answers the request that test_mode holds
+      drive_test_pins(1'b1, 1'b0);
+      pwr_enable = 1'b1;
+      cycles = 0;
+      while (pwr_ack !== 1'b1 && cycles < pwr_up_cycles + 64) begin
+        @(negedge clk_reg);
+        cycles++;
+      end
+      if (pwr_ack !== 1'b1)
+        fail("clamp phase: pwr_ack did not rise for test_mode");
+      pwr_enable = 1'b0;
+      step_test_pins("slices off, pwr_ack high");
+
+      // Let pwr_ack fall again with the slices still off
+      pwr_enable = 1'b1;
+      cycles = 0;
+      while (pwr_ack !== 1'b0 && cycles < pwr_down_cycles + 64) begin
+        @(negedge clk_reg);
+        cycles++;
+      end
+      if (pwr_ack !== 1'b0)
+        fail("clamp phase: pwr_ack did not fall after test_mode");
+      expect_idle(1'b0, "after test_mode with the slices off");
+
+      // Slices on, pwr_ack high
+      power_up("power-up for the clamp phase");
+      step_test_pins("slices on, pwr_ack high");
+
+      // Slices on, pwr_ack low: a loss under each value, seen until the sequencer isolates
+      for (int setting = 0; setting < 4; setting++) begin
+        drive_test_pins(setting[1], setting[0]);
+        power_loss();
+        set_sticky(STICKY_PWR_LOST);
+        snap_valid_expect = 1'b0;
+        drive_test_pins(1'b0, 1'b0);
+        expect_pwr_req_low(LOSS_REG_CYCLES, "loss in the clamp phase");
+        expect_idle(1'b0, "after a loss in the clamp phase");
+        clear_sticky();
+        power_up($sformatf("power-up after loss %0d in the clamp phase", setting));
+      end
+
+      // Every value of iso_q, test_mode, scan_en and pwr_ack must have met a clk_core edge
+      counts = "";
+      for (int i = 0; i < 16; i++) begin
+        counts = {counts, $sformatf(" %b:%0d", 4'(i), iso_edges[i] - edges_before[i])};
+        if (iso_edges[i] == edges_before[i])
+          fail($sformatf("clamp phase: no clk_core edge with iso_q %b, test_mode %b, scan_en %b, pwr_ack %b", i[3],
+                         i[2], i[1], i[0]));
+      end
+      note($sformatf("clamp phase: clk_core edges by iso_q, test_mode, scan_en, pwr_ack:%s", counts));
+
+      // A core reset clears what the open clock gates left behind, then a sweep must still run
+      core_reset(CORE_RESET_CYCLES, "reset after the clamp phase");
+      expect_status(ST_AFTER_RESET, 32'h0, "after the clamp phase");
+      check_reset_values(1'b1, "after the clamp phase");
+      wait (pwr_ack === 1'b0);
+      apply_config();
+      power_up("power-up after the clamp phase");
+      run_sweep(0, 2, 0, 16, "sweep after the clamp phase");
+    endtask
+`endif
 
     // Saturating cases, flags after power-down, and a maximum sweep aborted by a loss
     task test_saturate();

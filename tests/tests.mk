@@ -25,7 +25,7 @@ endef
 OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
               check-clamps check-xprop check-dump-loss
 OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
-             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test
+             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-iso-mutants
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -166,6 +166,11 @@ check-dump-loss-test:
 	@mkdir -p $(ISO)
 	$(call must_fail,check_dump_loss_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh dump-loss --from-loss \
 	  > $(ISO)/dump_loss_early.log || ! grep '^FAIL .u_port[0-3]\.' $(ISO)/dump_loss_early/flops.log)
+
+# The testbench's checks of the isolation copies and enables against mutants
+# of a copy's D pin and of the test term, on the RTL
+check-iso-mutants:
+	tests/top/iso_mutants.sh
 
 # All of them, each run whatever the others gave
 signoff-own:

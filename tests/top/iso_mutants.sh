@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# Isolation copy mutants
+
+set -u
+cd "$(dirname "$0")/../.."
+
+scratch=build/verif/iso_mutants
+top_line='  assign test_open = test_mode & scan_en & pwr_ack;'
+copy_line='    iso_q <= iso_next;'
+enable_line='  assign enable = ~iso_q | test_open;'
+
+# Check that the lines to mutate are in the RTL
+for pair in "rtl/top/xsp_top.sv|$top_line" "rtl/top/xsp_iso_copy.sv|$copy_line" \
+            "rtl/top/xsp_iso_copy.sv|$enable_line"; do
+  file=${pair%%|*}
+  line=${pair#*|}
+  if [ "$(grep -c -x -F -- "$line" "$file" 2>/dev/null)" != 1 ]; then
+    echo "Line '$line' not found once in $file"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Mutants: name, file under rtl/top and sed expression
+mutants=(
+  "no_test_mode|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= scan_en \& pwr_ack;/"
+  "no_scan_en|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= test_mode \& pwr_ack;/"
+  "no_pwr_ack|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= test_mode \& scan_en;/"
+  "or_test_mode|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= test_mode | scan_en \& pwr_ack;/"
+  "or_pwr_ack|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= test_mode \& scan_en | pwr_ack;/"
+  "or_all|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= test_mode | scan_en | pwr_ack;/"
+  "no_test_term|xsp_top.sv|s/= test_mode & scan_en & pwr_ack;/= 1'b0;/"
+  "copy_d_one|xsp_iso_copy.sv|s/iso_q <= iso_next;/iso_q <= 1'b1;/"
+  "copy_d_zero|xsp_iso_copy.sv|s/iso_q <= iso_next;/iso_q <= 1'b0;/"
+  "copy_d_late|xsp_top.sv|/xsp_iso_copy u_iso[0-3] (/,/);/s/\.iso_next(iso_next)/.iso_next(u_power.iso_q)/"
+  "copy2_d_late|xsp_top.sv|/xsp_iso_copy u_iso2 (/,/);/s/\.iso_next(iso_next)/.iso_next(u_power.iso_q)/"
+  "enable_no_test|xsp_iso_copy.sv|s/enable = ~iso_q | test_open;/enable = ~iso_q;/"
+  "enable_and|xsp_iso_copy.sv|s/enable = ~iso_q | test_open;/enable = ~iso_q \& test_open;/"
+)
+
+# Run the bench on one copy of the RTL, then drop its objects and keep the logs
+run_copy() {
+  local name=$1
+  BENCH_RTL=$scratch/$name/rtl BENCH_BUILD=$scratch/$name/bench tb/run_bench.sh > "$scratch/$name/bench.log" 2>&1
+  rm -rf "${scratch:?}/$name/bench/obj"
+}
+
+fresh_copy() {
+  local name=$1
+  rm -rf "${scratch:?}/$name"
+  mkdir -p "$scratch/$name"
+  cp -r rtl "$scratch/$name/rtl"
+}
+
+passed=0
+failed=0
+
+# Unmutated RTL
+echo "iso_mutants: bench on the unmutated RTL"
+fresh_copy unmutated
+run_copy unmutated
+result=$(tail -1 "$scratch/unmutated/bench.log")
+if echo "$result" | grep -q -E "^[1-9][0-9]* passed, 0 failed$"; then
+  printf "%-15s PASS  bench passes (%s)\n" unmutated "$result"
+  passed=$((passed + 1))
+else
+  printf "%-15s FAIL  bench fails on the unmutated RTL (%s), see %s\n" unmutated "$result" "$scratch/unmutated"
+  failed=$((failed + 1))
+fi
+
+# Each mutant must build and be failed by the isolation checks
+echo "iso_mutants: ${#mutants[@]} mutants, a bench build and its runs each"
+for entry in "${mutants[@]}"; do
+  name=${entry%%|*}
+  rest=${entry#*|}
+  file=${rest%%|*}
+  expression=${rest#*|}
+  fresh_copy "$name"
+  sed -i -e "$expression" "$scratch/$name/rtl/top/$file"
+  if cmp -s "rtl/top/$file" "$scratch/$name/rtl/top/$file"; then
+    printf "%-15s FAIL  sed left %s unchanged\n" "$name" "$file"
+    failed=$((failed + 1))
+    continue
+  fi
+  run_copy "$name"
+  log=$scratch/$name/bench.log
+  result=$(tail -1 "$log")
+  if ! grep -q "^Built in" "$log"; then
+    printf "%-15s FAIL  mutant did not build, see %s\n" "$name" "$log"
+    failed=$((failed + 1))
+    continue
+  fi
+  runs=$(grep -E "^[a-z_]+ +FAIL" "$log" | awk '{print $1}' | tr '\n' ' ')
+  first=$(grep -h -m1 -E "ERROR slice [0-3]: " "$scratch/$name"/bench/*.log 2>/dev/null | head -1 | sed 's/.*ERROR //')
+  if [ -n "$runs" ] && [ -n "$first" ]; then
+    printf "%-15s PASS  killed in %s(%s)\n" "$name" "$runs" "$first"
+    passed=$((passed + 1))
+  elif [ -n "$runs" ]; then
+    printf "%-15s FAIL  runs %sfailed, but not on the isolation checks\n" "$name" "$runs"
+    failed=$((failed + 1))
+  else
+    printf "%-15s FAIL  survived (%s)\n" "$name" "$result"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
