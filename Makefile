@@ -398,17 +398,21 @@ handoff-upf: handoff-inputs
 	@grep '^PASS' $(HANDOFF_LOGS)/upf.log
 
 # Tests of the power intent check: a domain element and an isolation signal
-# that the top lacks must each fail it, on a line that names them
+# that the top lacks, and a slice's strategy on another slice's enable, must
+# each fail it, on a line that names them
 UPF_BAD = $(HANDOFF_LOGS)/upf_bad
 
 handoff-upf-test: VERIF = $(HANDOFF_LOGS)
 handoff-upf-test: handoff-inputs
 	sed 's/u_slice3}/u_slice9}/' flow/power/xsp_top.upf > $(UPF_BAD)_element.upf
-	sed 's/-isolation_signal clamp_enable /-isolation_signal clamp_enable_missing /' flow/power/xsp_top.upf > $(UPF_BAD)_signal.upf
+	sed 's/-isolation_signal u_clamp2.enable /-isolation_signal u_clamp2.enable_missing /' flow/power/xsp_top.upf > $(UPF_BAD)_signal.upf
+	sed 's/-isolation_signal u_clamp1.enable /-isolation_signal u_clamp0.enable /' flow/power/xsp_top.upf > $(UPF_BAD)_swapped.upf
 	$(call must_fail,upf_element_test,$(call upf_check,$(UPF_BAD)_element.upf,$(UPF_BAD)_element_written.upf,$(UPF_BAD)_element.log) \
 	  || ! grep '^FAIL .*u_slice9' $(UPF_BAD)_element.log)
 	$(call must_fail,upf_signal_test,$(call upf_check,$(UPF_BAD)_signal.upf,$(UPF_BAD)_signal_written.upf,$(UPF_BAD)_signal.log) \
-	  || ! grep '^FAIL .*clamp_enable_missing' $(UPF_BAD)_signal.log)
+	  || ! grep '^FAIL .*u_clamp2\.enable_missing' $(UPF_BAD)_signal.log)
+	$(call must_fail,upf_swapped_test,$(call upf_check,$(UPF_BAD)_swapped.upf,$(UPF_BAD)_swapped_written.upf,$(UPF_BAD)_swapped.log) \
+	  || ! grep '^FAIL isolation iso_slice1_outputs: .*which u_clamp0\.enable does not reach' $(UPF_BAD)_swapped.log)
 
 # Slice output clamps in the routed netlist: each output drives its own clamp
 # alone, and each clamp's other input is clamp_enable

@@ -107,11 +107,17 @@ proc read_objects {file} {
   return $::recorded
 }
 
-proc option_value {options option} {
+# Give an option's words as one flat list, or joined. Joining the recorded
+# lists alone would keep the braces around a name such as clamp_enable[0].
+proc option_list {options option} {
   if {[dict exists $options $option]} {
-    return [join [dict get $options $option]]
+    return [concat {*}[dict get $options $option]]
   }
   return {}
+}
+
+proc option_value {options option} {
+  return [join [option_list $options $option]]
 }
 
 # Collect one object per name. Repeated commands add to its lists and
@@ -168,7 +174,7 @@ dict for {key options} $source_objects {
   incr checked
   switch $command {
     create_power_domain {
-      foreach element [concat [option_value $options -elements] [option_value $options -exclude_elements]] {
+      foreach element [concat [option_list $options -elements] [option_list $options -exclude_elements]] {
         if {$element ne "." && [$block findInst $element] eq "NULL"} {
           fail "power domain $name: no instance $element in [$block getName]"
         }
@@ -187,7 +193,7 @@ dict for {key options} $source_objects {
       }
     }
     connect_supply_net {
-      foreach port [option_value $options -ports] {
+      foreach port [option_list $options -ports] {
         set bterm [$block findBTerm $port]
         if {[regexp {^(.+)/([^/]+)$} $port -> inst_name pin_name]} {
           set inst [$block findInst $inst_name]
@@ -229,7 +235,7 @@ dict for {key options} $source_objects {
           fail "isolation $name: $option $net is no supply net of the UPF"
         }
       }
-      foreach element [concat [option_value $options -elements] [option_value $options -exclude_elements]] {
+      foreach element [concat [option_list $options -elements] [option_list $options -exclude_elements]] {
         if {[$block findInst $element] eq "NULL" && [$block findNet $element] eq "NULL"} {
           fail "isolation $name: no instance or net $element in [$block getName]"
         }
@@ -241,7 +247,7 @@ dict for {key options} $source_objects {
       }
     }
     create_pst {
-      foreach supply [option_value $options -supplies] {
+      foreach supply [option_list $options -supplies] {
         if {$supply ni $supply_ports && $supply ni $supply_nets} {
           fail "power state table $name: $supply is no supply port or net of the UPF"
         }
@@ -278,7 +284,7 @@ dict for {key options} $source_objects {
   if {$command ne "create_power_domain"} {
     continue
   }
-  foreach element [option_value $options -elements] {
+  foreach element [option_list $options -elements] {
     if {$element eq "."} {
       set scope_domain $name
     } else {
@@ -327,6 +333,148 @@ if {$wrong_pins > 10} {
   fail "[expr {$wrong_pins - 10}] more supply pins off their domain's supplies"
 }
 puts "$supply_pins supply pins checked against their domains, $wrong_pins wrong"
+
+# Check that each isolation strategy holds the outputs of its own elements.
+# Every element of an isolated domain must be named by one strategy, or fall to
+# one that names none, and every load of each of its outputs must be a cell
+# that the strategy's signal reaches, through buffers and inverters, on another
+# of its pins. A signal of another slice thus fails, although its name is found.
+proc signal_cells {net} {
+  set cells [dict create]
+  set seen [dict create]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+      if {$cell ne "" && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      } else {
+        dict lappend cells [$inst getName] [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $cells
+}
+
+# Trace each strategy's signal to the loads of its elements' outputs
+set domain_elements [dict create]
+dict for {element domain} $element_domain {
+  dict lappend domain_elements $domain $element
+}
+set isolated_domains {}
+set named_by [dict create]
+set domain_wide {}
+set outputs_checked 0
+set outputs_wrong 0
+dict for {key options} $source_objects {
+  lassign $key command name
+  if {$command ne "set_isolation"} {
+    continue
+  }
+  set domain [option_value $options -domain]
+  lappend isolated_domains $domain
+  set elements [option_list $options -elements]
+  if {![llength $elements]} {
+    lappend domain_wide $domain
+    if {![dict exists $domain_elements $domain]} {
+      fail "isolation $name: $domain has no instances whose outputs could be checked"
+      continue
+    }
+    set elements [dict get $domain_elements $domain]
+  } else {
+    foreach element $elements {
+      dict lappend named_by $element $name
+      if {![dict exists $element_domain $element] || [dict get $element_domain $element] ne $domain} {
+        fail "isolation $name: $element is no element of $domain"
+      }
+    }
+  }
+  set applies_to [option_value $options -applies_to]
+  if {$applies_to ne "outputs"} {
+    fail "isolation $name: only -applies_to outputs is checked"
+    continue
+  }
+
+  # A signal that the top lacks has failed above
+  set signal [option_value $options -isolation_signal]
+  set net [$block findNet $signal]
+  if {$net eq "NULL" && [$block findBTerm $signal] ne "NULL"} {
+    set net [[$block findBTerm $signal] getNet]
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set cells [signal_cells $net]
+
+  # Compare every load of each output with the cells that the signal reaches
+  set wrong 0
+  foreach element $elements {
+    set inst [$block findInst $element]
+    if {$inst eq "NULL"} {
+      fail "isolation $name: $element is no instance, so its outputs go unchecked"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr outputs_checked
+      set output_net [$iterm getNet]
+      set loose {}
+      foreach load [$output_net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} {
+          continue
+        }
+        set load_name [[$load getInst] getName]
+        set load_pin [[$load getMTerm] getName]
+        set reached [expr {[dict exists $cells $load_name] ? [dict get $cells $load_name] : {}}]
+        if {![llength [lsearch -all -inline -not -exact $reached $load_pin]]} {
+          lappend loose "$load_name/$load_pin"
+        }
+      }
+      foreach bterm [$output_net getBTerms] {
+        lappend loose "port [$bterm getName]"
+      }
+      if {[llength $loose]} {
+        incr outputs_wrong
+        if {[incr wrong] <= 10} {
+          fail "isolation $name: $element/[[$iterm getMTerm] getName] drives [join $loose {, }], which $signal does not reach"
+        }
+      }
+    }
+  }
+  if {$wrong > 10} {
+    fail "isolation $name: [expr {$wrong - 10}] more outputs that $signal does not reach"
+  }
+}
+# Find elements that no strategy or two strategies cover
+foreach domain [lsort -unique $isolated_domains] {
+  if {![dict exists $domain_elements $domain]} {
+    continue
+  }
+  foreach element [dict get $domain_elements $domain] {
+    set strategies [expr {[dict exists $named_by $element] ? [dict get $named_by $element] : {}}]
+    if {[llength $strategies] > 1} {
+      fail "isolation of $domain: $element is named by [llength $strategies] strategies ([join $strategies {, }])"
+    } elseif {![llength $strategies] && $domain ni $domain_wide} {
+      fail "isolation of $domain: no strategy covers $element"
+    }
+  }
+}
+puts "$outputs_checked outputs of isolated elements checked against their signals, $outputs_wrong wrong"
 
 # Compare the written copy with the source, object by object
 if {[file exists $out_upf] && !$read_status && !$write_status} {

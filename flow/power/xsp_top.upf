@@ -23,12 +23,22 @@ set_domain_supply_net PD_SLICES -primary_power_net VDD_SW -primary_ground_net VS
 
 # Isolation of every slice output to 0
 # The clamps are the AND gates of u_clamp0 to u_clamp3 in the RTL, on VDD in
-# the top. Their common enable, clamp_enable, is low while the sequencer's
-# isolation register is set and test_mode is low. No cells are to be inserted
-# for this strategy.
-set_isolation iso_slice_outputs -domain PD_SLICES -applies_to outputs \
+# the top. Each slice has its own enable, low while that slice's copy of the
+# isolation register is set and scan shift has not opened the clamps. The
+# netlist names it u_clamp<n>.enable. No cells are to be inserted for these
+# strategies.
+set_isolation iso_slice0_outputs -domain PD_SLICES -elements {u_slice0} -applies_to outputs \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
-  -isolation_signal clamp_enable -isolation_sense low -location parent
+  -isolation_signal u_clamp0.enable -isolation_sense low -location parent
+set_isolation iso_slice1_outputs -domain PD_SLICES -elements {u_slice1} -applies_to outputs \
+  -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal u_clamp1.enable -isolation_sense low -location parent
+set_isolation iso_slice2_outputs -domain PD_SLICES -elements {u_slice2} -applies_to outputs \
+  -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal u_clamp2.enable -isolation_sense low -location parent
+set_isolation iso_slice3_outputs -domain PD_SLICES -elements {u_slice3} -applies_to outputs \
+  -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal u_clamp3.enable -isolation_sense low -location parent
 
 # Power states
 add_port_state VDD -state {on 0.63}

@@ -11,9 +11,10 @@ source [file join [file dirname [info script]] clocks.tcl]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold isolation on, so that every clamp drives 0 and no path leaves a slice
-# The flop of iso_q has only the inverted output QN, which is 0 while isolation is on.
-set_case_analysis 0 [get_pins {u_power.iso_q$*/QN}]
+# Hold isolation on at every slice's copy, so that every clamp drives 0 and no
+# path leaves a slice. A copy's flop has only the inverted output QN, which is 0
+# while isolation is on.
+set_case_analysis 0 [get_pins {u_iso*.iso_q$*/QN}]
 
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] crossings.tcl]
