@@ -43,6 +43,9 @@ export TOP_PORT_ROWS = 12
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+# Each clamp is placed under its slice pin once the taps are in, and kept with
+# its input net through every repair.
+export POST_TAPCELL_TCL = $(TOP_FLOW)/clamps.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 0.54

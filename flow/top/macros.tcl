@@ -153,10 +153,11 @@ foreach slice {0 1 2 3} {
     }
   }
 
-  # Add the clamps, and the registers that take the clamped outputs
+  # Add the clamps, the slice's isolation copy, and the registers that take the
+  # clamped outputs
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match "u_clamp$slice.*" $name]} {
+    if {[string match "u_clamp$slice.*" $name] || [string match "u_iso$slice.*" $name]} {
       add_member $south $inst
     }
   }

@@ -25,7 +25,8 @@ TOP_LATE_FLOW_MAKE = $(TOP_FLOW_MAKE) CORNERS="$(TOP_CORNERS)"
 TOP_BUILT_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(TOP_SDC))
 TOP_SLICE_GDS = $(wildcard $(SLICE)/6_final.gds)
 
-.PHONY: top-synth top-floorplan top-place top-picture top-sources top-cts top-grt top-route top-final top-route-picture
+.PHONY: top-synth top-floorplan top-place top-picture top-sources top-cts top-grt top-route top-final top-route-picture \
+        top-band-picture
 top-synth: $(TOP_BUILD)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb top-picture
@@ -33,8 +34,9 @@ top-picture: $(TOP_BUILD)/xsp_top_place.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.gds top-route-picture
+top-final: $(TOP_BUILD)/6_final.gds top-route-picture top-band-picture
 top-route-picture: $(TOP_BUILD)/xsp_top_route.png
+top-band-picture: $(TOP_BUILD)/xsp_top_band.png
 top-sources: signoff/xsp_top.sources.toml
 
 # Every step of the top runs on four threads
@@ -48,7 +50,7 @@ $(TOP_BUILD)/synth.stamp: FORCE
 
 $(TOP_BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/synth.stamp $(TOP_SLICE_VIEWS) flow/top/config.mk \
-	  flow/slice/scan_swap.tcl $(addprefix flow/top/,strip.tcl die.tcl pins.tcl macros.tcl pdn.tcl),$(TOP_THREADS))
+	  flow/slice/scan_swap.tcl $(addprefix flow/top/,strip.tcl die.tcl pins.tcl macros.tcl clamps.tcl pdn.tcl),$(TOP_THREADS))
 
 $(TOP_BUILD)/place.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl),)
@@ -150,6 +152,15 @@ $(TOP_BUILD)/xsp_top_route.png: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/route_pict
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.3 LEF_FILES="$(TOP_PICTURE_LEFS)" \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/route_picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/route_picture.log; exit 1; }
+
+# The south band of u_slice1 around its isolation copy, with the clamps and
+# the copy marked
+$(TOP_BUILD)/xsp_top_band.png: $(TOP_BUILD)/6_final.gds flow/top/band_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.02 BAND_SLICE=1 BAND_WIDTH=40 \
+	  LEF_FILES="$(TOP_PICTURE_LEFS)" openroad -gui -no_init flow/top/band_picture.tcl > $(TOP_BUILD)/logs/band_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/band_picture.log; exit 1; }
+	@grep -h '^Marked' $(TOP_BUILD)/logs/band_picture.log
+	@test -s $@ || { echo "FAIL no picture $@"; exit 1; }
 
 # Sign-off power sources under the bumps, from the floorplan's M9 straps. The file is
 # kept in signoff/ for the configuration to include, and is rewritten with the grid.

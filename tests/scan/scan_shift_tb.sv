@@ -21,7 +21,8 @@ module scan_shift_tb;
   wire               reg_ack;
   wire  [31:0]       reg_rdata;
   wire               pwr_req;
-  logic              pwr_ack = 1'b0;
+  // The test program raises pwr_ack before it shifts, which opens the clamps
+  logic              pwr_ack = 1'b1;
   logic              test_mode = 1'b1;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
