@@ -15,7 +15,7 @@ BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 TIMED := /usr/bin/time -f 'Elapsed %e s'
 
 .PHONY: all slice top FORCE
-all: slice top eco
+all: slice top
 
 FORCE:
 
@@ -262,12 +262,10 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 
 # The top's final layout, which sign-off, the project's own scripts and the
-# hand-off read. Release 1.1 is the ECO of the routed 1.0 top.
-TOP_FINAL := $(ECO)
+# hand-off read
+TOP_FINAL := $(TOP_BUILD)
 export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
-
-# The ECO keeps the 1.0 top's scan chains, whose lengths its placement logged
-export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R10_TOP))/logs
+export TOP_SCAN_LOGS := $(TOP_FINAL_DIR)/logs
 
 # The top's synthesis and floorplan read the slice's views. The views are built
 # before the top's stamps are taken, and those stamps hash the views' content.
@@ -415,7 +413,7 @@ handoff-upf-test: handoff-inputs
 	  || ! grep '^FAIL isolation iso_slice1_outputs: .*which u_clamp0\.enable does not reach' $(UPF_BAD)_swapped.log)
 
 # Slice output clamps in the routed netlist: each output drives its own clamp
-# alone, and each clamp's other input is clamp_enable
+# alone, and each clamp's other input is its own slice's enable
 CHECK_CLAMPS = python3 flow/handoff/check_clamps.py
 
 define clamp_check
@@ -431,7 +429,7 @@ handoff-clamps: handoff-inputs
 # Tests of the clamp check: a second load on a slice output, and a clamp's B
 # pin on another net, must each fail it, on a line that names them
 handoff-clamps-test: VERIF = $(HANDOFF_LOGS)
-handoff-clamps-test: handoff-inputs
+handoff-clamps-test: handoff-inputs check-clamps-test
 	awk '/^endmodule/ { print " BUFx2_ASAP7_75t_R extra_load (.A(\\u_clamp1.scan_out[3] ), .Y(extra_load_out));" } { print }' \
 	  $(TOP_FINAL)/6_final.v > $(HANDOFF_LOGS)/clamps_extra_load.v
 	awk '/u_clamp1\.u_and_71 / { clamp = 1 } clamp && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(test_mode)"); clamp = 0 } { print }' \
@@ -515,7 +513,7 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 # The whole sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
 .PHONY: signoff ram-views
-signoff: slice eco top-sources ram-views
+signoff: slice slice-digest-check top ram-views
 	tests/run_signoff.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit

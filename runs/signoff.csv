@@ -17,16 +17,16 @@ xsp_slice,wire_length_um,158647
 xsp_top,bench_busy_from_ns,11945
 xsp_top,bench_busy_to_ns,32329
 xsp_top,bench_frame_cycles,2893
-xsp_top,cell_area_um2,3944.08
+xsp_top,cell_area_um2,3812.52
 xsp_top,core_area_um2,113901
 xsp_top,die_area_um2,114348
-xsp_top,excepted_endpoints,2205
-xsp_top,exceptions,22
+xsp_top,excepted_endpoints,2212
+xsp_top,exceptions,23
 xsp_top,hold_slack_ns,0.010891
 xsp_top,max_delays_ns,26
 xsp_top,period_ns,1
 xsp_top,power_mw,120.073
 xsp_top,setup_slack_ns,0.011114
-xsp_top,synth_cells,17887
+xsp_top,synth_cells,17200
 xsp_top,timed_endpoints,29273
 xsp_top,wire_length_um,319468

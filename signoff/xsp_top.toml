@@ -2,29 +2,12 @@ include = ["signoff/xsp_top.limits.toml", "signoff/xsp_top.crossings.toml", "sig
 design = "designs/xsp_top.json"
 patience = 3
 
-# Release 1.1: an ECO of the routed 1.0 top, with the new RTL's synthesis
+# Release 1.2: the top laid out again by the full flow, so that every slice
+# output keeps its own clamp. A new placement has no frozen start to compare.
 [files]
 synth = "build/xsp_top/1_synth.v"
-def = "build/xsp_top_eco/6_final.def"
-gds = "build/xsp_top_eco/6_final.gds"
-
-# The ECO replaces the next-state gates of the power request register, so
-# that the register holds its value while the core reset is asserted. Every
-# other cell, wire of an unchanged net, pin and clock tree cell stays as in
-# the routed 1.0 top, rebuilt from its commit.
-[frozen]
-start = "build/release-1.0/build/xsp_top/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# The gates that the ECO removes: the 1.0 next state of u_power.request_q,
-# whose every load lay inside that cone. The seven gates that it adds,
-# eco_req_cell_1 to _7, move no start cell and need no entry.
-except = [
-  "_32554_",  # AO32x1, removed with the cone
-  "_32556_",  # OA211x2, removed with the cone
-  "_32557_",  # INVx1, removed with the cone
-  "_32558_",  # AO32x1 driving D in 1.0, removed with the cone
-]
-reason = "release 1.1 holds the power request through the core reset; the request register's next-state gates are replaced and placed in free sites near it"
+def = "build/xsp_top/6_final.def"
+gds = "build/xsp_top/6_final.gds"
 
 # Modes
 [[mode]]
