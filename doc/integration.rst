@@ -797,10 +797,12 @@ clamps as the RTL draws them, and gives each slice its own clamp enable.
 - The mode ``slices_off`` holds isolation on at the four copies, and
   ``scan_shift`` also holds ``pwr_ack`` at 1.
 
-No pin is added, removed or changed. The top is placed and routed again by
-the full flow, not by an ECO, so the pin positions of :doc:`pin_order` and
-every view of the strip (GDS, LEF, Liberty, netlist, SPEF, SDC and UPF) are
-written from the new layout. The slice keeps the layout of release 1.0,
+No pin is added or removed, and every pin keeps its edge, layer and
+timing. The top is placed and routed again by the full flow, not by an ECO,
+so the pins of each edge were placed again too: their order and positions
+along the north and south edges changed, and :doc:`pin_order` gives the new
+ones for both neighbours. Every view of the strip (GDS, LEF, Liberty,
+netlist, SPEF, SDC and UPF) is written from the new layout. The slice keeps the layout of release 1.0,
 which its GDS digest checks.
 
 Changes in release 1.1

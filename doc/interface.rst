@@ -150,8 +150,9 @@ Top ports
 
 Scan bits 4s+3 to 4s are the four chains of slice ``u_slice<s>``, and bits
 19 to 16 are the top's chains, of which bit 19 holds the ``clk_reg`` flops.
-The slice chains pass their clamps in the top only in shift with
-``pwr_ack`` high, so they give 0 until the slices are powered. In the RTL
+The slice chains pass their clamps in the top in shift with ``pwr_ack``
+high. With ``pwr_ack`` low the clamps follow the isolation copies, which then
+hold chain data, so shift only with the slices powered. In the RTL
 ``scan_out`` is driven low and the chains are stitched after placement.
 
 Sample bus

@@ -200,6 +200,47 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um, 72.5%
+   * - :doc:`release_1_2` first placement
+     - top
+     - an edit of ``flow/top/clamps.tcl`` before ``717991c``, not committed
+     - placement; the 16 clamps that drive ``scan_out`` ports were left
+       unbuffered, 424 ps of slew at the clamp
+     - +11.8
+     - 0
+     -
+     -
+     -
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_2` placement
+     - top
+     - ``717991c``
+     - placement, a buffer after each clamp on a port
+     - +60.5
+     - 0
+     -
+     -
+     -
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_2` release 1.2
+     - slice
+     - ``9a4a7d8``, release 1.0's layout
+     - GDS, sign-off with the release bars
+     - +28.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.7%
+   * - :doc:`release_1_2` release 1.2
+     - top
+     - ``9a4a7d8``, full flow
+     - GDS, sign-off with the release bars
+     - +25.0
+     - 0
+     - +12.3
+     - 4 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 828.8 x 138.0 um, 72.4%
 
 Records
 -------
@@ -220,3 +261,4 @@ Records
    view_compare
    release
    release_1_1
+   release_1_2

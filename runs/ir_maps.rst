@@ -2,10 +2,10 @@ IR drop maps
 ============
 
 The maps show the static drop of every rail of both levels on the full-rate
-workload, from the ``ir`` checks of the release runs (release 1.1, the clean
-build of commit ``738c24d``, whose figures equal those of release 1.0 on the
-clean build of ``c0a7803``; the top's ``VDD`` and ``VSS`` maps differ from
-1.0's only by the ECO's seven gates). Static drop is linear in the load current, so
+workload, from the ``ir`` checks of the release runs (release 1.2, the clean
+build of commit ``9a4a7d8``; the slice's maps are those of releases 1.0 and
+1.1, and the top's were drawn again from its new layout). Static drop is
+linear in the load current, so
 each map at 1.25 times peak is the peak map with every drop multiplied by
 1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
 ``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
@@ -43,10 +43,10 @@ power estimates.
      - ``ir_xsp_slice_VSS_peak.png``, ``ir_xsp_slice_VSS_125.png``
    * - ``xsp_top``
      - ``VDD``
-     - 1.58%, 11.05 mV
-     - 1.97%, 13.82 mV
-     - North channel over ``u_slice0`` at x = 67.7 um, y = 131.2 um, at the
-       clock buffer ``clkbuf_leaf_116_clk_core``, in the port rows farthest
+     - 1.76%, 12.31 mV
+     - 2.20%, 15.38 mV
+     - North channel over ``u_slice0`` at x = 58.8 um, y = 131.2 um, at the
+       clock buffer ``clkbuf_leaf_150_clk_core``, in the port rows farthest
        from an M7 strap of ``VDD``
      - ``ir_xsp_top_VDD_peak.png``, ``ir_xsp_top_VDD_125.png``
    * - ``xsp_top``
@@ -58,9 +58,9 @@ power estimates.
      - ``ir_xsp_top_VDD_SW_peak.png``, ``ir_xsp_top_VDD_SW_125.png``
    * - ``xsp_top``
      - ``VSS``
-     - 1.56%, 10.90 mV
-     - 1.95%, 13.62 mV
-     - The same rows as ``VDD``, at x = 67.7 um, y = 131.5 um
+     - 1.75%, 12.25 mV
+     - 2.19%, 15.31 mV
+     - The same rows as ``VDD``, at x = 58.9 um, y = 131.5 um
      - ``ir_xsp_top_VSS_peak.png``, ``ir_xsp_top_VSS_125.png``
 
 At the top, ``VDD_SW`` reaches only the slices' pins, and sign-off reports one
@@ -68,8 +68,12 @@ voltage for each slice, so that map paints each slice outline in the colour
 of its pin voltage (7.55, 8.05, 8.52 and 8.97 mV at peak, west to east).
 
 The drops of the two levels add. With the slice's own drop added and scaled
-to 1.25 times peak, the rails reach 1.97% (``VDD``), 1.94% (``VDD_SW``) and
-2.29% (``VSS``) of the 3% limit (``make check-ir``). The top's ``VDD`` and
+to 1.25 times peak, the rails reach 2.20% (``VDD``), 1.94% (``VDD_SW``) and
+2.53% (``VSS``) of the 3% limit (``make check-ir``). In release 1.1 they were
+1.97%, 1.94% and 2.29%. The worst point is again a clock leaf buffer of the
+top in those rows, now at x = 58.8 um, at the same power (120.01 against
+120.06 mW), so the rise follows where the new tree put its leaf buffers. It
+was not traced further. The top's ``VDD`` and
 ``VSS`` rose from 1.45% and 1.44% in the build of commit ``c58ea79``, whose
 top was synthesized and placed before the slices' scan paths were timed.
 The strip's power is the same (120.06 against 120.07 mW), and the north
