@@ -41,7 +41,9 @@ export TOP_ASPECT = 6
 export TOP_PIN_CHANNEL = 12.096
 export TOP_PORT_ROWS = 12
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
-export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+# The pins keep release 1.2's places, which the pin order page gives the neighbors.
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export TOP_PIN_ORDER = $(abspath $(TOP_FLOW)/../../doc/pin_order.rst)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 # Each clamp is placed under its slice pin once the taps are in, and kept with
 # its input net through every repair.

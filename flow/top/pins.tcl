@@ -1,24 +1,29 @@
-# Pin sides
+# Pins from the committed pin order
 
 source [file join [file dirname [info script]] strip.tcl]
 
-# Samples enter on the north edge over the top region
-set north_pins [get_ports {smp_valid smp_data[*]}]
-set_io_pin_constraint -pin_names $north_pins -region top:$strip::region_x0-$strip::region_x1
-
-# The register port, power handshake, resets, test and scan pins leave on the south edge
-set south_pins {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {![string match smp_* $name] && $name ni {clk_core clk_reg}} {
-    lappend south_pins $port
+# Place every pin where the pin order page puts it, so that the neighbors' order
+# holds from release to release. The clocks keep their longer shapes.
+set page [open $::env(TOP_PIN_ORDER)]
+set placed 0
+foreach line [split [read $page] "\n"] {
+  if {![regexp {^\s+(north|south)\s+\d+\s+``([^`]+)``\s+(input|output)\s+(M\d+)\s+([0-9.]+)\s*$} $line \
+          -> edge pin direction layer x]} {
+    continue
   }
+  if {[get_ports $pin] eq ""} {
+    error "pin order: the top has no port $pin"
+  }
+  set y [expr {$edge eq "north" ? $strip::die_height : 0}]
+  set size [expr {$pin in {clk_core clk_reg} ? {0.024 0.2} : {0.024 0.084}}]
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  incr placed
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:$strip::region_x0-$strip::region_x1
+close $page
 
-# Each clock sits at the centre of its edge, half a strap pitch off the M5 supply pair
-set centre [strip::snap [expr {($strip::region_x0 + $strip::region_x1) / 2 + 1.08}]]
-place_pin -pin_name clk_core -layer M5 -location [list $centre $strip::die_height] \
-  -pin_size {0.024 0.2} -force_to_die_boundary
-place_pin -pin_name clk_reg -layer M5 -location [list $centre 0] \
-  -pin_size {0.024 0.2} -force_to_die_boundary
+# Every port must have its place on the page
+set ports [llength [get_ports *]]
+puts "Pins placed from the pin order: $placed of $ports"
+if {$placed != $ports} {
+  error "the pin order places $placed of $ports ports"
+}

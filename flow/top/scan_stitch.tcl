@@ -4,6 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reg_clock [[$block findBTerm clk_reg] getNet]
 
+# Place the cells once, without timing
+# The pins are fixed, so the flow has skipped its placement without pins.
+global_placement -density [place_density_with_lb_addon]
+
 # Collect the scan flops with their centres, by clock
 # The clk_reg flops make up chain 19 and the clk_core flops chains 16 to 18.
 set core_flops {}

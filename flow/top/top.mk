@@ -50,7 +50,8 @@ $(TOP_BUILD)/synth.stamp: FORCE
 
 $(TOP_BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/synth.stamp $(TOP_SLICE_VIEWS) flow/top/config.mk \
-	  flow/slice/scan_swap.tcl $(addprefix flow/top/,strip.tcl die.tcl pins.tcl macros.tcl clamps.tcl pdn.tcl),$(TOP_THREADS))
+	  flow/slice/scan_swap.tcl $(addprefix flow/top/,strip.tcl die.tcl pins.tcl macros.tcl clamps.tcl pdn.tcl) \
+	  doc/pin_order.rst,$(TOP_THREADS))
 
 $(TOP_BUILD)/place.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl),)
@@ -168,3 +169,4 @@ signoff/xsp_top.sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_source
 	ODB_FILE=$< SOURCES=$@ $(PNR_CMD) flow/top/power_sources.tcl > $(TOP_BUILD)/logs/power_sources.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
 	@grep -E 'bumps' $(TOP_BUILD)/logs/power_sources.log
+
