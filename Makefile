@@ -72,8 +72,8 @@ SLICE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_FLOW_VARS)
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views \
-        slice-check slice-picture slice-check-test slice-equiv
-slice: slice-final slice-views slice-check slice-picture
+        slice-check slice-picture slice-spare-picture slice-check-test slice-equiv
+slice: slice-final slice-views slice-check slice-picture slice-spare-picture
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
@@ -84,6 +84,7 @@ slice-final: $(SLICE)/6_final.gds
 slice-views: $(SLICE_VIEWS)/xsp_slice.lef
 slice-check: $(SLICE)/reports/floorplan_check.txt
 slice-picture: $(SLICE)/xsp_slice_place.png $(SLICE)/xsp_slice_route.png
+slice-spare-picture: $(SLICE)/xsp_slice_spares.png
 slice-equiv: $(SLICE)/reports/equiv.txt
 
 # Stage inputs
@@ -95,7 +96,8 @@ $(SLICE)/floorplan.stamp: FORCE
 	  $(addprefix flow/slice/,die.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl parasitics.tcl),$(PNR_THREADS))
 
 $(SLICE)/place.stamp: FORCE
-	$(call stamp,$(SLICE)/floorplan.stamp flow/slice/scan_stitch.tcl flow/slice/report_place.tcl,)
+	$(call stamp,$(SLICE)/floorplan.stamp flow/slice/scan_stitch.tcl flow/slice/report_place.tcl \
+	  $(wildcard flow/spares/*.tcl flow/spares/*.py flow/spares/*.txt),)
 
 $(SLICE)/cts.stamp: FORCE
 	$(call stamp,$(SLICE)/place.stamp $(SLICE_CONSTRAINTS) \
@@ -249,6 +251,13 @@ slice-check-test: $(SLICE)/3_place.odb
 $(SLICE)/xsp_slice_place.png: $(SLICE)/3_place.odb $(SLICE)/picture.stamp
 	$(SLICE_FLOW_MAKE) DEF_FILE=$(SLICE)/3_place.def PICTURE=$@ do-slice-picture \
 	  > $(SLICE)/logs/picture.log 2>&1 || { tail -20 $(SLICE)/logs/picture.log; exit 1; }
+
+# Spare clusters of the routed slice, each with the circle that it must serve
+SPARE_PICTURE = python3 flow/spares/picture.py
+$(SLICE)/xsp_slice_spares.png: $(SLICE)/6_final.odb flow/spares/picture.py flow/ir_map.py
+	$(SPARE_PICTURE) $(SLICE)/6_final.def $(SLICE)/spares.csv $@ \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,$(SLICE_VT),asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) \
+	  fakeram7_256x32.lef fakeram_256x64.lef) --radius $(shell sed -n 's/^export SPARE_RADIUS *= *//p' flow/slice/config.mk) --pixel 0.2
 
 $(SLICE)/xsp_slice_route.png: $(SLICE)/6_final.odb $(SLICE)/route_picture.stamp
 	$(SLICE_FLOW_MAKE) DEF_FILE=$(SLICE)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.2 do-slice-picture \

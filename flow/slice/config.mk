@@ -56,6 +56,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export SLICE_SCAN_CHAINS = 4
+
+# Spare clusters, made after the first global placement and before the scan
+# chains are stitched: one at the centroid of each control unit, and more until
+# every row lies within SPARE_RADIUS um of a cluster
+export SPARE_UNITS = sequencer=u_sequencer.* status=u_status.* load=u_load.* readback=u_readback.* \
+                     accumulate=u_accumulate.*
+export SPARE_RADIUS = 40
+export SPARE_MARGIN = 3
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/report_place.tcl
 
 # Corners

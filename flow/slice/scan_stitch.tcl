@@ -9,6 +9,9 @@ set chains $::env(SLICE_SCAN_CHAINS)
 # the flops have no place yet.
 global_placement -density [place_density_with_lb_addon]
 
+# Add the spare clusters, whose flops join the chains below
+source $::env(XSP_ROOT)/flow/spares/clusters.tcl
+
 # Collect the scan flops with their centres
 set flops {}
 foreach inst [$block getInsts] {

@@ -8,6 +8,9 @@ set reg_clock [[$block findBTerm clk_reg] getNet]
 # The pins are fixed, so the flow has skipped its placement without pins.
 global_placement -density [place_density_with_lb_addon]
 
+# Add the spare clusters, whose flops join the chains below
+source $::env(XSP_ROOT)/flow/spares/clusters.tcl
+
 # Collect the scan flops with their centres, by clock
 # The clk_reg flops make up chain 19 and the clk_core flops chains 16 to 18.
 set core_flops {}

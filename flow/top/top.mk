@@ -26,7 +26,7 @@ TOP_BUILT_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(TOP_S
 TOP_SLICE_GDS = $(wildcard $(SLICE)/6_final.gds)
 
 .PHONY: top-synth top-floorplan top-place top-picture top-sources top-cts top-grt top-route top-final top-route-picture \
-        top-band-picture
+        top-band-picture top-spare-picture
 top-synth: $(TOP_BUILD)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb top-picture
@@ -34,7 +34,8 @@ top-picture: $(TOP_BUILD)/xsp_top_place.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.gds top-route-picture top-band-picture
+top-final: $(TOP_BUILD)/6_final.gds top-route-picture top-band-picture top-spare-picture
+top-spare-picture: $(TOP_BUILD)/xsp_top_spares.png
 top-route-picture: $(TOP_BUILD)/xsp_top_route.png
 top-band-picture: $(TOP_BUILD)/xsp_top_band.png
 top-sources: signoff/xsp_top.sources.toml
@@ -54,7 +55,8 @@ $(TOP_BUILD)/floorplan.stamp: FORCE
 	  doc/pin_order.rst,$(TOP_THREADS))
 
 $(TOP_BUILD)/place.stamp: FORCE
-	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl),)
+	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl) \
+	  $(wildcard flow/spares/*.tcl flow/spares/*.py flow/spares/*.txt),)
 
 $(TOP_BUILD)/picture.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/place.stamp flow/top/picture.tcl,)
@@ -170,3 +172,7 @@ signoff/xsp_top.sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_source
 	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
 	@grep -E 'bumps' $(TOP_BUILD)/logs/power_sources.log
 
+# Spare clusters of the routed top, each with the circle that it must serve
+$(TOP_BUILD)/xsp_top_spares.png: $(TOP_BUILD)/6_final.gds flow/spares/picture.py flow/ir_map.py
+	python3 flow/spares/picture.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/spares.csv $@ $(TOP_PICTURE_LEFS) \
+	  --radius $(shell sed -n 's/^export SPARE_RADIUS *= *//p' flow/top/config.mk) --pixel 0.5
