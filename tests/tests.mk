@@ -23,9 +23,9 @@ define must_fail
 endef
 
 OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
-              check-clamps check-xprop check-dump-loss
+              check-clamps check-xprop check-dump-loss check-spares
 OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
-             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-iso-mutants
+             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-iso-mutants check-spares-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -171,6 +171,32 @@ check-dump-loss-test:
 # of a copy's D pin and of the test term, on the RTL
 check-iso-mutants:
 	tests/top/iso_mutants.sh
+
+# Spare clusters of both levels against their records: the mix, the places,
+# tied inputs and open outputs, each spare flop on a chain and on its clock, and
+# the distance from every placed cell to a cluster (40 um in a slice, 60 um in the top)
+CHECK_SPARES = python3 tests/spares/check_spares.py
+SPARE_LEFS := $(UTIL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef
+SPARES = $(VERIF)/spares
+
+check-spares:
+	$(CHECK_SPARES) $(call newest_def,xsp_slice) build/xsp_slice flow/spares/mix.txt $(SPARE_LEFS) --radius 40
+	$(CHECK_SPARES) $(call newest_def,xsp_top) $(TOP_FINAL_DIR) flow/spares/mix.txt $(SPARE_LEFS) \
+	  $(SLICE_VIEWS)/xsp_slice.lef --radius 60
+
+# Its test: three bad copies of the slice's layout, one spare removed, one spare
+# input taken off its tie net and one spare moved, must each fail on a line that
+# names that spare
+# $(call spare_must_fail,KIND)
+spare_must_fail = $(call must_fail,check_spares_$(1),$(CHECK_SPARES) $(SPARES)/spare_$(1).def build/xsp_slice flow/spares/mix.txt \
+  $(SPARE_LEFS) --radius 40 > $(SPARES)/$(1).log || ! grep '^FAIL' $(SPARES)/$(1).log | grep -w $$(cat $(SPARES)/spare_$(1).name))
+
+check-spares-test:
+	@mkdir -p $(SPARES)
+	python3 tests/spares/make_bad_def.py $(call newest_def,xsp_slice) build/xsp_slice $(SPARES)
+	$(call spare_must_fail,removed)
+	$(call spare_must_fail,open)
+	$(call spare_must_fail,moved)
 
 # All of them, each run whatever the others gave
 signoff-own:
