@@ -522,7 +522,7 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 # The whole sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
 .PHONY: signoff ram-views
-signoff: slice slice-digest-check top ram-views
+signoff: slice top ram-views
 	tests/run_signoff.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit

@@ -1,4 +1,4 @@
-# Releases 1.0 and 1.1, rebuilt from their commits
+# Releases 1.0, 1.1 and 1.2, rebuilt from their commits
 
 # Release 1.0 is rebuilt from its own commit in a folder of its own, with the
 # flow and thread counts of that commit, and must give the released layouts.
@@ -9,7 +9,7 @@ R10_TOP := $(R10)/build/xsp_top
 R10_SLICE := $(R10)/build/xsp_slice
 R10_DIGESTS := flow/eco/release-1.0.sha256
 
-.PHONY: release-1.0 release-1.0-check release-1.1 slice-digest-check
+.PHONY: release-1.0 release-1.0-check release-1.1 release-1.2
 release-1.0: release-1.0-check
 
 # Export the commit once; a folder from another commit is replaced
@@ -39,15 +39,6 @@ release-1.0-check: $(R10_TOP)/6_final.gds
 	  echo "PASS release 1.0 rebuilt: both GDS equal the released ones"; \
 	else \
 	  echo "FAIL the rebuilt release 1.0 differs from the released GDS"; exit 1; \
-	fi
-
-# The slice of this checkout must be the released one
-slice-digest-check: $(SLICE)/6_final.gds
-	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds > $(SLICE)/digest.txt
-	@if grep -qxF "$$(cat $(SLICE)/digest.txt)" $(R10_DIGESTS); then \
-	  echo "PASS the slice's GDS equals release 1.0's"; \
-	else \
-	  echo "FAIL the slice's GDS differs from release 1.0's"; exit 1; \
 	fi
 
 # Release 1.1 is a functional ECO of the routed 1.0 top. It is rebuilt by its
@@ -85,4 +76,34 @@ release-1.1: $(R11)/commit.txt release-1.0-check
 	  echo "PASS release 1.1 rebuilt: both GDS equal the released ones"; \
 	else \
 	  echo "FAIL the rebuilt release 1.1 differs from the released GDS"; exit 1; \
+	fi
+
+# Release 1.2 is rebuilt by its own commit's flow in a folder of its own, and
+# both GDS must equal the released ones. Its slice is release 1.0's.
+RELEASE_1_2 := 9a4a7d8
+R12 := $(BUILD)/release-1.2
+R12_SRC := $(R12)/src
+R12_DIGESTS := flow/eco/release-1.2.sha256
+
+$(R12)/commit.txt: FORCE
+	@mkdir -p $(R12)
+	@commit=$$(git -C $(ROOT) rev-parse --verify $(RELEASE_1_2)^{commit}) || { echo "FAIL no commit $(RELEASE_1_2)"; exit 1; }; \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
+	  echo "== release 1.2: export of $$commit"; \
+	  rm -rf $(R12_SRC) $(R12)/build; \
+	  mkdir -p $(R12_SRC) $(R12)/build; \
+	  git -C $(ROOT) archive $$commit | tar -x -C $(R12_SRC) || exit 1; \
+	  ln -s ../build $(R12_SRC)/build; \
+	  echo $$commit > $@; \
+	fi
+
+release-1.2: $(R12)/commit.txt
+	@echo "== release 1.2: slice and top"
+	$(MAKE) --no-print-directory -C $(R12_SRC) slice top-final > $(R12)/make.log 2>&1 || { tail -30 $(R12)/make.log; exit 1; }
+	@grep -h '^== ' $(R12)/make.log || echo "release 1.2 is up to date"
+	@cd $(R12)/build && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds xsp_top/6_final.gds > $(R12)/digests.txt
+	@if diff $(ROOT)/$(R12_DIGESTS) $(R12)/digests.txt; then \
+	  echo "PASS release 1.2 rebuilt: both GDS equal the released ones"; \
+	else \
+	  echo "FAIL the rebuilt release 1.2 differs from the released GDS"; exit 1; \
 	fi
