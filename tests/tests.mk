@@ -55,6 +55,8 @@ check-scan:
 check-scan-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_scan_test,PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" tests/scan/run_scan.sh --cut)
+	$(call must_fail,check_scan_plain_test,SCAN_STAGE="$(SCAN_STAGE)" PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" \
+	  tests/scan/run_scan.sh --plain)
 
 # No control output unknown after reset, in four states, on the RTL
 check-reset4:

@@ -1,7 +1,9 @@
 # Scan flop swap
 
 # The reset synchronizer's flops (DFFASRHQNx1) stay as they are. SDFHx1 has
-# only QN, like DFFHQNx1, so the chains invert from flop to flop.
+# only QN, like DFFHQNx1, so the chains invert from flop to flop. Every drive
+# of DFFHQN is swapped, because the floorplan's timing repair runs ahead of
+# this script without the dont-use list and sizes some flops up.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,7 +12,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx1_ASAP7_75t_(.+)$} $master -> vt]} {
+  if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_(.+)$} $master -> vt]} {
     continue
   }
 

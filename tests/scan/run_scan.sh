@@ -5,11 +5,16 @@ set -u
 cd "$(dirname "$0")/../.."
 build=build/verif/scan
 mkdir -p "$build"
-# Cut one chain for the check's own test
+# Cut one chain, or leave one top flop unscanned, for the check's own tests
 cut=0
+plain=0
 if [ "${1:-}" = "--cut" ]; then
   cut=1
   build=build/verif/scan_cut
+  mkdir -p "$build"
+elif [ "${1:-}" = "--plain" ]; then
+  plain=1
+  build=build/verif/scan_plain
   mkdir -p "$build"
 fi
 
@@ -35,6 +40,25 @@ if [ "$cut" -eq 1 ]; then
   slice=$build/xsp_slice_cut.v
   echo "SI of the hundredth scan flop of the slice tied low"
 fi
+
+# Put a plain flop in place of the top's first scan flop
+if [ "$plain" -eq 1 ]; then
+  awk '/^ *SDFHx1_ASAP7_75t_R / && !done { sub(/SDFHx1_ASAP7_75t_R/, "DFFHQNx2_ASAP7_75t_R"); done = 1 } { print }' \
+    "$top" > "$build/xsp_top_plain.v"
+  top=$build/xsp_top_plain.v
+  echo "The top's first scan flop made a plain DFFHQNx2"
+fi
+
+# Full scan: every flop a scan flop but the two stages of each reset synchronizer
+for netlist in "$slice" "$top"; do
+  plain_flops=$(awk '$1 ~ /^(DFF|DHL|DLL|SDF)/ && $1 !~ /^SDFH/ &&
+                     !($1 ~ /^DFFASRHQNx1_/ && $2 ~ /^\\?u_rst_[a-z_]*sync\.u_stage[12]$/) { print $2 " (" $1 ")" }' "$netlist")
+  if [ -n "$plain_flops" ]; then
+    echo "$plain_flops" | head -5 | sed 's/^/FAIL plain flop /'
+    fail "$netlist has $(echo "$plain_flops" | wc -l) flops that are not scan flops"
+  fi
+  echo "PASS full scan: every flop of $netlist is a scan flop or a reset synchronizer stage"
+done
 
 # Chain lengths as the stitching reported them, checked against the flops in each netlist
 lengths=()
