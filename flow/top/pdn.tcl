@@ -31,6 +31,15 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 \
   -offset [strip::snap [expr {$strip::region_x0 + 2.16}]] \
   -number_of_straps [expr {int(($strip::region_width - 4.32) / 8.64)}] -nets {VDD VSS}
 
+# Take the channels' M8 straps down to their rows with a pair centred on each slice
+# The slices' grid cuts the pair back to the two channels, so it takes no M7
+# track over a slice. Without it the rows over u_slice0 and u_slice3 hang on
+# the M7 strap of the one gap beside them, up to 155 um away.
+foreach x $slice_x {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 \
+    -offset [strip::snap [expr {$x + $strip::slice_width / 2 - 0.672}]] -number_of_straps 1 -nets {VDD VSS}
+}
+
 # Lay the M8 and M9 mesh over the whole strip
 # Over a slice half of M9 goes to VDD_SW, a third to VSS and one strap in six
 # to VDD for the bumps of that supply. VSS has about twice as many bumps as
