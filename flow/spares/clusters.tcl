@@ -75,66 +75,6 @@ foreach box $boxes {
   }
 }
 
-# Sample the rows every 2 um along, every fourth row, for the coverage
-set samples [open $::env(RESULTS_DIR)/spare_samples.txt w]
-foreach row $rows {
-  set box [$row getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {(([$box yMin] - $::spare_row_base) / $::spare_row_height) % 4 != 0} {
-    continue
-  }
-  for {set x [expr {[$box xMin] + $dbu}]} {$x < [$box xMax]} {incr x [expr {2 * $dbu}]} {
-    puts $samples [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
-close $samples
-
-# Find each control unit's centroid from its cells
-set clusters {}
-foreach unit $::env(SPARE_UNITS) {
-  lassign [split $unit =] name pattern clock
-  if {$clock eq ""} {
-    set clock clk_core
-  }
-  set count 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isCore]} {
-      set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "spare unit $name: no cell matches $pattern"
-  }
-  lappend clusters [list $name $clock [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $pattern]
-  puts [format "Spare cluster %s at the centroid of %d cells of %s" $name $count $pattern]
-}
-
-# Spread further clusters until every row lies within reach of one
-# The margin allows for the cluster's own size and for cells that move after it.
-set reach [expr {$::env(SPARE_RADIUS) - $::env(SPARE_MARGIN)}]
-set fixed [open $::env(RESULTS_DIR)/spare_units.txt w]
-foreach cluster $clusters {
-  puts $fixed "[lindex $cluster 2] [lindex $cluster 3]"
-}
-close $fixed
-puts [exec python3 [file join $spare_dir cover.py] $::env(RESULTS_DIR)/spare_samples.txt \
-  $::env(RESULTS_DIR)/spare_units.txt $reach 4 $::env(RESULTS_DIR)/spare_spread.txt]
-set spread_file [open $::env(RESULTS_DIR)/spare_spread.txt]
-set index 0
-foreach line [split [string trim [read $spread_file]] "\n"] {
-  if {$line ne ""} {
-    lassign $line x y
-    lappend clusters [list spread$index clk_core $x $y {}]
-    incr index
-  }
-}
-close $spread_file
-
 # Find the free place nearest to a point for a master, row by row
 proc free_place {spans master x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -192,6 +132,78 @@ proc place_spare {block spans_name master name x y} {
   dict lappend spans $row [list $place_x [expr {$place_x + [$master getWidth]}]]
   return $inst
 }
+
+# Sample the rows every 2 um along, every fourth row, for the coverage
+set samples [open $::env(RESULTS_DIR)/spare_samples.txt w]
+foreach row $rows {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {(([$box yMin] - $::spare_row_base) / $::spare_row_height) % 4 != 0} {
+    continue
+  }
+  for {set x [expr {[$box xMin] + $dbu}]} {$x < [$box xMax]} {incr x [expr {2 * $dbu}]} {
+    puts $samples [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $samples
+
+# Find each control unit's centroid from its cells
+set clusters {}
+set held [expr {[info exists ::env(SPARE_HOLD)] ? $::env(SPARE_HOLD) : {}}]
+foreach unit $::env(SPARE_UNITS) {
+  lassign [split $unit =] name pattern clock
+  if {$clock eq ""} {
+    set clock clk_core
+  }
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isCore]} {
+      # Fix a held unit's cells where they stand, so that the cluster stays beside them
+      if {$name in $held} {
+        set box [$inst getBBox]
+        lassign [free_place $spans [$inst getMaster] [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]] row place_x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $place_x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        dict lappend spans $row [list $place_x [expr {$place_x + [[$inst getMaster] getWidth]}]]
+        puts "Spare cluster $name: [$inst getName] fixed at its place"
+      }
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spare unit $name: no cell matches $pattern"
+  }
+  lappend clusters [list $name $clock [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $pattern]
+  puts [format "Spare cluster %s at the centroid of %d cells of %s" $name $count $pattern]
+}
+
+# Spread further clusters until every row lies within reach of one
+# The margin allows for the cluster's own size and for cells that move after it.
+set reach [expr {$::env(SPARE_RADIUS) - $::env(SPARE_MARGIN)}]
+set fixed [open $::env(RESULTS_DIR)/spare_units.txt w]
+foreach cluster $clusters {
+  puts $fixed "[lindex $cluster 2] [lindex $cluster 3]"
+}
+close $fixed
+puts [exec python3 [file join $spare_dir cover.py] $::env(RESULTS_DIR)/spare_samples.txt \
+  $::env(RESULTS_DIR)/spare_units.txt $reach 4 $::env(RESULTS_DIR)/spare_spread.txt]
+set spread_file [open $::env(RESULTS_DIR)/spare_spread.txt]
+set index 0
+foreach line [split [string trim [read $spread_file]] "\n"] {
+  if {$line ne ""} {
+    lassign $line x y
+    lappend clusters [list spread$index clk_core $x $y {}]
+    incr index
+  }
+}
+close $spread_file
 
 # Build each cluster: its tie cell first, then the mix around it
 set scan_enable [[$block findBTerm scan_en] getNet]

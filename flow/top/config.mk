@@ -63,12 +63,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # Spare clusters, made before the chains are stitched: one at the centroid of each
 # control unit, one beside each slice's isolation copy in its south band, and more
 # until every row lies within SPARE_RADIUS um of a cluster. The register host's
-# spare flop is on clk_reg.
+# spare flop is on clk_reg. Each isolation copy is fixed where the first
+# placement put it, so that its band's cluster stays beside it.
 export XSP_ROOT = $(abspath $(TOP_FLOW)/../..)
 export SPARE_UNITS = power=u_power.* reg_core=u_reg_core.* reg_host=u_reg_host.*=clk_reg \
                      frame_timer=u_frame_timer.* dump=u_dump.* dealer=u_dealer.* twiddle=u_twiddle_loader.* \
                      condition=u_condition.* cordic=u_cordic.* \
                      band0=u_iso0.* band1=u_iso1.* band2=u_iso2.* band3=u_iso3.*
+export SPARE_HOLD = band0 band1 band2 band3
 export SPARE_RADIUS = 60
 export SPARE_MARGIN = 3
 
