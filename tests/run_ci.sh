@@ -55,6 +55,7 @@ step check-scan make -s check-scan
 step check-scan-test make -s check-scan-test
 step check-reset4 make -s check-reset4
 step check-layout make -s check-util check-channels check-slvt check-die check-die-test
+step check-spares make -s check-spares check-spares-test
 
 # Constraints and taps on each placed level
 step slice-early signoff_step signoff/xsp_slice.toml --early build/xsp_slice/3_place.def --out build/signoff/ci_slice_early
