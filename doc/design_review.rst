@@ -375,3 +375,82 @@ that change and of its checks. The fixes are part of :doc:`plan`,
      - ``check-clamps-test`` and ``check-xprop-test`` on a bad input made
        from the 1.2 netlist in every run, and the checks' failing lines on
        the 1.1 netlist, recorded in ``runs/release_1_2_checks_on_1_1.txt``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare-cell clusters to both levels with the function of
+release 1.2, so that release 1.4 can make two known fixes on them as a
+metal-only ECO. The table gives the failing cases of that plan. The fixes are
+part of :doc:`plan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Spare flops made after the scan stitch, with the clock tied low,
+       break full scan. As scan flops they lie on no chain, so the stitch
+       counts fall short. As plain flops they are unscanned. Made before the
+       stitch, an unclocked flop on a chain cuts it.
+     - serious
+     - The spare flop is an ordinary scan flop, made before the stitch,
+       clocked from its cluster's clock tree, D tied, and stitched into a
+       chain like any other flop.
+     - ``make check-scan``, which shifts through every chain of both final
+       netlists with the spares in and fails on any flop that is not a scan
+       flop, and ``make check-spares``, which finds every spare flop on a
+       chain and on its clock.
+   * - I2
+     - A loss of ``pwr_ack`` in mid-frame leaves a count in flight. The port
+       register takes a floating ``sts_busy`` at the first edge, the
+       candidate register the count or an unknown at the second, and the
+       value reaches ``FRAME_CYCLES`` by the fifth. Clearing only the
+       pending registers on the loss pulse, at the third edge, stops none of
+       it.
+     - moderate
+     - Release 1.4 clears every register of the frame timer, ``FRAME_CYCLES``
+       included, on the loss pulse (in the netlist, the timer's start loads
+       take start OR the loss pulse).
+     - Release 1.4: a sweep whose first frame is cut by a loss reads
+       ``FRAME_CYCLES`` as 0 after the next power-up, on the RTL and on the
+       final netlist with the slice outputs unknown. Release 1.3 only places
+       the spares for it.
+   * - I3
+     - With ``test_mode`` high and ``pwr_ack`` low, the enable
+       ``(~iso_copy | shift) & (pwr_ack | ~shift)`` opens all 72 clamps of a
+       slice in capture once a shift leaves a copy at 0, and pulses at each
+       edge of ``scan_en`` with the copy at 1.
+     - moderate
+     - Release 1.4 uses ``(~iso_copy[n] | shift) & (pwr_ack | ~test_mode)``,
+       which closes every clamp in test mode without ``pwr_ack`` and has no
+       term in both polarities of ``scan_en``.
+     - Release 1.4: a gate-level case with ``pwr_ack`` low and the slice
+       outputs unknown through a shift and a capture, and mutants of the new
+       term. Release 1.3 only places the spares for it.
+   * - I4
+     - Do-not-touch keeps a cell's master but not its place. Spares left
+       PLACED at a unit's centroid are moved by every detailed placement
+       after them, so a check that no spare moved fails on every build.
+     - minor
+     - Each spare goes on free legal sites near its cluster's place and is
+       set FIRM, as the clamps are.
+     - ``make check-spares`` compares each spare's place and orientation on
+       the final layout with the record that the spare script wrote, and
+       fails on a spare moved by three sites (``check-spares-test``).
+   * - I5
+     - A project check of the base layers would copy a sign-off check, and a
+       shape compare of M1 fails on a correct metal-only ECO, since each new
+       via on a spare pin adds an M1 pad and each freed tie via removes one.
+     - minor
+     - Release 1.4's top configuration takes the routed 1.3 database as its
+       ``[frozen]`` start and keeps ``base_layers``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree``. The project writes no
+       copy of that check.
+     - Release 1.4: the sign-off ``frozen`` check.
+

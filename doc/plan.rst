@@ -942,6 +942,99 @@ side (``in_valid``, the gated clock and four ``scan_in`` bits), about 138
 nets. The south channel carries the 72 outputs of both slices, 144 nets. Both
 use less than half of the tracks.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare cells, so that a logic fix after the base layers are
+made needs new metal masks only. The spares stand in clusters of one fixed
+mix. Each cluster has its own ``TIELOx1``, which ties every spare input, and
+every spare output is left open. The mix holds, with margin, every gate of the
+two fixes planned for release 1.4 at the place where each is needed, and the
+gates most ECOs ask for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - inversion at two drives, the ``test_mode`` inverter of the enable fix
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - buffering and delay at two drives
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 1 each
+     - two-input logic
+   * - ``OR2x2``
+     - 2
+     - the OR of start and the loss pulse in the frame timer, the
+       ``pwr_ack | ~test_mode`` term of the enable fix
+   * - ``AO21x1``
+     - 1
+     - AND-OR
+   * - ``OA21x2``
+     - 2, one of them LVT
+     - the OR-AND of the enable fix
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``AO22x1``
+     - 1
+     - 2:1 select (the kit has no multiplexer)
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1
+   * - ``SDFHx1``
+     - 1
+     - a register, clocked and on a scan chain
+   * - ``TIELOx1``
+     - 1
+     - the cluster's tie, not a spare
+
+The spares are RVT, like the bulk of the logic, because they leak about a
+tenth of what LVT cells do and most fixes land on paths with slack to spare.
+The frame timer's clear has at least 132 ps at SS. One OA21 of each cluster
+is LVT, because the enable fix replaces an LVT gate on a path with 114.5 ps
+in release 1.2, and an RVT OA21 there costs about 30 ps against 14 ps.
+
+A cluster stands at the centroid of each control unit. In the top these are
+the power sequencer, the register core on ``clk_core``, the register host on
+``clk_reg``, the frame timer, the dump, the dealer, the twiddle loader, the
+conditioning and the CORDIC, and there is one beside each slice's isolation
+copy in its south band. In a slice they are the sequencer, the status, the
+load, the readback and the accumulate control. More clusters are spread until
+no placed cell lies more than 60 um from a cluster in the top, or 40 um in a
+slice. The clusters are built after the first global placement and before the
+scan chains are stitched. Each isolation copy is fixed where that placement
+put it, so that its band's cluster and its enable gate stay beside it. Each spare goes on free sites nearest its cluster's
+place and is fixed there (FIRM), because detailed placement moves every
+placed cell. Every spare but the flop is do-not-touch. The spare flop is an
+ordinary member of full scan: it takes its cluster's clock from the tree, its
+D pin is tied, and the stitch puts it on a chain like any other flop. Spares
+in a slice are on ``VDD_SW`` and those in the top on ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of the placed cells, taps and fill aside
+   * - Slice
+     - 5 at units, 5 spread
+     - 170 (10 ties)
+     - 1.02% of 16,682
+   * - Top
+     - 13 at units and bands, 13 spread
+     - 442 (26 ties)
+     - 1.60% of 27,574
+
+The top's share is above 1%, because its cells lie along two channels of
+10 um that run the whole 829 um of the strip, and each channel needs a cluster
+about every 113 um to keep every cell within 60 um of one.
+
 Timing plan
 ~~~~~~~~~~~
 
