@@ -772,6 +772,34 @@ Only shift is constrained and verified. The block has no capture mode
 constraints, no test patterns beyond the shift check and no test
 compression.
 
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 adds spare cells to both levels and changes no function. The RTL
+is release 1.2's, and both final netlists are equivalent to it once the
+spares are set aside.
+
+- Each slice carries 10 clusters of spare cells (170 cells) on ``VDD_SW``,
+  and the strip 26 clusters (442 cells) on ``VDD``. Every spare input is tied
+  low by its cluster's ``TIELOx1``, and every spare output is open but the
+  spare flop's. The netlists, the GDS and the SPEF hold them, and the power
+  figures include their leakage.
+- Each cluster has one spare scan flop, clocked from the tree and stitched
+  into a chain, so the chains are longer. Release 1.2's strip also left 77
+  flops off the chains, which release 1.3 scans. The strip's chains 16 to 19
+  now hold 1,416, 1,417, 1,417 and 90 flops, and each slice chain 469.
+- Both levels are placed and routed again by the full flow, so their GDS
+  differ from release 1.2's. The strip's power grid gains one pair of M7
+  stubs in each channel over each slice, which joins the channel rows to
+  the M8 straps there.
+
+No pin is added, removed or moved. The strip's pins are placed from
+:doc:`pin_order`, which is release 1.2's page, so both neighbours keep the
+order and positions of release 1.2. The slice's pins are unchanged. Every view
+of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC and UPF) is written from
+the new layouts. The UPF is unchanged, since the spares of the strip are on
+the always-on supply and those of a slice inside its switched domain.
+
 Changes from release 1.1 to 1.2
 -------------------------------
 
@@ -835,8 +863,7 @@ layout tool's written copy.
 Figures and estimates
 ---------------------
 
-The figures below come from the release runs of release 1.1, and equal
-those of release 1.0.
+The figures below come from the sign-off runs of release 1.3.
 The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
 with a 10% derate, and their power is the specification's estimate. Every
 figure that rests on them, or on the slice's abstract in place of its
@@ -849,32 +876,31 @@ layout, is an estimate.
      - Value
      - Basis
    * - Setup at SS (0.63 V, 100 C)
-     - slice +28.0 ps, strip +14.8 ps, flat +8.7 ps
+     - slice +35.3 ps, strip +43.7 ps, flat +28.0 ps
      - Estimate on paths through RAMs. The strip's figure is timed with the
-       slice's Liberty view, the flat one across the hierarchy. The strip's
-       worst path runs from ``u_slice3``'s ``rb_valid`` into the top's
-       readback register.
+       slice's Liberty view, the flat one across the hierarchy.
    * - Hold at FF
-     - slice +7.5 ps, strip +11.6 ps, flat +8.8 ps
-     - as setup
+     - slice +3.8 ps, strip +13.7 ps, flat +3.9 ps
+     - as setup. The slice's worst hold is a scan link from a spare flop.
    * - Power on the workload
-     - 25.77 mW a slice, 120.06 mW in all
+     - 25.71 mW a slice, 119.85 mW in all
      - Estimate. RAMs at the specification's figures, switching activity
        from a simulation without delays, so glitch power is left out.
    * - Static IR drop at the measured peak, the strip's share of 2.0%
-     - ``VDD`` 1.58%, ``VDD_SW`` 1.28%, ``VSS`` 1.56%
+     - ``VDD`` 0.53%, ``VDD_SW`` 1.28%, ``VSS`` 1.22%
      - Estimate. Rests on the power above, and each slice draws its current
        from the middle of its supply pins.
    * - Static IR drop inside a slice, share of 0.4%
-     - 0.27% on ``VDD`` (the chip's ``VDD_SW``) and on ``VSS``
+     - 0.31% on ``VDD`` (the chip's ``VDD_SW``) and 0.26% on ``VSS``
      - Estimate, as above.
    * - Both levels added, at 1.25 times peak, limit 3%
-     - ``VDD`` 1.97%, ``VDD_SW`` 1.94%, ``VSS`` 2.29%
+     - ``VDD`` 0.66%, ``VDD_SW`` 1.99%, ``VSS`` 1.86%
      - Estimate, as above.
 
 The drop percentages are relative to 0.7 V. The run records *Release 1.0*,
-*Release 1.1* and *IR drop maps* give the reports and the maps, and *Slice views against
-flat timing* compares the slice's views with flat timing port by port.
+*Release 1.1*, *Release 1.3* and *IR drop maps* give the reports and the
+maps, and *Slice views against flat timing* compares the slice's views with
+flat timing port by port.
 
 What the block does not check or provide
 ----------------------------------------

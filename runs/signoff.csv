@@ -1,32 +1,32 @@
 name,figure,value
-xsp_slice,bench_busy_from_ns,11945
-xsp_slice,bench_busy_to_ns,32329
+xsp_slice,bench_busy_from_ns,11943
+xsp_slice,bench_busy_to_ns,32327
 xsp_slice,bench_frame_cycles,2893
-xsp_slice,cell_area_um2,2277.98
+xsp_slice,cell_area_um2,2301.34
 xsp_slice,core_area_um2,17828.3
 xsp_slice,die_area_um2,18120.4
 xsp_slice,excepted_endpoints,0
 xsp_slice,exceptions,4
-xsp_slice,hold_slack_ns,0.007496
+xsp_slice,hold_slack_ns,0.003804
 xsp_slice,period_ns,1
-xsp_slice,power_mw,25.7693
-xsp_slice,setup_slack_ns,0.027991
+xsp_slice,power_mw,25.7136
+xsp_slice,setup_slack_ns,0.035268
 xsp_slice,synth_cells,14186
-xsp_slice,timed_endpoints,9296
-xsp_slice,wire_length_um,158647
-xsp_top,bench_busy_from_ns,11945
-xsp_top,bench_busy_to_ns,32329
+xsp_slice,timed_endpoints,9316
+xsp_slice,wire_length_um,159060
+xsp_top,bench_busy_from_ns,11943
+xsp_top,bench_busy_to_ns,32327
 xsp_top,bench_frame_cycles,2893
-xsp_top,cell_area_um2,3812.52
+xsp_top,cell_area_um2,3842.09
 xsp_top,core_area_um2,113901
 xsp_top,die_area_um2,114348
 xsp_top,excepted_endpoints,2212
 xsp_top,exceptions,23
-xsp_top,hold_slack_ns,0.010891
+xsp_top,hold_slack_ns,0.013707
 xsp_top,max_delays_ns,26
 xsp_top,period_ns,1
-xsp_top,power_mw,120.073
-xsp_top,setup_slack_ns,0.011114
-xsp_top,synth_cells,17200
-xsp_top,timed_endpoints,29273
-xsp_top,wire_length_um,319468
+xsp_top,power_mw,119.845
+xsp_top,setup_slack_ns,0.043657
+xsp_top,synth_cells,17206
+xsp_top,timed_endpoints,29387
+xsp_top,wire_length_um,321631
