@@ -1029,7 +1029,7 @@ in a slice are on ``VDD_SW`` and those in the top on ``VDD``.
    * - Top
      - 13 at units and bands, 13 spread
      - 442 (26 ties)
-     - 1.60% of 27,574
+     - 1.59% of 27,712
 
 The top's share is above 1%, because its cells lie along two channels of
 10 um that run the whole 829 um of the strip, and each channel needs a cluster

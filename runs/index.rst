@@ -241,6 +241,59 @@ a run reaches global and detailed routing.
      - 4 tracks over the adjusted capacity, all with free tracks
      - 0
      - 828.8 x 138.0 um, 72.4%
+   * - :doc:`release_1_3` first spread
+     - top
+     - a spread before ``ad7698e``, not committed: the candidate covering
+       most points first, 28 clusters
+     - placement; the repair took the target as out of reach and stopped
+       early
+     - -131.4
+     - -4935.4
+     -
+     -
+     -
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_3` routed
+     - top
+     - ``ad7698e``
+     - GDS; the scan check found fewer scan flops than release 1.2 (plain
+       flops left by the swap)
+     - +15.7
+     - 0
+     - +12.8
+     - 0
+     - not run
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_3` held copies
+     - top
+     - ``4c309be``
+     - GDS; sign-off ``electrical`` failed, 41 scan enables at 354 ps
+     - +45.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_3` release 1.3
+     - slice
+     - ``491770e``, full flow
+     - GDS, sign-off with the release bars
+     - +35.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.8%
+   * - :doc:`release_1_3` release 1.3
+     - top
+     - ``491770e``, full flow
+     - GDS, sign-off with the release bars
+     - +43.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 828.8 x 138.0 um
 
 Records
 -------
@@ -262,3 +315,4 @@ Records
    release
    release_1_1
    release_1_2
+   release_1_3

@@ -2,10 +2,8 @@ IR drop maps
 ============
 
 The maps show the static drop of every rail of both levels on the full-rate
-workload, from the ``ir`` checks of the release runs (release 1.2, the clean
-build of commit ``9a4a7d8``; the slice's maps are those of releases 1.0 and
-1.1, and the top's were drawn again from its new layout). Static drop is
-linear in the load current, so
+workload, from the ``ir`` checks of the release runs (release 1.3, the clean
+build of commit ``491770e``). Static drop is linear in the load current, so
 each map at 1.25 times peak is the peak map with every drop multiplied by
 1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
 ``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
@@ -29,58 +27,52 @@ power estimates.
      - Maps
    * - ``xsp_slice``
      - ``VDD`` (the chip's ``VDD_SW``)
-     - 0.27%, 1.90 mV
-     - 0.34%, 2.38 mV
-     - North edge at x = 75.0 um, y = 117.5 um, at the clock buffer
-       ``clkbuf_leaf_19_clk_core``
+     - 0.31%, 2.18 mV
+     - 0.39%, 2.73 mV
+     - North edge at x = 75.0 um, y = 117.5 um, at the buffer
+       ``rebuffer1140``
      - ``ir_xsp_slice_VDD_peak.png``, ``ir_xsp_slice_VDD_125.png``
    * - ``xsp_slice``
      - ``VSS``
-     - 0.27%, 1.90 mV
-     - 0.34%, 2.38 mV
-     - North edge at x = 139.6 um, y = 116.6 um, at the clock buffer
-       ``clkbuf_leaf_11_clk_core``
+     - 0.26%, 1.85 mV
+     - 0.33%, 2.31 mV
+     - North edge at x = 107.1 um, y = 115.6 um, at the hold buffer
+       ``hold2218``
      - ``ir_xsp_slice_VSS_peak.png``, ``ir_xsp_slice_VSS_125.png``
    * - ``xsp_top``
      - ``VDD``
-     - 1.76%, 12.31 mV
-     - 2.20%, 15.38 mV
-     - North channel over ``u_slice0`` at x = 58.8 um, y = 131.2 um, at the
-       clock buffer ``clkbuf_leaf_150_clk_core``, in the port rows farthest
-       from an M7 strap of ``VDD``
+     - 0.53%, 3.69 mV
+     - 0.66%, 4.61 mV
+     - South channel under ``u_slice2`` at x = 546.0 um, y = 6.5 um, at the
+       buffer ``load_slew10404``
      - ``ir_xsp_top_VDD_peak.png``, ``ir_xsp_top_VDD_125.png``
    * - ``xsp_top``
      - ``VDD_SW``
-     - 1.28%, 8.97 mV
-     - 1.60%, 11.21 mV
+     - 1.28%, 8.95 mV
+     - 1.60%, 11.18 mV
      - The pins of ``u_slice3`` at x = 752.0 um, the slice farthest from its
        ``VDD_SW`` bumps
      - ``ir_xsp_top_VDD_SW_peak.png``, ``ir_xsp_top_VDD_SW_125.png``
    * - ``xsp_top``
      - ``VSS``
-     - 1.75%, 12.25 mV
-     - 2.19%, 15.31 mV
-     - The same rows as ``VDD``, at x = 58.9 um, y = 131.5 um
+     - 1.22%, 8.56 mV
+     - 1.53%, 10.69 mV
+     - The pins of ``u_slice1`` at x = 234.9 um
      - ``ir_xsp_top_VSS_peak.png``, ``ir_xsp_top_VSS_125.png``
 
 At the top, ``VDD_SW`` reaches only the slices' pins, and sign-off reports one
 voltage for each slice, so that map paints each slice outline in the colour
-of its pin voltage (7.55, 8.05, 8.52 and 8.97 mV at peak, west to east).
+of its pin voltage (7.53, 8.03, 8.50 and 8.95 mV at peak, west to east).
 
 The drops of the two levels add. With the slice's own drop added and scaled
-to 1.25 times peak, the rails reach 2.20% (``VDD``), 1.94% (``VDD_SW``) and
-2.53% (``VSS``) of the 3% limit (``make check-ir``). In release 1.1 they were
-1.97%, 1.94% and 2.29%. The worst point is again a clock leaf buffer of the
-top in those rows, now at x = 58.8 um, at the same power (120.01 against
-120.06 mW), so the rise follows where the new tree put its leaf buffers. It
-was not traced further. The top's ``VDD`` and
-``VSS`` rose from 1.45% and 1.44% in the build of commit ``c58ea79``, whose
-top was synthesized and placed before the slices' scan paths were timed.
-The strip's power is the same (120.06 against 120.07 mW), and the north
-channel over ``u_slice0`` holds about as many cells (679 against 674), so
-the rise comes from where its cells and clock buffers now lie. It was not
-traced further. :doc:`top_ir` gives the
-grid and the load behind these figures.
+to 1.25 times peak, the rails reach 0.66% (``VDD``), 1.99% (``VDD_SW``) and
+1.86% (``VSS``) of the 3% limit (``make check-ir``). In release 1.2 they were
+2.20%, 1.94% and 2.53%, with the worst ``VDD`` and ``VSS`` points at a clock
+leaf buffer in the north channel over ``u_slice0``. That point hung on the M7
+strap of the one gap beside the slice, up to 96 um away, and release 1.3's
+M7 stubs in the channels over each slice join those rows to the M8 straps
+above them (:doc:`release_1_3`). ``VSS`` is now bound by the slices' own
+pins. :doc:`top_ir` gives the grid and the load behind these figures.
 
 Slice
 -----
