@@ -46,7 +46,7 @@ The copy's QN already gives ``~iso_copy`` and a ``test_mode & scan_en`` net
 runs through every band, but no net carries ``~test_mode``, so the inverter
 is needed. The clear reaches 132 timer flops in five groups, and rewiring
 only the direct loads of ``start`` would leave 51 of them on the old
-function. The mix (:doc:`../doc/plan`, *Spare cells*) holds each patch in one
+function. The mix (the plan's *Spare cells*) holds each patch in one
 cluster with a spare OR2, OA21 and inverter left over. The timer's paths have
 at least 132 ps at SS, and the enable paths 114.5 ps in the worst band, where
 an RVT OA21 in place of the LVT enable gate costs about 30 ps, so one OA21 of
