@@ -151,8 +151,10 @@ Top ports
 Scan bits 4s+3 to 4s are the four chains of slice ``u_slice<s>``, and bits
 19 to 16 are the top's chains, of which bit 19 holds the ``clk_reg`` flops.
 The slice chains pass their clamps in the top in shift with ``pwr_ack``
-high. With ``pwr_ack`` low the clamps follow the isolation copies, which then
-hold chain data, so shift only with the slices powered. In the RTL
+high, and in capture each clamp follows its isolation copy, so both values of
+every enable can be tested. In ``test_mode`` with ``pwr_ack`` low every clamp
+is closed and drives 0, whatever the copies hold and in every cycle of shift
+and capture, so you can run the top's chains with ``VDD_SW`` off. In the RTL
 ``scan_out`` is driven low and the chains are stitched after placement.
 
 Sample bus
@@ -319,7 +321,8 @@ Bits not listed read as 0 and ignore writes.
      - The largest number of ``clk_core`` cycles, over the frames of the
        last sweep, from the cycle in which the top deals a frame's last
        beat to the cycle in which it sees that slice idle again. Cleared
-       at ``START``.
+       at ``START`` and by a loss of ``pwr_ack``. A power-down after
+       ``POWER_DOWN`` keeps it.
    * - 0x0010, 0x0011
      - ``A_NOM0``, ``A_NOM1``
      - RW
@@ -474,7 +477,9 @@ was 1 when the dump began.
      - The slices are isolated and reset at once, a running sweep or dump
        is aborted, ``SNAP_VALID`` is cleared, waiting host reads are
        released, ``pwr_req`` is dropped and ``PWR_LOST`` is set. The
-       slices are then off.
+       slices are then off. The frame timer is cleared with them:
+       ``SWEEP`` falls and ``FRAME_CYCLES`` reads 0, because a loss
+       invalidates every result of the sweep.
 
 Power handshake
 ---------------
@@ -547,6 +552,17 @@ Power-up, after ``POWER_UP``:
 Power-down, after ``POWER_DOWN``: raise isolation, stop the slice clocks,
 assert ``slice_rst``, drop ``pwr_req`` and wait for ``pwr_ack`` low.
 ``PWR_BUSY`` is set from the command to the last step.
+
+A loss of ``pwr_ack`` (a fall while the slices are powered, outside a
+power-down) acts at the third or fourth ``clk_core`` edge after the fall at
+the pin, as the first stage of its synchronizer takes the fall or misses it.
+Until that edge the slice outputs are not clamped, and the top's port
+registers may take unknown values from them. At that edge the isolation
+copies close the clamps, the dealer and the dump are aborted and the frame
+timer is cleared, so nothing taken in those edges reaches a register that you
+can read. ``FRAME_CYCLES`` then reads 0 until the next sweep, and ``SWEEP``
+is low. A power-down after ``POWER_DOWN``, in which ``pwr_ack`` falls after
+``pwr_req``, is not a loss: the sweep's ``FRAME_CYCLES`` stays for your read.
 
 Slice ports
 -----------

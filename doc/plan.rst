@@ -523,16 +523,35 @@ power-up until the request falls), the sequencer raises isolation and
 ``slice_rst`` and stops the slice clocks at once. A running sweep or dump is
 aborted, ``SNAP_VALID`` is cleared, waiting host reads are released, the
 request is dropped, ``PWR_LOST`` is set, and the sequencer goes to Off. You
-must write ``POWER_UP`` to use the slices again.
+must write ``POWER_UP`` to use the slices again. The frame timer is cleared
+at the same edge, so ``FRAME_CYCLES`` reads 0 and ``SWEEP`` falls, because a
+loss invalidates every result of the sweep. A power-down after
+``POWER_DOWN``, in which ``pwr_ack`` falls after the request, is not a loss
+and keeps the sweep's ``FRAME_CYCLES`` for your read.
 
 A loss of ``VDD_SW`` without a power-down is seen only when ``pwr_ack``
 falls. The sequencer's register and the copies at the clamps set isolation
-at the third ``clk_core`` edge after the fall, two edges for the
-synchronizer and one for the register. Until that edge the slice outputs are
+at the third or fourth ``clk_core`` edge after the fall: two edges for the
+synchronizer and one for the register, and one more when the first
+synchronizer stage misses the fall. Until that edge the slice outputs are
 not clamped, and the port registers can take floating ``rb_valid``,
-``rb_data`` and ``sts_`` values. From that edge on no snapshot written from
-them is marked valid, because the dump is aborted and ``SNAP_VALID`` is
-cleared, and ``PWR_LOST`` tells you of the loss.
+``rb_data`` and ``sts_`` values. The loss pulse acts at that edge on
+everything that could carry such a value into a result. The dump is aborted
+and ``SNAP_VALID`` is cleared, so no snapshot written from them is marked
+valid, and ``PWR_LOST`` tells you of the loss.
+
+The frame timer reads only one slice signal, ``sts_busy``, and only through
+its finish and record terms, which both need the slice's pending register.
+The loss clears the pending, candidate, pair and largest registers and
+``FRAME_CYCLES`` at the pulse's edge, so a count that ends at the loss, or an
+unknown taken in the unclamped edges, is dropped before it reaches
+``FRAME_CYCLES``. Clearing only the pending registers would not be enough,
+because a value already in the candidate register reaches ``FRAME_CYCLES``
+two edges later. The per-slice counts are left as they stand. They have no
+clear in any release, because a slice's frame end loads its count before the
+finish or record term can read it. In release 1.3 and before, the timer was
+cleared only by reset and ``START``, so a loss could leave a count of the
+aborted sweep, or an unknown, in ``FRAME_CYCLES`` until the next ``START``.
 
 The power request register is cleared by neither reset, and its synchronizer
 into ``clk_reg`` has no reset either. It rises only while ``pwr_ack`` is seen
@@ -572,7 +591,8 @@ Each slice has its own copy of the isolation register, ``u_iso<n>.iso_q``,
 and its own enable ``clamp_enable[n]``, which reaches only the 72 clamps of
 that slice::
 
-   clamp_enable[n] = ~u_iso<n>.iso_q | (test_mode & scan_en & pwr_ack)
+   old_enable[n]   = ~u_iso<n>.iso_q | (test_mode & scan_en & pwr_ack)
+   clamp_enable[n] = old_enable[n] & (pwr_ack | ~test_mode)
 
 Each copy takes the sequencer's isolation next state on its D pin, so it
 equals ``u_power.iso_q`` in every cycle, and isolation rises and falls at the
@@ -589,9 +609,17 @@ cycle.
 The term ``test_mode & scan_en & pwr_ack`` opens the clamps in scan shift
 while ``pwr_ack`` is high, that is while ``VDD_SW`` is on (see `Test`_). In
 capture the clamps follow the copies, which are scan flops, so both values of
-every clamp's enable pin can be tested. Note that in shift with ``pwr_ack``
-low the enables follow the copies too, which then hold chain data, so the
-test program must not shift while ``VDD_SW`` is off.
+every clamp's enable pin can be tested. The term ``pwr_ack | ~test_mode``
+closes every clamp in test mode while ``VDD_SW`` is off, in shift and in
+capture alike, whatever the copies hold. Without it, a copy at 0 after a
+shift would open all 72 clamps of its slice with the supply off, as it did
+in release 1.3 and before. The term gates the old enable rather than being
+folded into it, because the folded form ``(~iso_q | shift) & (pwr_ack |
+~test_mode)`` takes ``test_mode`` in both polarities and can pulse all 72
+clamps open at an edge of ``test_mode``. With ``pwr_ack`` low the old enable
+is ``~iso_q`` alone, so no path from ``test_mode`` or ``scan_en`` can open a
+clamp. In ``func`` and ``slices_off`` case analysis on ``test_mode`` leaves
+``~iso_q`` as before, with one more gate on the enable's path.
 
 The timing modes fix the enables by case analysis, without a timing
 exception. ``func`` holds ``test_mode`` at 0. ``slices_off`` holds
@@ -642,6 +670,7 @@ runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` high. In
 - the clamps pass the slice outputs while ``scan_en`` and ``pwr_ack`` are
   high, so the slice chains pass once ``VDD_SW`` is on, and in capture the
   clamps follow the isolation copies,
+- with ``pwr_ack`` low every clamp is closed, in shift and capture alike,
 - ``pwr_req`` is held high, so shift never reaches the power controller and
   the slices stay powered.
 

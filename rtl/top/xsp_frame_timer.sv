@@ -6,6 +6,7 @@ module xsp_frame_timer
   input  logic              clk,
   input  logic              rst,
   input  logic              start,
+  input  logic              loss,
 
   input  logic [SLICES-1:0] frame_end,
   input  logic [SLICES-1:0] busy,
@@ -27,13 +28,18 @@ module xsp_frame_timer
   logic [15:0]       pair_q [2];
   logic [15:0]       largest_q;
 
+  // A loss clears every register that is read before its next load, so that a
+  // count taken from unclamped slice outputs never reaches FRAME_CYCLES. The
+  // counts need no clear, because a frame end loads them before finish or
+  // record can read them.
+
   // Count each slice from its last beat to busy low
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     assign finish[s] = pending_q[s] & ~busy[s] & (count_q[s] >= 16'(BUSY_GUARD));
     assign record[s] = finish[s] | (pending_q[s] & frame_end[s]);
 
     always_ff @(posedge clk) begin
-      if (rst | start) begin
+      if (rst | start | loss) begin
         pending_q[s] <= 1'b0;
       end else if (frame_end[s]) begin
         pending_q[s] <= 1'b1;
@@ -51,7 +57,7 @@ module xsp_frame_timer
     end
 
     always_ff @(posedge clk) begin
-      if (rst | start) begin
+      if (rst | start | loss) begin
         candidate_q[s] <= 16'd0;
       end else if (record[s]) begin
         candidate_q[s] <= count_q[s];
@@ -65,7 +71,7 @@ module xsp_frame_timer
 
   // Keep the largest count of the sweep
   always_ff @(posedge clk) begin
-    if (rst | start) begin
+    if (rst | start | loss) begin
       pair_q[0] <= 16'd0;
       pair_q[1] <= 16'd0;
     end else begin
@@ -75,7 +81,7 @@ module xsp_frame_timer
   end
 
   always_ff @(posedge clk) begin
-    if (rst | start) begin
+    if (rst | start | loss) begin
       largest_q <= 16'd0;
     end else begin
       largest_q <= (pair_q[0] > pair_q[1]) ? pair_q[0] : pair_q[1];
@@ -83,7 +89,7 @@ module xsp_frame_timer
   end
 
   always_ff @(posedge clk) begin
-    if (rst | start) begin
+    if (rst | start | loss) begin
       frame_cycles <= 16'd0;
     end else if (largest_q > frame_cycles) begin
       frame_cycles <= largest_q;

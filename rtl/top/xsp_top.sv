@@ -453,6 +453,7 @@ module xsp_top
     .clk(clk_core),
     .rst(rst_core),
     .start(start),
+    .loss(lost),
     .frame_end(deal_frame_end),
     .busy(slice_busy),
     .slices_idle(slices_idle),
@@ -598,6 +599,8 @@ module xsp_top
     .clk(clk_core),
     .iso_next(iso_next),
     .test_open(test_open),
+    .test_mode(test_mode),
+    .pwr_ack(pwr_ack),
     .enable(clamp_enable[0])
   );
 
@@ -689,6 +692,8 @@ module xsp_top
     .clk(clk_core),
     .iso_next(iso_next),
     .test_open(test_open),
+    .test_mode(test_mode),
+    .pwr_ack(pwr_ack),
     .enable(clamp_enable[1])
   );
 
@@ -780,6 +785,8 @@ module xsp_top
     .clk(clk_core),
     .iso_next(iso_next),
     .test_open(test_open),
+    .test_mode(test_mode),
+    .pwr_ack(pwr_ack),
     .enable(clamp_enable[2])
   );
 
@@ -871,6 +878,8 @@ module xsp_top
     .clk(clk_core),
     .iso_next(iso_next),
     .test_open(test_open),
+    .test_mode(test_mode),
+    .pwr_ack(pwr_ack),
     .enable(clamp_enable[3])
   );
 
