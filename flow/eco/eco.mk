@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1 and 1.2, rebuilt from their commits
+# Releases 1.0 to 1.3, rebuilt from their commits
 
 # Release 1.0 is rebuilt from its own commit in a folder of its own, with the
 # flow and thread counts of that commit, and must give the released layouts.
@@ -107,3 +107,42 @@ release-1.2: $(R12)/commit.txt
 	else \
 	  echo "FAIL the rebuilt release 1.2 differs from the released GDS"; exit 1; \
 	fi
+
+# Release 1.3 is rebuilt by its own commit's flow in a folder of its own, and
+# both GDS must equal the released ones. The ECO of release 1.4 starts from its
+# routed top.
+RELEASE_1_3 := 491770e
+R13 := $(BUILD)/release-1.3
+R13_SRC := $(R13)/src
+R13_TOP := $(R13)/build/xsp_top
+R13_DIGESTS := flow/eco/release-1.3.sha256
+
+$(R13)/commit.txt: FORCE
+	@mkdir -p $(R13)
+	@commit=$$(git -C $(ROOT) rev-parse --verify $(RELEASE_1_3)^{commit}) || { echo "FAIL no commit $(RELEASE_1_3)"; exit 1; }; \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
+	  echo "== release 1.3: export of $$commit"; \
+	  rm -rf $(R13_SRC) $(R13)/build; \
+	  mkdir -p $(R13_SRC) $(R13)/build; \
+	  git -C $(ROOT) archive $$commit | tar -x -C $(R13_SRC) || exit 1; \
+	  ln -s ../build $(R13_SRC)/build; \
+	  echo $$commit > $@; \
+	fi
+
+$(R13_TOP)/6_final.gds: $(R13)/commit.txt FORCE
+	@echo "== release 1.3: slice and top"
+	$(MAKE) --no-print-directory -C $(R13_SRC) slice top-final > $(R13)/make.log 2>&1 || { tail -30 $(R13)/make.log; exit 1; }
+	@grep -h '^== ' $(R13)/make.log || echo "release 1.3 is up to date"
+$(R13_TOP)/6_final.odb $(R13_TOP)/6_final.def $(R13_TOP)/6_final.v $(R13_TOP)/6_final.spef: $(R13_TOP)/6_final.gds
+
+.PHONY: release-1.3
+release-1.3: $(R13_TOP)/6_final.gds
+	@cd $(R13)/build && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds xsp_top/6_final.gds > $(R13)/digests.txt
+	@if diff $(ROOT)/$(R13_DIGESTS) $(R13)/digests.txt; then \
+	  echo "PASS release 1.3 rebuilt: both GDS equal the released ones"; \
+	else \
+	  echo "FAIL the rebuilt release 1.3 differs from the released GDS"; exit 1; \
+	fi
+
+# Release 1.4: the metal-only ECO of the routed 1.3 top
+include flow/eco/metal/metal.mk
