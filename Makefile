@@ -15,7 +15,7 @@ BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 TIMED := /usr/bin/time -f 'Elapsed %e s'
 
 .PHONY: all slice top FORCE
-all: slice top
+all: slice top eco
 
 FORCE:
 
@@ -271,10 +271,12 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 
 # The top's final layout, which sign-off, the project's own scripts and the
-# hand-off read
-TOP_FINAL := $(TOP_BUILD)
+# hand-off read. Release 1.4 is the metal-only ECO of the routed 1.3 top.
+TOP_FINAL := $(ECO)
 export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
-export TOP_SCAN_LOGS := $(TOP_FINAL_DIR)/logs
+
+# The ECO keeps the 1.3 top's scan chains, whose lengths its placement logged
+export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
 
 # The top's synthesis and floorplan read the slice's views. The views are built
 # before the top's stamps are taken, and those stamps hash the views' content.
@@ -522,7 +524,7 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 # The whole sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
 .PHONY: signoff ram-views
-signoff: slice top ram-views
+signoff: slice top eco eco-slice-check ram-views
 	tests/run_signoff.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit

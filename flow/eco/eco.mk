@@ -146,3 +146,13 @@ release-1.3: $(R13_TOP)/6_final.gds
 
 # Release 1.4: the metal-only ECO of the routed 1.3 top
 include flow/eco/metal/metal.mk
+
+# The slice of this checkout must be release 1.3's, whose top the ECO edits
+.PHONY: eco-slice-check
+eco-slice-check: $(SLICE)/6_final.gds
+	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds > $(SLICE)/digest.txt
+	@if grep -qxF "$$(cat $(SLICE)/digest.txt)" $(R13_DIGESTS); then \
+	  echo "PASS the slice's GDS equals release 1.3's"; \
+	else \
+	  echo "FAIL the slice's GDS differs from release 1.3's, so the ECO of the 1.3 top cannot use it"; exit 1; \
+	fi
