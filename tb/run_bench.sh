@@ -22,6 +22,8 @@ runs=(
   "+test=cases"
   "+test=constant"
   "+test=dump_edge"
+  "+test=frame_loss"
+  "+test=clamps"
 )
 period_ns=1.0
 

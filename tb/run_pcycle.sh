@@ -4,11 +4,13 @@
 # Usage: tb/run_pcycle.sh [NETLIST.v ...]
 # With no argument the RTL is simulated. Netlists replace the RTL and are read with the kit's
 # cell models, or those listed in CELL_MODELS. The simulator command comes from tools/tools.mk.
+# PCYCLE_BUILD names the folder of the list and log (build/bench by default), and PCYCLE_ARGS
+# adds plusargs, such as +pcycle_case=frame_loss for another case on the RTL.
 
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${PCYCLE_BUILD:-build/bench}
 mkdir -p "$build"
 list="$build/pcycle.f"
 log="$build/pcycle.log"
@@ -17,6 +19,7 @@ log="$build/pcycle.log"
 {
   echo "+incdir+tb"
   if [ "$#" -eq 0 ]; then
+    echo "+define+XSP_RTL_PROBES"
     echo rtl/common/xsp_pkg.sv
     for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
       if [ "$file" != rtl/common/xsp_pkg.sv ]; then
@@ -51,10 +54,11 @@ fi
 
 echo "Simulating xsp_pcycle_tb from $list"
 start=$(date +%s.%N)
+# shellcheck disable=SC2086
 if [ "$#" -eq 0 ]; then
-  $sim_cmd xsp_pcycle_tb -f "$list" > "$log" 2>&1
+  $sim_cmd xsp_pcycle_tb -f "$list" ${PCYCLE_ARGS:-} > "$log" 2>&1
 else
-  $sim_cmd xsp_pcycle_tb --netlist -f "$list" > "$log" 2>&1
+  $sim_cmd xsp_pcycle_tb --netlist -f "$list" ${PCYCLE_ARGS:-} > "$log" 2>&1
 fi
 status=$?
 end=$(date +%s.%N)

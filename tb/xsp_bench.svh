@@ -182,10 +182,16 @@
     $finish;
   endtask
 
+  // A run stops at its 25th error, or at the number that +error_limit gives
+  int error_limit = 25;
+
+  initial
+    void'($value$plusargs("error_limit=%d", error_limit));
+
   task automatic fail(input string message);
     errors++;
     $display("[%t] ERROR %s", $realtime, message);
-    if (errors >= 25)
+    if (errors >= error_limit)
       finish_run();
   endtask
 
@@ -279,6 +285,16 @@
   logic        mon_ack = 1'b0;
   logic [31:0] mon_rdata = '0;
 
+  // Cleared while scan shift moves the port's flops and the request register, which then follow
+  // the chains and not the protocol
+  logic        port_checks = 1'b1;
+
+  // From a fall of pwr_ack until the loss acts the slice outputs pass their clamps, so
+  // slice_unclamped spares the slices' scan_out bits the check for unknowns. A bench that forces
+  // the slice outputs unknown from a fall sets loss_hides_slices.
+  logic        slice_unclamped = 1'b0;
+  logic        loss_hides_slices = 1'b0;
+
   always @(posedge clk_reg) begin
     reg_reset_at_edge <= (rst_reg_n !== 1'b1);
     core_reset_at_edge <= (rst_core_n !== 1'b1);
@@ -287,10 +303,10 @@
 
   always @(negedge clk_reg) begin
     // A reset present from time 0 has no falling edge, so it may take a second clock edge to act
-    if (reg_reset_at_edge) begin
+    if (port_checks && reg_reset_at_edge) begin
       if (reg_ack !== 1'b0 && reg_reset_edges > 1)
         fail($sformatf("reg_ack %b after two edges in rst_reg_n", reg_ack));
-    end else if (mon_reg_valid) begin
+    end else if (port_checks && mon_reg_valid) begin
       if (mon_ack === 1'b0 && reg_ack === 1'b1 && reg_req !== 1'b1)
         fail("reg_ack rose without reg_req");
       if (mon_ack === 1'b0 && reg_ack === 1'b1 && core_reset_at_edge)
@@ -311,7 +327,7 @@
         fail("reg_ack unknown");
       if (reg_ack === 1'b1 && $isunknown(reg_rdata))
         fail($sformatf("reg_rdata %h unknown with reg_ack", reg_rdata));
-      if ($isunknown(scan_out))
+      if ($isunknown(slice_unclamped ? scan_out[19:16] : scan_out))
         fail($sformatf("scan_out %h unknown", scan_out));
     end
     mon_reg_valid <= !reg_reset_at_edge;
@@ -375,6 +391,41 @@
     end
   end
 
+  // Loss at a chosen clk_core edge. A case sets cut_armed at a falling edge of clk_core, and the
+  // rising edge after it drops pwr_ack cut_delay ns later. cut_edge keeps that edge's number in
+  // core_cycles. With cut_miss set, the first stage of the acknowledge synchronizer keeps its old
+  // value through the next edge as well, as if the fall had missed its setup there.
+  logic   cut_armed = 1'b0;
+  logic   cut_miss = 1'b0;
+  logic   cut_missed = 1'b0;
+  real    cut_delay = 0.25;
+  longint cut_edge = -1;
+  event   ack_cut;
+
+  always @(posedge clk_core) begin
+    if (cut_armed) begin
+      cut_armed = 1'b0;
+      #(cut_delay);
+      if (pwr_ack !== 1'b1)
+        fail($sformatf("cut of pwr_ack with pwr_ack %b", pwr_ack));
+      cut_edge = core_cycles;
+      cut_missed = cut_miss;
+      pwr_ack <= 1'b0;
+      ack_fall_cycle <= reg_cycles;
+      loss_cycle <= reg_cycles;
+      pwr_loss_request = 1'b1;
+      slice_unclamped = 1'b1;
+      -> ack_cut;
+      if (cut_miss)
+        note($sformatf("pwr_ack dropped %0.3f ns after clk_core edge %0d, the first synchronizer stage missing it",
+                       cut_delay, core_cycles));
+      else
+        note($sformatf("pwr_ack dropped %0.3f ns after clk_core edge %0d", cut_delay, core_cycles));
+      repeat (3 + cut_missed) @(posedge clk_core);
+      slice_unclamped = 1'b0;
+    end
+  end
+
   // Power handshake monitor. A fall of pwr_req with pwr_ack low is allowed only after a loss.
   // pwr_req carries the request register from the second clk_reg edge after power-on, because
   // its synchronizer starts with any value. Its rules hold from its first known value there on,
@@ -391,7 +442,7 @@
       test_mode_seen <= 1'b1;
     end else if (test_mode_seen) begin
       test_mode_seen <= 1'b0;
-    end else if (pwr_req_known) begin
+    end else if (pwr_req_known && port_checks) begin
       if ($isunknown(pwr_req))
         fail("pwr_req unknown after it was known");
       if (mon_pwr_req === 1'b0 && pwr_req === 1'b1 && pwr_ack !== 1'b0)
@@ -420,6 +471,142 @@
   always @(posedge clk_reg)
     if (first_reg_edge < 0.0)
       first_reg_edge = $realtime;
+
+  // Probes of the isolation copies, the clamps and the frame timer. The RTL names them directly,
+  // and a netlist through a file that tests/iso/netlist_probes.py writes from it. A forced
+  // variable keeps its value until the flop assigns it again, where a forced output of a cell
+  // returns to the cell's state at once, so the RTL lets go of the synchronizer stage an edge
+  // earlier than a netlist does.
+`ifdef XSP_RTL_PROBES
+`define XSP_PROBES
+  localparam int ACK_HOLD_EDGES = 1;
+  wire [3:0]   probe_copies = {dut.u_iso3.iso_q, dut.u_iso2.iso_q, dut.u_iso1.iso_q, dut.u_iso0.iso_q};
+  wire [287:0] probe_clamp_a = {dut.u_clamp3.slice_side, dut.u_clamp2.slice_side, dut.u_clamp1.slice_side,
+                                dut.u_clamp0.slice_side};
+  wire [287:0] probe_clamp_y = {dut.u_clamp3.top_side, dut.u_clamp2.top_side, dut.u_clamp1.top_side,
+                                dut.u_clamp0.top_side};
+  wire [3:0]   probe_pending = dut.u_frame_timer.pending_q;
+  wire [111:0] probe_pipeline = {dut.u_frame_timer.candidate_q[3], dut.u_frame_timer.candidate_q[2],
+                                 dut.u_frame_timer.candidate_q[1], dut.u_frame_timer.candidate_q[0],
+                                 dut.u_frame_timer.pair_q[1], dut.u_frame_timer.pair_q[0],
+                                 dut.u_frame_timer.largest_q};
+  wire [15:0]  probe_frame_cycles = dut.u_frame_timer.frame_cycles;
+  wire         probe_sweep = dut.u_dealer.sweep;
+
+  task automatic hold_ack_stage();
+    force dut.u_power.u_ack_sync.stage1 = 1'b1;
+  endtask
+
+  task automatic release_ack_stage();
+    release dut.u_power.u_ack_sync.stage1;
+  endtask
+`elsif XSP_NETLIST_PROBES
+`define XSP_PROBES
+`include "xsp_netlist_probes.svh"
+`endif
+
+`ifdef XSP_PROBES
+  // Edge at which each slice's busy pin last fell
+  wire    [3:0] slice_busy_pins = {dut.u_slice3.sts_busy, dut.u_slice2.sts_busy, dut.u_slice1.sts_busy,
+                                   dut.u_slice0.sts_busy};
+  logic   [3:0] slice_busy_last = '0;
+  longint       busy_fall_edge [4] = '{default: -1};
+
+  always @(negedge clk_core) begin
+    for (int s = 0; s < 4; s++)
+      if (slice_busy_last[s] === 1'b1 && slice_busy_pins[s] === 1'b0)
+        busy_fall_edge[s] = core_cycles;
+    slice_busy_last <= slice_busy_pins;
+  end
+
+  // Hold the first synchronizer stage for a missed fall
+  always @(ack_cut) begin
+    if (cut_missed) begin
+      hold_ack_stage();
+      repeat (ACK_HOLD_EDGES) @(posedge clk_core);
+      #(cut_delay);
+      release_ack_stage();
+    end
+  end
+
+  // Frame timer after a loss. The loss acts where the copies rise, at the third clk_core edge
+  // after the fall or the fourth when the first synchronizer stage misses it. From that edge until
+  // the case clears loss_watch before its next START, the pending, candidate, pair and largest
+  // registers, FRAME_CYCLES and the sweep must all be 0 and known.
+  logic   loss_watch = 1'b0;
+  longint loss_act_edge = -1;
+  logic   loss_reported = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (loss_watch && cut_edge >= 0 && core_cycles >= cut_edge) begin
+      if (loss_act_edge < 0 && probe_copies === 4'hF) begin
+        loss_act_edge = core_cycles;
+        if (core_cycles != cut_edge + 3 + longint'(cut_missed))
+          fail($sformatf("frame timer: the loss acted at the clk_core edge %0d after the fall, not %0d",
+                         core_cycles - cut_edge, 3 + cut_missed));
+      end else if (loss_act_edge < 0 && core_cycles > cut_edge + 8 && !loss_reported) begin
+        loss_reported = 1'b1;
+        fail($sformatf("frame timer: copies %b 8 clk_core edges after the fall", probe_copies));
+      end
+      if (loss_act_edge >= 0 && !loss_reported
+          && {probe_pending, probe_pipeline, probe_frame_cycles, probe_sweep} !== '0) begin
+        loss_reported = 1'b1;
+        fail($sformatf("frame timer: %0d clk_core edges after the fall, pending %b, candidate, pair and largest %h, frame_cycles %h, sweep %b",
+                       core_cycles - cut_edge, probe_pending, probe_pipeline, probe_frame_cycles, probe_sweep));
+      end
+    end
+  end
+
+  // Clamp outputs against the enable that the specification gives, 0.1 ns after every clk_core
+  // edge while clamp_checks is set: closed in test_mode with pwr_ack low, open in shift with
+  // pwr_ack high, and otherwise following the slice's copy. Test-mode samples are counted by
+  // slice and by pwr_ack, scan_en and copy.
+  logic         clamp_checks = 1'b0;
+  longint       clamp_counts [4][8];
+  logic [287:0] clamp_passed_one = '0;
+  logic [287:0] clamp_passed_zero = '0;
+
+  function automatic logic clamp_open(input logic copy);
+    if (test_mode === 1'b1 && pwr_ack === 1'b0)
+      return 1'b0;
+    if (test_mode === 1'b1 && scan_en === 1'b1 && pwr_ack === 1'b1)
+      return 1'b1;
+    return ~copy;
+  endfunction
+
+  always @(clk_core) begin
+    if (clamp_checks) begin
+      #0.1;
+      for (int n = 0; n < 4; n++) begin
+        logic open;
+        logic expected;
+        int wrong;
+        int first;
+        open = clamp_open(probe_copies[n]);
+        wrong = 0;
+        first = -1;
+        for (int k = 72 * n; k < 72 * n + 72; k++) begin
+          expected = open === 1'b1 ? probe_clamp_a[k] : 1'b0;
+          if ($isunknown(open) || probe_clamp_y[k] !== expected) begin
+            wrong++;
+            if (first < 0)
+              first = k;
+          end else if (open === 1'b1 && probe_clamp_a[k] === 1'b1) begin
+            clamp_passed_one[k] = 1'b1;
+          end else if (open === 1'b1 && probe_clamp_a[k] === 1'b0) begin
+            clamp_passed_zero[k] = 1'b1;
+          end
+        end
+        if (wrong > 0)
+          fail($sformatf("slice %0d: %0d clamp outputs wrong, u_clamp%0d.u_and_%0d gives %b from %b, test_mode %b, scan_en %b, pwr_ack %b, copy %b",
+                         n, wrong, n, first - 72 * n, probe_clamp_y[first], probe_clamp_a[first], test_mode,
+                         scan_en, pwr_ack, probe_copies[n]));
+        if (test_mode === 1'b1 && !$isunknown({pwr_ack, scan_en, probe_copies[n]}))
+          clamp_counts[n][{pwr_ack, scan_en, probe_copies[n]}]++;
+      end
+    end
+  end
+`endif
 
   // Procedures. They are methods of a class so that Verilator compiles each once, where it would
   // inline module tasks at every call and the bench took minutes to build.
@@ -1354,5 +1541,164 @@
         config_expect = value;
       end
     endtask
+
+`ifdef XSP_PROBES
+
+    // Losses of pwr_ack against the frame timer
+    logic [31:0] held_cycles = '0;
+
+    // Send frame f of the sweep's beats at full rate, and return the cycle of its last beat
+    task send_frame(input int frame, output longint last);
+      send_beats(frame * 512, 512, 0, 0);
+      last = last_beat_cycle;
+    endtask
+
+    // Drop pwr_ack at the next rising edge of clk_core, and watch the frame timer from the loss
+    task cut_power(input logic miss);
+      cut_edge = -1;
+      loss_act_edge = -1;
+      loss_reported = 1'b0;
+      loss_watch = 1'b1;
+      cut_miss = miss;
+      cut_armed = 1'b1;
+      @(posedge clk_core);
+      #(cut_delay + 0.05);
+      if (pwr_ack !== 1'b0 || cut_edge < 0)
+        fail("frame timer: pwr_ack not dropped");
+    endtask
+
+    // FRAME_CYCLES once frames 0 to 3 are recorded, which the loss must clear
+    task read_held_cycles(output logic [31:0] held, input string where);
+      repeat (16) @(negedge clk_core);
+      reg_read(ADDR_FRAME_CYCLES, held);
+      if ($isunknown(held) || held == 0 || longint'(held) > FRAME_MAX_CYCLES)
+        fail($sformatf("%s: FRAME_CYCLES %h before the loss, so nothing to clear", where, held));
+      else
+        note($sformatf("%s: FRAME_CYCLES %0d before the loss", where, held));
+      held_cycles = held;
+    endtask
+
+    // After a loss: the slices off and no sweep, FRAME_CYCLES 0 with the slices off and after the
+    // next power-up, and the frame timer cleared from the loss's edge on
+    task after_frame_loss(input string where);
+      set_sticky(STICKY_PWR_LOST);
+      snap_valid_expect = 1'b0;
+      expect_pwr_req_low(LOSS_REG_CYCLES, where);
+      expect_idle(1'b0, {where, ", after the loss"});
+      reg_expect(ADDR_FRAME_CYCLES, 32'h0, {where, ", FRAME_CYCLES with the slices off"});
+      clear_sticky();
+      power_up({where, ", power-up after the loss"});
+      reg_expect(ADDR_FRAME_CYCLES, 32'h0, {where, ", FRAME_CYCLES after the next power-up"});
+      if (loss_act_edge < 0 && !loss_reported)
+        fail($sformatf("%s: the loss never acted", where));
+      loss_watch = 1'b0;
+    endtask
+
+    // Loss in the sixth frame: slice 0 is busy with frame 4 and FRAME_CYCLES holds frames 0 to 3
+    task loss_in_sixth_frame(input logic miss, input string where);
+      logic [31:0] held;
+      longint last;
+      start_sweep(where);
+      reg_expect(ADDR_FRAME_CYCLES, 32'h0, {where, ", FRAME_CYCLES after START"});
+      for (int s = 0; s < 4; s++)
+        busy_fall_edge[s] = -1;
+      for (int f = 0; f < 4; f++)
+        send_frame(f, last);
+
+      // Wait for frame 3's slice, then send frame 4 and half of frame 5
+      while (busy_fall_edge[3] < 0 && core_cycles - last < FRAME_MAX_CYCLES)
+        @(negedge clk_core);
+      read_held_cycles(held, where);
+      fork
+        send_beats(4 * 512, 512 + 256, 0, 0);
+        begin
+          wait_beats(512 + 128);
+          cut_power(miss);
+        end
+      join
+      after_frame_loss(where);
+    endtask
+
+    // Loss placed offset clk_core edges after the edge at which slice 3's busy pin falls at the end
+    // of frame 3, from the delay between a frame's last beat and that fall in frames 0 to 2. Each
+    // offset puts the count on its way to FRAME_CYCLES in another register at the loss's edge.
+    task loss_at_busy_fall(input int offset, input logic miss, input string where);
+      logic [31:0] held;
+      longint last [4];
+      longint delay [3];
+      longint target;
+      start_sweep(where);
+      reg_expect(ADDR_FRAME_CYCLES, 32'h0, {where, ", FRAME_CYCLES after START"});
+      for (int s = 0; s < 4; s++)
+        busy_fall_edge[s] = -1;
+      for (int f = 0; f < 4; f++)
+        send_frame(f, last[f]);
+      while (busy_fall_edge[2] < 0 && core_cycles - last[2] < FRAME_MAX_CYCLES)
+        @(negedge clk_core);
+      for (int f = 0; f < 3; f++)
+        delay[f] = busy_fall_edge[f] < 0 ? -1 : busy_fall_edge[f] - last[f];
+      if (delay[0] < 0 || delay[1] != delay[0] || delay[2] != delay[0]) begin
+        fail($sformatf("%s: busy fell %0d, %0d and %0d cycles after the last beats of frames 0 to 2, so the loss cannot be placed",
+                       where, delay[0], delay[1], delay[2]));
+        finish_run();
+      end
+      read_held_cycles(held, where);
+
+      // Drop pwr_ack in the cycle after the target edge
+      target = last[3] + delay[0] + longint'(offset);
+      if (core_cycles >= target - 1) begin
+        fail($sformatf("%s: the target edge has passed", where));
+        finish_run();
+      end
+      while (core_cycles < target - 1)
+        @(negedge clk_core);
+      cut_power(miss);
+      note($sformatf("%s: busy placed at clk_core edge %0d, %0d cycles after the last beat", where,
+                     last[3] + delay[0], delay[0]));
+      after_frame_loss(where);
+
+      // The busy fall must be where it was placed, unless the unknown slice outputs hid it
+      if (busy_fall_edge[3] >= 0 && busy_fall_edge[3] != last[3] + delay[0])
+        fail($sformatf("%s: busy fell at clk_core edge %0d, not at %0d as placed", where, busy_fall_edge[3],
+                       last[3] + delay[0]));
+      else if (busy_fall_edge[3] < 0 && !loss_hides_slices)
+        fail($sformatf("%s: busy of slice 3 never fell", where));
+      else if (busy_fall_edge[3] < 0)
+        note($sformatf("%s: the busy fall of slice 3 is hidden by the unknown slice outputs", where));
+    endtask
+
+    // Every loss case, with the first synchronizer stage taking the fall or missing it
+    task frame_losses(input int first_offset, input int last_offset, input logic miss);
+      string how;
+      string when;
+      how = "";
+      if (miss)
+        how = ", first stage missing the fall";
+      loss_in_sixth_frame(miss, {"frame timer: loss in the sixth frame", how});
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        if (offset < -1)
+          when = $sformatf("%0d cycles before", -offset);
+        else if (offset == -1)
+          when = "a cycle before";
+        else if (offset == 0)
+          when = "in the cycle in which";
+        else if (offset == 1)
+          when = "a cycle after";
+        else
+          when = $sformatf("%0d cycles after", offset);
+        loss_at_busy_fall(offset, miss, $sformatf("frame timer: loss %s busy falls%s", when, how));
+      end
+    endtask
+
+    // A whole sweep after the losses, whose FRAME_CYCLES must be the count that the losses cleared,
+    // since every frame takes the same time
+    task sweep_after_losses(input string where);
+      logic [31:0] cycles;
+      run_sweep(1, 1, 0, 16, where);
+      reg_read(ADDR_FRAME_CYCLES, cycles);
+      if (cycles !== held_cycles)
+        fail($sformatf("%s: FRAME_CYCLES %h, %h before the losses", where, cycles, held_cycles));
+    endtask
+`endif
 
   endclass

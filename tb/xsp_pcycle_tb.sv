@@ -103,12 +103,27 @@ module xsp_pcycle_tb;
     end
   end
 
+  // Test pins from the class, relayed at the falling edge of clk_core so that a netlist sees them
+  // change half a cycle from its clock edges
+  logic        test_mode_request = 1'b0;
+  logic        scan_en_request = 1'b0;
+  logic [19:0] scan_in_request = '0;
+
+  always @(negedge clk_core) begin
+    drive.test_mode <= test_mode_request;
+    scan_en <= scan_en_request;
+    scan_in <= scan_in_request;
+  end
+
   // Every top output known once the reset has acted, reg_rdata once it has carried data
   logic rdata_known = 1'b0;
 
+  initial
+    loss_hides_slices = 1'b1;
+
   always @(negedge clk_reg) begin
     if (x_checks) begin
-      if ($isunknown({reg_ack, scan_out}))
+      if ($isunknown({reg_ack, slice_unclamped ? scan_out[19:16] : scan_out}))
         fail($sformatf("top output unknown: reg_ack %b scan_out %h", reg_ack, scan_out));
       if (rdata_known && $isunknown(reg_rdata))
         fail($sformatf("reg_rdata %h unknown", reg_rdata));
@@ -123,16 +138,21 @@ module xsp_pcycle_tb;
     ADDR_SNAP_FLAGS, ADDR_FRAME_CYCLES, ADDR_A_NOM0, ADDR_A_NOM1, ADDR_FREQ0, ADDR_FREQ1, ADDR_PHASE0_0, ADDR_PHASE0_1};
   localparam logic [15:0] WRITTEN_REGISTERS = 16'b1111_1100_0000_1111;
 
+  // Clock cycles of a shift that fills every chain of both levels
+  localparam int SHIFT_CYCLES = 1600;
+
   class xsp_pcycle extends xsp_bench;
 
     task run();
       longint since;
+      logic [31:0] cycles;
       start_watchdog(800);
       bring_up(20, 6);
       load_case("power_cycle");
       apply_config();
       power_up("first power-up");
       run_sweep(0, 1, 0, 16, "sweep 0");
+      reg_read(ADDR_FRAME_CYCLES, cycles);
 
       power_down("power-down");
       if (forced_spans == 0)
@@ -140,10 +160,12 @@ module xsp_pcycle_tb;
       expect_idle(1'b0, "slices off");
       expect_counters("slices off");
       check_snapshot(64, "slices off");
+      reg_expect(ADDR_FRAME_CYCLES, cycles, "frame timer: FRAME_CYCLES with the slices off after POWER_DOWN");
       refused_start("START with the slices off");
       clear_sticky();
 
       power_up("second power-up");
+      reg_expect(ADDR_FRAME_CYCLES, cycles, "frame timer: FRAME_CYCLES after the power-up that followed POWER_DOWN");
       run_sweep(1, 1, 0, 16, "sweep 1");
 
       // Core reset with the slices on and an immediate power-up: isolation must hold while the
@@ -222,15 +244,134 @@ module xsp_pcycle_tb;
       run_sweep(1, 1, 0, 64, "sweep after the loss");
     endtask
 
+    // Losses of pwr_ack against the frame timer, with the slice outputs unknown from the fall. The
+    // first synchronizer stage takes every fall, or with miss set misses it.
+    task run_frame_loss(input logic miss);
+`ifdef XSP_PROBES
+      start_watchdog(800);
+      bring_up(20, 6);
+      load_case("power_cycle");
+      apply_config();
+      power_up("first power-up");
+      if (miss)
+        frame_losses(-1, 1, 1'b1);
+      else
+        frame_losses(-1, 3, 1'b0);
+      sweep_after_losses("frame timer: sweep after the losses");
+`else
+      fail("frame_loss needs the probes of the copies and the frame timer");
+`endif
+    endtask
+
+`ifdef XSP_PROBES
+    // Set test_mode and scan_en for the next falling edge of clk_core, and hold them
+    task set_test_pins(input logic mode, input logic shift, input int cycles);
+      @(posedge clk_core);
+      test_mode_request = mode;
+      scan_en_request = shift;
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // Shift every chain, the top's filled with value and the slices' with a pattern that inverts
+    // every cycle, so that the slice outputs move
+    task shift(input logic value);
+      scan_en_request = 1'b1;
+      for (int i = 0; i < SHIFT_CYCLES; i++) begin
+        @(posedge clk_core);
+        scan_in_request = {{4{value}}, {8{i[0], ~i[0]}}};
+      end
+    endtask
+
+    task expect_copies(input logic [3:0] copies, input string where);
+      @(negedge clk_core);
+      if (probe_copies !== copies)
+        fail($sformatf("clamp case: copies %b %s, not %b", probe_copies, where, copies));
+    endtask
+`endif
+
+    // Clamps in test_mode on a netlist. With pwr_ack high, shift opens them and capture makes them
+    // follow the copies. With pwr_ack low and the slice outputs unknown every clamp drives 0
+    // through shift, capture and the edges of test_mode and scan_en, with the copies at 0 and at 1.
+    // A capture loads each copy from the scrambled state, so only the cycle before it shows the
+    // shifted value, and shift scrambles the top, so the case ends with the window.
+    task run_test_clamps();
+`ifdef XSP_PROBES
+      string counts;
+      start_watchdog(400);
+      bring_up(20, 6);
+      load_case("power_cycle");
+      apply_config();
+      power_up("power-up for the test-mode clamps");
+      pwr_enable = 1'b0;
+      x_checks = 1'b0;
+      port_checks = 1'b0;
+      clamp_checks = 1'b1;
+
+      // pwr_ack high: capture with the copies as the power-up left them, then a shift and a
+      // capture with the copies at 1 and at 0
+      set_test_pins(1'b1, 1'b0, 4);
+      expect_copies(4'h0, "after the power-up");
+      for (int value = 1; value >= 0; value--) begin
+        shift(value[0]);
+        expect_copies({4{value[0]}}, "after a shift with pwr_ack high");
+        set_test_pins(1'b1, 1'b0, 4);
+      end
+
+      // pwr_ack lost in capture, then shift, capture and edges of scan_en with the copies at 0
+      // and at 1
+      power_loss();
+      repeat (8) @(posedge clk_core);
+      for (int value = 0; value < 2; value++) begin
+        shift(value[0]);
+        expect_copies({4{value[0]}}, "after a shift with pwr_ack low");
+        set_test_pins(1'b1, 1'b0, 4);
+        for (int edge_count = 0; edge_count < 8; edge_count++)
+          set_test_pins(1'b1, edge_count[0], 2);
+      end
+
+      // Edges of test_mode in a core reset, which holds the copies at 1 in capture and out of
+      // test_mode, after a shift that leaves them at 1
+      shift(1'b1);
+      expect_copies(4'hF, "before the edges of test_mode");
+      bus.rst_core_n = 1'b0;
+      for (int setting = 0; setting < 4; setting++)
+        set_test_pins(setting[1], setting[0], 8);
+      set_test_pins(1'b1, 1'b0, 4);
+      expect_copies(4'hF, "after the edges of test_mode");
+      clamp_checks = 1'b0;
+
+      // Every slice sampled in test_mode under each pwr_ack, scan_en and copy, and every clamp open
+      // to both values of its slice output
+      for (int n = 0; n < 4; n++) begin
+        counts = "";
+        for (int i = 0; i < 8; i++) begin
+          counts = {counts, $sformatf(" %b:%0d", 3'(i), clamp_counts[n][i])};
+          if (clamp_counts[n][i] == 0)
+            fail($sformatf("clamp case: slice %0d has no sample in test_mode with pwr_ack %b, scan_en %b, copy %b", n,
+                           i[2], i[1], i[0]));
+        end
+        note($sformatf("slice %0d: test-mode samples by pwr_ack, scan_en, copy:%s", n, counts));
+      end
+      if (clamp_passed_one !== '1 || clamp_passed_zero !== '1)
+        fail($sformatf("clamp case: %0d clamps never passed a 1 and %0d never a 0 while open",
+                       $countones(~clamp_passed_one), $countones(~clamp_passed_zero)));
+`else
+      fail("test_clamps needs the probes of the copies and the clamps");
+`endif
+    endtask
+
   endclass
 
   initial begin
     xsp_pcycle bench;
     string case_name;
     string off_value;
+    int loss_miss;
+    loss_miss = 0;
     case_name = "power_cycle";
     off_value = "x";
     void'($value$plusargs("pcycle_case=%s", case_name));
+    void'($value$plusargs("loss_miss=%d", loss_miss));
     void'($value$plusargs("slice_off=%s", off_value));
     test_name = {case_name, off_value == "0" ? " with the slice outputs at 0" : " with unknown slice outputs"};
     $timeformat(-9, 3, " ns", 14);
@@ -240,8 +381,12 @@ module xsp_pcycle_tb;
       bench.run();
     else if (case_name == "dump_loss")
       bench.run_dump_loss();
+    else if (case_name == "frame_loss")
+      bench.run_frame_loss(loss_miss != 0);
+    else if (case_name == "test_clamps")
+      bench.run_test_clamps();
     else
-      fail($sformatf("+pcycle_case=%s: no such case (power_cycle, dump_loss)", case_name));
+      fail($sformatf("+pcycle_case=%s: no such case (power_cycle, dump_loss, frame_loss, test_clamps)", case_name));
     finish_run();
   end
 

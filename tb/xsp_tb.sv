@@ -24,25 +24,114 @@ module xsp_tb;
   // Compare at the rising edge of clk_core, where the flops still hold the last cycle's values and
   // no pin moves, so the combinational enable is seen settled. The copies have no reset, so the
   // checks start after the first edge that sees rst_core_n low, where the sequencer's reset acts.
+  // Each enable is held against clamp_open() of its own copy, and each copy against the
+  // sequencer's register unless a case forces the copies.
   logic       iso_checks = 1'b0;
+  logic       copies_free = 1'b0;
   wire  [3:0] iso_copies = {dut.u_iso3.iso_q, dut.u_iso2.iso_q, dut.u_iso1.iso_q, dut.u_iso0.iso_q};
-  wire        enable_expected = ~dut.u_power.iso_q | (test_mode & scan_en & pwr_ack);
   wire  [3:0] iso_setting = {dut.u_power.iso_q, test_mode, scan_en, pwr_ack};
   longint     iso_edges [16] = '{default: 0};
 
+  // The test term is checked by itself as well. Without its pwr_ack the clamps would take the same
+  // values, since the gate closes them with pwr_ack low, but a rising test_mode would then reach
+  // each enable in both polarities and could pulse the clamps open.
   always @(posedge clk_core) begin
     if (iso_checks) begin
+      if (dut.test_open !== (test_mode & scan_en & pwr_ack))
+        fail($sformatf("test term: test_open %b from test_mode %b, scan_en %b, pwr_ack %b", dut.test_open, test_mode,
+                       scan_en, pwr_ack));
       for (int n = 0; n < 4; n++) begin
-        if (iso_copies[n] !== dut.u_power.iso_q)
+        if (!copies_free && iso_copies[n] !== dut.u_power.iso_q)
           fail($sformatf("slice %0d: u_iso%0d.iso_q %b, u_power.iso_q %b", n, n, iso_copies[n], dut.u_power.iso_q));
-        if (dut.clamp_enable[n] !== enable_expected)
+        if (dut.clamp_enable[n] !== clamp_open(iso_copies[n]))
           fail($sformatf("slice %0d: clamp_enable %b, expected %b from iso_q %b, test_mode %b, scan_en %b, pwr_ack %b",
-                         n, dut.clamp_enable[n], enable_expected, dut.u_power.iso_q, test_mode, scan_en, pwr_ack));
+                         n, dut.clamp_enable[n], clamp_open(iso_copies[n]), iso_copies[n], test_mode, scan_en,
+                         pwr_ack));
       end
       iso_edges[iso_setting] <= iso_edges[iso_setting] + 1;
     end
     if (rst_core_n === 1'b0)
       iso_checks <= 1'b1;
+  end
+
+  // Slice outputs and copies forced by the clamp case. The slice outputs take a pattern that
+  // inverts every cycle, so an open clamp shows both values and a closed one neither. The RTL has
+  // no scan chains, so the copies are forced to copy_value where a shift would leave them.
+  logic        slices_forced = 1'b0;
+  logic        slices_held = 1'b0;
+  logic [71:0] slice_pattern = {36{2'b01}};
+  logic        copies_forced = 1'b0;
+  logic        copies_held = 1'b0;
+  logic        copy_value = 1'b0;
+
+  always @(negedge clk_core) begin
+    slice_pattern <= ~slice_pattern;
+    if (slices_forced && !slices_held) begin
+      force dut.u_slice0.rb_valid = slice_pattern[0];
+      force dut.u_slice0.rb_data = slice_pattern[64:1];
+      force dut.u_slice0.sts_busy = slice_pattern[65];
+      force dut.u_slice0.sts_overrun = slice_pattern[66];
+      force dut.u_slice0.sts_overflow = slice_pattern[67];
+      force dut.u_slice0.scan_out = slice_pattern[71:68];
+      force dut.u_slice1.rb_valid = slice_pattern[0];
+      force dut.u_slice1.rb_data = slice_pattern[64:1];
+      force dut.u_slice1.sts_busy = slice_pattern[65];
+      force dut.u_slice1.sts_overrun = slice_pattern[66];
+      force dut.u_slice1.sts_overflow = slice_pattern[67];
+      force dut.u_slice1.scan_out = slice_pattern[71:68];
+      force dut.u_slice2.rb_valid = slice_pattern[0];
+      force dut.u_slice2.rb_data = slice_pattern[64:1];
+      force dut.u_slice2.sts_busy = slice_pattern[65];
+      force dut.u_slice2.sts_overrun = slice_pattern[66];
+      force dut.u_slice2.sts_overflow = slice_pattern[67];
+      force dut.u_slice2.scan_out = slice_pattern[71:68];
+      force dut.u_slice3.rb_valid = slice_pattern[0];
+      force dut.u_slice3.rb_data = slice_pattern[64:1];
+      force dut.u_slice3.sts_busy = slice_pattern[65];
+      force dut.u_slice3.sts_overrun = slice_pattern[66];
+      force dut.u_slice3.sts_overflow = slice_pattern[67];
+      force dut.u_slice3.scan_out = slice_pattern[71:68];
+      slices_held <= 1'b1;
+    end else if (!slices_forced && slices_held) begin
+      release dut.u_slice0.rb_valid;
+      release dut.u_slice0.rb_data;
+      release dut.u_slice0.sts_busy;
+      release dut.u_slice0.sts_overrun;
+      release dut.u_slice0.sts_overflow;
+      release dut.u_slice0.scan_out;
+      release dut.u_slice1.rb_valid;
+      release dut.u_slice1.rb_data;
+      release dut.u_slice1.sts_busy;
+      release dut.u_slice1.sts_overrun;
+      release dut.u_slice1.sts_overflow;
+      release dut.u_slice1.scan_out;
+      release dut.u_slice2.rb_valid;
+      release dut.u_slice2.rb_data;
+      release dut.u_slice2.sts_busy;
+      release dut.u_slice2.sts_overrun;
+      release dut.u_slice2.sts_overflow;
+      release dut.u_slice2.scan_out;
+      release dut.u_slice3.rb_valid;
+      release dut.u_slice3.rb_data;
+      release dut.u_slice3.sts_busy;
+      release dut.u_slice3.sts_overrun;
+      release dut.u_slice3.sts_overflow;
+      release dut.u_slice3.scan_out;
+      slices_held <= 1'b0;
+    end
+    if (copies_forced && !copies_held) begin
+      force dut.u_iso0.iso_q = copy_value;
+      force dut.u_iso1.iso_q = copy_value;
+      force dut.u_iso2.iso_q = copy_value;
+      force dut.u_iso3.iso_q = copy_value;
+      copies_held <= 1'b1;
+    end else if (!copies_forced && copies_held) begin
+      release dut.u_iso0.iso_q;
+      release dut.u_iso1.iso_q;
+      release dut.u_iso2.iso_q;
+      release dut.u_iso3.iso_q;
+      copies_held <= 1'b0;
+    end
   end
 
 `endif
@@ -82,17 +171,20 @@ module xsp_tb;
 
     // Sweep, power-down, reads with the slices off, power-up, sweep
     task test_power_cycle();
+      logic [31:0] cycles;
       start_watchdog(400);
       bring_up(20, 6);
       load_case("power_cycle");
       apply_config();
       power_up("first power-up");
       run_sweep(0, 3, 0, 16, "sweep 0");
+      reg_read(ADDR_FRAME_CYCLES, cycles);
 
       power_down("power-down");
       expect_idle(1'b0, "slices off");
       expect_counters("slices off");
       check_snapshot(64, "slices off");
+      reg_expect(ADDR_FRAME_CYCLES, cycles, "frame timer: FRAME_CYCLES with the slices off after POWER_DOWN");
       reg_expect(ADDR_CONFIG, config_expect, "CONFIG with the slices off");
       reg_expect(case_cfg[0][47:32], case_cfg[0][31:0], "first configuration word with the slices off");
 
@@ -104,6 +196,7 @@ module xsp_tb;
       expect_idle(1'b0, "CLEAR with the slices off");
 
       power_up("second power-up");
+      reg_expect(ADDR_FRAME_CYCLES, cycles, "frame timer: FRAME_CYCLES after the power-up that followed POWER_DOWN");
       command(CMD_POWER_UP);
       expect_idle(1'b1, "POWER_UP with the slices on");
       run_sweep(1, 3, 0, 64, "sweep 1");
@@ -1009,6 +1102,103 @@ module xsp_tb;
       power_up("power-up after the clamp phase");
       run_sweep(0, 2, 0, 16, "sweep after the clamp phase");
     endtask
+
+    // Losses of pwr_ack against the frame timer, with the first synchronizer stage taking the fall
+    // and missing it
+    task test_frame_loss();
+      start_watchdog(900);
+      bring_up(20, 6);
+      load_case("power_cycle");
+      apply_config();
+      power_up("power-up");
+      frame_losses(-2, 3, 1'b0);
+      frame_losses(-2, 3, 1'b1);
+      sweep_after_losses("frame timer: sweep after the losses");
+    endtask
+
+    // Clamps in test_mode. With pwr_ack high, shift opens them and capture makes them follow the
+    // copies. With pwr_ack low every clamp drives 0 through shift, capture and the edges of
+    // test_mode and scan_en, with the copies at 0 and at 1.
+    task test_clamps();
+      string counts;
+      start_watchdog(400);
+      bring_up(20, 6);
+      power_up("power-up for the test-mode clamps");
+      pwr_enable = 1'b0;
+      slices_forced = 1'b1;
+      clamp_checks = 1'b1;
+
+      // pwr_ack high: capture with the copies as the power-up left them, shift, then capture with
+      // the copies at 1 and at 0
+      drive_test_pins(1'b1, 1'b0);
+      repeat (4) @(negedge clk_core);
+      drive_test_pins(1'b1, 1'b1);
+      copies_free = 1'b1;
+      copy_value = 1'b1;
+      copies_forced = 1'b1;
+      repeat (8) @(negedge clk_core);
+      drive_test_pins(1'b1, 1'b0);
+      repeat (4) @(negedge clk_core);
+      drive_test_pins(1'b1, 1'b1);
+      copy_value = 1'b0;
+      repeat (8) @(negedge clk_core);
+      drive_test_pins(1'b1, 1'b0);
+      repeat (4) @(negedge clk_core);
+
+      // pwr_ack lost in shift with the copies at 0
+      drive_test_pins(1'b1, 1'b1);
+      power_loss();
+      set_sticky(STICKY_PWR_LOST);
+      snap_valid_expect = 1'b0;
+      repeat (8) @(negedge clk_core);
+
+      // Shift, capture and scan_en edges with the copies at 0, then at 1
+      for (int value = 0; value < 2; value++) begin
+        copy_value = value[0];
+        drive_test_pins(1'b1, 1'b1);
+        repeat (8) @(negedge clk_core);
+        drive_test_pins(1'b1, 1'b0);
+        repeat (4) @(negedge clk_core);
+        for (int edge_count = 0; edge_count < 8; edge_count++)
+          drive_test_pins(1'b1, edge_count[0]);
+      end
+
+      // Edges of test_mode, with the copies at 1 so that the clamps stay closed out of test_mode
+      step_test_pins("pwr_ack low, copies at 1");
+      drive_test_pins(1'b1, 1'b0);
+      repeat (4) @(negedge clk_core);
+      clamp_checks = 1'b0;
+
+      // Every slice sampled in test_mode under each pwr_ack, scan_en and copy, and every clamp open
+      // to both values of its slice output
+      for (int n = 0; n < 4; n++) begin
+        counts = "";
+        for (int i = 0; i < 8; i++) begin
+          counts = {counts, $sformatf(" %b:%0d", 3'(i), clamp_counts[n][i])};
+          if (clamp_counts[n][i] == 0)
+            fail($sformatf("slice %0d: no sample in test_mode with pwr_ack %b, scan_en %b, copy %b", n, i[2], i[1],
+                           i[0]));
+        end
+        note($sformatf("slice %0d: test-mode samples by pwr_ack, scan_en, copy:%s", n, counts));
+      end
+      if (clamp_passed_one !== '1 || clamp_passed_zero !== '1)
+        fail($sformatf("clamp case: %0d clamps never passed a 1 and %0d never a 0 while open",
+                       $countones(~clamp_passed_one), $countones(~clamp_passed_zero)));
+
+      // Let go of the slices and copies, reset, and run a sweep
+      copies_forced = 1'b0;
+      slices_forced = 1'b0;
+      repeat (4) @(negedge clk_core);
+      copies_free = 1'b0;
+      drive_test_pins(1'b0, 1'b0);
+      core_reset(CORE_RESET_CYCLES, "reset after the test-mode clamps");
+      expect_status(ST_AFTER_RESET, 32'h0, "after the test-mode clamps");
+      pwr_enable = 1'b1;
+      load_case("accum");
+      apply_config();
+      power_up("power-up after the test-mode clamps");
+      run_sweep(0, 2, 0, 16, "sweep after the test-mode clamps");
+    endtask
 `endif
 
     // Saturating cases, flags after power-down, and a maximum sweep aborted by a loss
@@ -1585,6 +1775,10 @@ module xsp_tb;
       "constant":    tests.test_constant();
       "dump_edge":   tests.test_dump_edge();
       "power_on":    tests.test_power_on();
+`ifdef XSP_RTL_PROBES
+      "frame_loss":  tests.test_frame_loss();
+      "clamps":      tests.test_clamps();
+`endif
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

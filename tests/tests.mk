@@ -23,9 +23,10 @@ define must_fail
 endef
 
 OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
-              check-clamps check-xprop check-dump-loss check-spares
+              check-clamps check-xprop check-dump-loss check-frame-loss check-test-clamps check-spares
 OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
-             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-iso-mutants check-spares-test
+             check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-frame-loss-test check-test-clamps-test \
+             check-iso-mutants check-spares-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -169,8 +170,41 @@ check-dump-loss-test:
 	$(call must_fail,check_dump_loss_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh dump-loss --from-loss \
 	  > $(ISO)/dump_loss_early.log || ! grep '^FAIL .u_port[0-3]\.' $(ISO)/dump_loss_early/flops.log)
 
-# The testbench's checks of the isolation copies and enables against mutants
-# of a copy's D pin and of the test term, on the RTL
+# Losses of pwr_ack against the frame timer on the newest netlists, with the
+# slice outputs unknown from the fall: in the sixth frame of a sweep and around
+# the fall of a slice's busy, with the first synchronizer stage taking the fall
+# in one run and missing it in the other. The frame timer must be clear and
+# known from the edge at which the loss acts, and FRAME_CYCLES must read 0
+# after the loss and after the next power-up.
+check-frame-loss:
+	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh frame-loss
+
+# Its test: release 1.3's top, in which a loss leaves the frame timer as it
+# was, must fail on the frame timer's checks
+check-frame-loss-test:
+	@mkdir -p $(ISO)
+	$(call must_fail,check_frame_loss_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh frame-loss \
+	  --top $(R13_TOP)/6_final.v > $(ISO)/frame_loss_release.log || ! grep -q 'ERROR frame timer: ' $(ISO)/frame_loss_top/frame_loss.log)
+
+# Clamps in test_mode on the newest netlists: with pwr_ack high they pass the
+# slice outputs in shift and follow the copies in capture, and with pwr_ack low
+# and the slice outputs unknown every clamp output is 0 at every clk_core edge,
+# through shift, capture and the edges of test_mode and scan_en, with the
+# copies shifted to 0 and to 1
+check-test-clamps:
+	SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh test-clamps
+
+# Its test: release 1.3's top, whose clamps follow a copy at 0 with pwr_ack
+# low, must fail on clamp outputs in that state
+check-test-clamps-test:
+	@mkdir -p $(ISO)
+	$(call must_fail,check_test_clamps_test,SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" tests/iso/run_iso.sh test-clamps \
+	  --top $(R13_TOP)/6_final.v > $(ISO)/test_clamps_release.log \
+	  || ! grep -q 'ERROR slice [0-3]: .* clamp outputs wrong.*pwr_ack 0' $(ISO)/test_clamps_top/test_clamps.log)
+
+# The testbench's checks against mutants of the isolation copies, their
+# enables and the test term, and of the frame timer's clear by a loss, on the
+# RTL
 check-iso-mutants:
 	tests/top/iso_mutants.sh
 
@@ -181,14 +215,19 @@ CHECK_SPARES = python3 tests/spares/check_spares.py
 SPARE_LEFS := $(UTIL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef
 SPARES = $(VERIF)/spares
 
+# The ECO of release 1.4 keeps the 1.3 top's record and lists the spares it used
+TOP_SPARE_RECORD := $(if $(filter $(TOP_BUILD),$(TOP_FINAL)),$(TOP_FINAL_DIR),$(patsubst $(ROOT)/%,%,$(R13_TOP)))
+TOP_SPARES_USED := $(if $(filter $(TOP_BUILD),$(TOP_FINAL)),,$(TOP_FINAL_DIR)/reports/eco_spares.txt)
+
 check-spares:
 	$(CHECK_SPARES) $(call newest_def,xsp_slice) build/xsp_slice flow/spares/mix.txt $(SPARE_LEFS) --radius 40
-	$(CHECK_SPARES) $(call newest_def,xsp_top) $(TOP_FINAL_DIR) flow/spares/mix.txt $(SPARE_LEFS) \
-	  $(SLICE_VIEWS)/xsp_slice.lef --radius 60
+	$(CHECK_SPARES) $(call newest_def,xsp_top) $(TOP_SPARE_RECORD) flow/spares/mix.txt $(SPARE_LEFS) \
+	  $(SLICE_VIEWS)/xsp_slice.lef --radius 60 $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED))
 
 # Its test: three bad copies of the slice's layout, one spare removed, one spare
 # input taken off its tie net and one spare moved, must each fail on a line that
-# names that spare
+# names that spare. After an ECO, the start layout read with the ECO's list of
+# used spares must fail too, since those spares drive nothing there.
 # $(call spare_must_fail,KIND)
 spare_must_fail = $(call must_fail,check_spares_$(1),$(CHECK_SPARES) $(SPARES)/spare_$(1).def build/xsp_slice flow/spares/mix.txt \
   $(SPARE_LEFS) --radius 40 > $(SPARES)/$(1).log || ! grep '^FAIL' $(SPARES)/$(1).log | grep -w $$(cat $(SPARES)/spare_$(1).name))
@@ -199,6 +238,9 @@ check-spares-test:
 	$(call spare_must_fail,removed)
 	$(call spare_must_fail,open)
 	$(call spare_must_fail,moved)
+	$(if $(TOP_SPARES_USED),$(call must_fail,check_spares_unused,$(CHECK_SPARES) $(TOP_SPARE_RECORD)/6_final.def $(TOP_SPARE_RECORD) \
+	  flow/spares/mix.txt $(SPARE_LEFS) $(SLICE_VIEWS)/xsp_slice.lef --radius 60 --used $(TOP_SPARES_USED) > $(SPARES)/unused.log \
+	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log))
 
 # All of them, each run whatever the others gave
 signoff-own:

@@ -7,15 +7,29 @@ cd "$(dirname "$0")/../.."
 mode=${1:-}
 bad=0
 settle=16
+other_top=""
 case "$mode ${2:-}" in
   "xprop ") out=build/verif/iso/xprop ;;
   "xprop --bad") out=build/verif/iso/xprop_bad; bad=1 ;;
   "dump-loss ") out=build/verif/iso/dump_loss ;;
   "dump-loss --from-loss") out=build/verif/iso/dump_loss_early; settle=0 ;;
-  *) echo "usage: tests/iso/run_iso.sh xprop [--bad] | dump-loss [--from-loss]"
+  "frame-loss ") out=build/verif/iso/frame_loss ;;
+  "test-clamps ") out=build/verif/iso/test_clamps ;;
+  "frame-loss --top" | "test-clamps --top")
+    other_top=${3:-}
+    if [ -z "$other_top" ]; then
+      echo "FAIL --top names no netlist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    out=build/verif/iso/$(echo "$mode" | tr - _)_top ;;
+  *) echo "usage: tests/iso/run_iso.sh xprop [--bad] | dump-loss [--from-loss] | frame-loss [--top FILE] | test-clamps [--top FILE]"
      echo "xprop compares the unknowns at the top's cell inputs between runs with the slice outputs unknown and at 0,"
      echo "on the newest netlists or, with --bad, on a bad copy of the top. dump-loss loses pwr_ack in mid-dump and"
-     echo "checks the control flops after it, or with --from-loss from the loss on, which must fail."
+     echo "checks the control flops after it, or with --from-loss from the loss on, which must fail. frame-loss loses"
+     echo "pwr_ack against the frame timer, with the first synchronizer stage taking the fall in one run and missing"
+     echo "it in another. test-clamps holds every clamp in test_mode against its enable, with pwr_ack high and low."
+     echo "Both take the newest top or, with --top, the top netlist FILE."
      echo "0 passed, 1 failed"
      exit 1 ;;
 esac
@@ -27,7 +41,14 @@ give_up() {
 }
 
 # Netlists, LEFs and cell models
-top=$(tests/netlist.sh xsp_top newest) || give_up "no top netlist"
+rm -rf "$out"
+mkdir -p "$out"
+if [ -n "$other_top" ]; then
+  [ -f "$other_top" ] || give_up "no top netlist $other_top"
+  top=$other_top
+else
+  top=$(tests/netlist.sh xsp_top newest) || give_up "no top netlist"
+fi
 slice=$(tests/netlist.sh xsp_slice newest) || give_up "no slice netlist"
 slice_lef=build/xsp_slice/views/xsp_slice.lef
 kit_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
@@ -37,8 +58,6 @@ for file in "$kit_lef"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$kit_lef"/fakeram
   [ -f "$file" ] || give_up "no LEF $file"
   lefs+=(--lef "$file")
 done
-rm -rf "$out"
-mkdir -p "$out"
 models=$out/cells
 tests/cell_models.sh "$models" > /dev/null || give_up "no cell models"
 
@@ -50,10 +69,21 @@ if [ $bad -eq 1 ]; then
 fi
 echo "Power-cycle bench on $top and $slice"
 
+# Probes of the copies, clamps and frame timer, for the cases that read them
+probes=0
+if [ "$mode" = frame-loss ] || [ "$mode" = test-clamps ]; then
+  python3 tests/iso/netlist_probes.py "$top" "$out/xsp_netlist_probes.svh" || give_up "no probes of $top"
+  probes=1
+fi
+
 # File list
 list=$out/pcycle.f
 {
   echo "+incdir+tb"
+  if [ $probes -eq 1 ]; then
+    echo "+incdir+$out"
+    echo "+define+XSP_NETLIST_PROBES"
+  fi
   echo "$top"
   echo "$slice"
   for file in "$models"/*.v; do
@@ -113,6 +143,17 @@ if [ "$mode" = xprop ]; then
   grep -v '^FAIL' "$out/compare.log"
   grep -m20 '^FAIL' "$out/compare.log"
   printf "%-12s %s  %6.1f s  (%s)\n" compare "$(tail -1 "$out/compare.log")" "$seconds" "$out/compare.log"
+elif [ "$mode" = frame-loss ]; then
+  # Both runs side by side
+  start_run frame_loss +pcycle_case=frame_loss +loss_miss=0
+  start_run frame_loss_miss +pcycle_case=frame_loss +loss_miss=1
+  wait
+  finish_run frame_loss || failed=1
+  finish_run frame_loss_miss || failed=1
+elif [ "$mode" = test-clamps ]; then
+  start_run test_clamps +pcycle_case=test_clamps
+  wait
+  finish_run test_clamps || failed=1
 else
   # The loss in mid-dump, then the control flops through the off span that follows it
   start_run dump_loss +pcycle_case=dump_loss +off_dump="$out/off.vcd"

@@ -371,10 +371,11 @@ def centre(design, masters, instance):
     return design.um(x + width / 2), design.um(y + height / 2)
 
 
-def check_cluster(checker, name, cluster, spares, mix, found):
+def check_cluster(checker, name, cluster, spares, mix, found, used):
     design = checker.design
     masters = checker.masters
     present = [spare for spare in cluster["spares"] if spare in design.components]
+    free = [spare for spare in present if spare not in used]
 
     # Count the spares by master, in the record and in the DEF
     expected = mix + Counter({TIE_MASTER: 1})
@@ -431,7 +432,7 @@ def check_cluster(checker, name, cluster, spares, mix, found):
         for instance, pin in design.nets[tie_net]:
             if instance not in members:
                 problems.append(f"{tie_net} also reaches {checker.describe(instance, pin)}")
-    for spare in present:
+    for spare in free:
         master = masters.get(design.components[spare][0])
         if master is None:
             continue
@@ -450,7 +451,7 @@ def check_cluster(checker, name, cluster, spares, mix, found):
     # Check that every output but the tie's and the flop's is open
     problems = []
     outputs = 0
-    for spare in present:
+    for spare in free:
         master = masters.get(design.components[spare][0])
         if master is None:
             continue
@@ -467,6 +468,33 @@ def check_cluster(checker, name, cluster, spares, mix, found):
         checker.report(False, f"{name} outputs: {problem}")
     if not problems:
         checker.report(True, f"{name} outputs: {outputs} outputs open")
+
+    # Check that each spare that an ECO used drives a load and has no open input
+    for spare in present:
+        if spare not in used:
+            continue
+        master = masters.get(design.components[spare][0])
+        if master is None:
+            continue
+        problems = []
+        loads = []
+        for pin in master.outputs():
+            net = design.pin_nets.get((spare, pin))
+            others = [other for other in design.nets.get(net, []) if other != (spare, pin)]
+            if not others:
+                problems.append(f"{spare} {pin} drives nothing")
+            loads += [f"{pin} on {net} to {len(others)} pins"]
+        inputs = []
+        for pin in master.inputs():
+            net = design.pin_nets.get((spare, pin))
+            if net is None:
+                problems.append(f"{spare} {pin} is on no net")
+            inputs.append(f"{pin} on {net}")
+        for problem in problems:
+            checker.report(False, f"{name} used: {problem}")
+        if not problems:
+            checker.report(True, f"{name} used: {spare} ({design.components[spare][0]}) {', '.join(inputs)}, "
+                                 f"{', '.join(loads)}")
 
     # Trace each spare flop's chain links, scan enable and clock
     for spare in present:
@@ -539,6 +567,7 @@ def main():
     parser.add_argument("mix")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--radius", type=float, required=True, help="coverage radius in um")
+    parser.add_argument("--used", help="file of the spares that an ECO used, one instance first on each line")
     arguments = parser.parse_args()
 
     # Read the kit, the mix and the record
@@ -582,9 +611,27 @@ def main():
     for name in sorted(set(found) - set(clusters)):
         checker.report(False, f"{name} mix: {len(found[name])} spares of a cluster that the record lacks")
 
+    # Read the spares that an ECO used, each of which must be in the record
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if words[0] not in spares:
+                    checker.report(False, f"used: {arguments.used}:{number}: {words[0]} is not a recorded spare")
+                elif spares[words[0]]["role"] == "tie":
+                    checker.report(False, f"used: {arguments.used}:{number}: {words[0]} is a cluster's tie cell")
+                else:
+                    used.add(words[0])
+        if not used:
+            checker.report(False, f"used: no spare in {arguments.used}")
+        print(f"used: {len(used)} spares taken by an ECO, from {arguments.used}")
+
     # Check each cluster
     for name, cluster in clusters.items():
-        check_cluster(checker, name, cluster, spares, mix, found[name])
+        check_cluster(checker, name, cluster, spares, mix, found[name], used)
 
     # Find each cluster's centre from its cells
     centres = {}
