@@ -87,7 +87,8 @@
       "+test=pwr_loss",
       "+test=cases",
       "+test=constant",
-      "+test=dump_edge"
+      "+test=dump_edge",
+      "+test=test_mode_on"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,7 @@ runs=(
   "+test=dump_edge"
   "+test=frame_loss"
   "+test=clamps"
+  "+test=test_mode_on"
 )
 period_ns=1.0
 

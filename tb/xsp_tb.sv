@@ -1201,6 +1201,81 @@ module xsp_tb;
     endtask
 `endif
 
+    // Sweeps in test_mode with scan_en low and pwr_ack high, where the clamps must pass the slices
+    // as in functional use, then the exit from test mode and a sweep after it. The run reads only
+    // pins and registers, so that it runs on a flattened netlist as well.
+    task test_test_mode_on();
+      start_watchdog(300);
+      bring_up(20, 6);
+      load_case("accum");
+      apply_config();
+      power_up("power-up before test_mode");
+
+      // Raise test_mode with scan_en low and both resets high
+      @(negedge clk_core);
+      bus.test_mode = 1'b1;
+      note("test_mode raised with the slices on");
+      repeat (4) @(negedge clk_reg);
+      if (pwr_req !== 1'b1 || pwr_ack !== 1'b1 || scan_en !== 1'b0)
+        fail($sformatf("test_mode raised: pwr_req %b, pwr_ack %b, scan_en %b", pwr_req, pwr_ack, scan_en));
+      expect_idle(1'b1, "test_mode raised with the slices on");
+      expect_counters("test_mode raised with the slices on");
+
+      // Both sweeps of the case, the second added to the first's snapshot
+      for (int s = 0; s < case_sweeps; s++)
+        run_sweep(s, 2, 0, 64, $sformatf("sweep %0d in test_mode", s));
+      if (pwr_req !== 1'b1 || pwr_ack !== 1'b1)
+        fail($sformatf("after the sweeps in test_mode: pwr_req %b, pwr_ack %b", pwr_req, pwr_ack));
+
+      // The core reset powers the slices down, so the request falls once the resets are released
+      leave_test_mode("leaving test_mode");
+      expect_pwr_req_low(LOSS_REG_CYCLES, "request after test_mode");
+      expect_status(ST_AFTER_RESET, 32'h0, "after test_mode");
+      check_reset_values(1'b1, "after test_mode");
+      wait (pwr_ack === 1'b0);
+
+      // Functional use again
+      apply_config();
+      power_up("power-up after test_mode");
+      run_sweep(0, 2, 0, 16, "sweep after test_mode");
+    endtask
+
+    // Leave test mode: scan_en low, both resets low for their minimum lengths with the clocks
+    // running, test_mode low, then the resets released
+    task leave_test_mode(input string where);
+      if (scan_en !== 1'b0)
+        fail($sformatf("%s: scan_en %b", where, scan_en));
+      #(0.113);
+      bus.rst_core_n = 1'b0;
+      bus.rst_reg_n = 1'b0;
+      core_reset_start = $realtime;
+      expect_core_reset();
+      note($sformatf("%s: both resets at their minimum length", where));
+      fork
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+      join
+
+      // Lower test_mode with the resets still low
+      @(negedge clk_core);
+      bus.test_mode = 1'b0;
+      note($sformatf("%s: test_mode lowered", where));
+      fork
+        begin
+          @(posedge clk_core);
+          #(0.113);
+          bus.rst_core_n = 1'b1;
+        end
+        begin
+          @(posedge clk_reg);
+          #(0.213);
+          bus.rst_reg_n = 1'b1;
+        end
+      join
+      core_reset_end = $realtime;
+      core_reset_end_cycle = reg_cycles;
+    endtask
+
     // Saturating cases, flags after power-down, and a maximum sweep aborted by a loss
     task test_saturate();
       start_watchdog(900);
@@ -1775,6 +1850,7 @@ module xsp_tb;
       "constant":    tests.test_constant();
       "dump_edge":   tests.test_dump_edge();
       "power_on":    tests.test_power_on();
+      "test_mode_on": tests.test_test_mode_on();
 `ifdef XSP_RTL_PROBES
       "frame_loss":  tests.test_frame_loss();
       "clamps":      tests.test_clamps();
