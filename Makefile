@@ -278,6 +278,9 @@ export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
 # The ECO keeps the 1.3 top's scan chains, whose lengths its placement logged
 export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
 
+# The ECO's new gate of each band, which must drive that slice's clamp enable
+export TOP_ENABLE_DRIVER := spare_band{index}_
+
 # The top's synthesis and floorplan read the slice's views. The views are built
 # before the top's stamps are taken, and those stamps hash the views' content.
 ifdef TOP_BUILD
@@ -427,11 +430,13 @@ handoff-upf-test: handoff-inputs
 # alone, and each clamp's other input is its own slice's enable
 CHECK_CLAMPS = python3 flow/handoff/check_clamps.py
 
+CLAMP_DRIVER_OPTION = $(if $(TOP_ENABLE_DRIVER),--enable-driver '$(TOP_ENABLE_DRIVER)')
+
 define clamp_check
 	@echo "== xsp_top: slice output clamps"
-	@$(CHECK_CLAMPS) $(TOP_FINAL)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef > $(HANDOFF_LOGS)/clamps.log 2>&1 \
+	@$(CHECK_CLAMPS) $(TOP_FINAL)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef $(CLAMP_DRIVER_OPTION) > $(HANDOFF_LOGS)/clamps.log 2>&1 \
 	  || { grep -m20 '^FAIL' $(HANDOFF_LOGS)/clamps.log; grep '^u_slice\|passed, .* failed' $(HANDOFF_LOGS)/clamps.log; exit 1; }
-	@grep '^u_slice\|passed, .* failed' $(HANDOFF_LOGS)/clamps.log
+	@grep '^u_slice\|^PASS u_slice\|passed, .* failed' $(HANDOFF_LOGS)/clamps.log
 endef
 
 handoff-clamps: handoff-inputs

@@ -136,15 +136,20 @@ ISO = $(VERIF)/iso
 CHECK_CLAMPS_PY = python3 flow/handoff/check_clamps.py
 
 check-clamps:
-	$(CHECK_CLAMPS_PY) $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef
+	$(CHECK_CLAMPS_PY) $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef \
+	  $(if $(TOP_ENABLE_DRIVER),--enable-driver '$(TOP_ENABLE_DRIVER)')
 
 # Its test: the bad copy, with a buffer before one clamp and another clamp
-# merged into an AO21, must fail it on lines that name both
+# merged into an AO21, must fail it on lines that name both. After the ECO, the
+# start top, whose enables come from the old gates, must fail the driver rule.
 check-clamps-test:
 	@mkdir -p $(ISO)
 	python3 tests/iso/make_bad_netlist.py $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef $(ISO)/xsp_top_bad.v
 	$(call must_fail,check_clamps_test,$(CHECK_CLAMPS_PY) $(ISO)/xsp_top_bad.v $(SLICE_VIEWS)/xsp_slice.lef > $(ISO)/clamps_bad.log \
 	  || ! grep '^FAIL .*bad_buffer' $(ISO)/clamps_bad.log || ! grep '^FAIL .*bad_merged' $(ISO)/clamps_bad.log)
+	$(if $(TOP_ENABLE_DRIVER),$(call must_fail,check_clamps_driver_test,$(CHECK_CLAMPS_PY) $(TOP_SPARE_RECORD)/6_final.v \
+	  $(SLICE_VIEWS)/xsp_slice.lef --enable-driver '$(TOP_ENABLE_DRIVER)' > $(ISO)/clamps_driver.log \
+	  || ! grep '^FAIL u_slice0: enable net .* not by a gate spare_band0_' $(ISO)/clamps_driver.log))
 
 # Unknowns at the top's cell inputs while the slices are off, on the newest
 # netlists: only a clamp's data pin may be unknown with the slice outputs

@@ -373,6 +373,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("slice_lef")
     parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--enable-driver", help="prefix of the instance that must drive each enable net, "
+                                                "with {index} for the slice's number")
     arguments = parser.parse_args()
 
     # Read the slice's outputs and the top netlist
@@ -411,6 +413,17 @@ def main():
               f"inverters, at most {max(depth for depth, inversions in tree.values())} stages deep "
               f"({len(tree) - 1 - inverted} at the root's polarity, {inverted} inverted); other pins on it: "
               f"{describe(module, others) or 'none'}")
+
+        # After a metal-only ECO each enable must come from that slice's new gate
+        if arguments.enable_driver:
+            prefix = arguments.enable_driver.format(index=index)
+            drivers = [instance for instance, pin in others if pin == "Y"]
+            if len(drivers) != 1 or not drivers[0].startswith(prefix):
+                fail(f"{slice_name}: enable net {display(root)} is driven by "
+                     f"{', '.join(display(driver) for driver in drivers) or 'nothing'}, not by a gate {prefix}*")
+            else:
+                counts["passed"] += 1
+                print(f"PASS {slice_name}: enable net {display(root)} driven by {display(drivers[0])}")
 
     # Nets of the slice outputs, found at the slice instances' pins
     slice_instances = sorted((name for name, (cell, pins) in module.instances.items() if cell == macro),
