@@ -147,6 +147,9 @@ release-1.3: $(R13_TOP)/6_final.gds
 # Release 1.4: the metal-only ECO of the routed 1.3 top
 include flow/eco/metal/metal.mk
 
+# Release 1.4: the derivation of its patch, with proofs, controls and timing
+include flow/eco/metal/derive.mk
+
 # The slice of this checkout must be release 1.3's, whose top the ECO edits
 .PHONY: eco-slice-check
 eco-slice-check: $(SLICE)/6_final.gds
