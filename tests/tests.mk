@@ -147,7 +147,7 @@ check-clamps-test:
 	python3 tests/iso/make_bad_netlist.py $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef $(ISO)/xsp_top_bad.v
 	$(call must_fail,check_clamps_test,$(CHECK_CLAMPS_PY) $(ISO)/xsp_top_bad.v $(SLICE_VIEWS)/xsp_slice.lef > $(ISO)/clamps_bad.log \
 	  || ! grep '^FAIL .*bad_buffer' $(ISO)/clamps_bad.log || ! grep '^FAIL .*bad_merged' $(ISO)/clamps_bad.log)
-	$(if $(TOP_ENABLE_DRIVER),$(call must_fail,check_clamps_driver_test,$(CHECK_CLAMPS_PY) $(TOP_SPARE_RECORD)/6_final.v \
+	$(if $(TOP_ENABLE_DRIVER),$(call must_fail,check_clamps_driver_test,$(CHECK_CLAMPS_PY) $(TOP_ECO_RECORD)/6_final.v \
 	  $(SLICE_VIEWS)/xsp_slice.lef --enable-driver '$(TOP_ENABLE_DRIVER)' > $(ISO)/clamps_driver.log \
 	  || ! grep '^FAIL u_slice0: enable net .* not by a gate spare_band0_' $(ISO)/clamps_driver.log))
 
@@ -220,14 +220,21 @@ CHECK_SPARES = python3 tests/spares/check_spares.py
 SPARE_LEFS := $(UTIL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef
 SPARES = $(VERIF)/spares
 
-# The ECO of release 1.4 keeps the 1.3 top's record and lists the spares it used
-TOP_SPARE_RECORD := $(if $(filter $(TOP_BUILD),$(TOP_FINAL)),$(TOP_FINAL_DIR),$(patsubst $(ROOT)/%,%,$(R13_TOP)))
+# The ECO of release 1.4 keeps the 1.3 top's record and lists the spares it
+# used. Before the ECO is built, as in CI, the placed top is checked against
+# its own record.
+TOP_ECO_RECORD := $(patsubst $(ROOT)/%,%,$(R13_TOP))
 TOP_SPARES_USED := $(if $(filter $(TOP_BUILD),$(TOP_FINAL)),,$(TOP_FINAL_DIR)/reports/eco_spares.txt)
 
 check-spares:
 	$(CHECK_SPARES) $(call newest_def,xsp_slice) build/xsp_slice flow/spares/mix.txt $(SPARE_LEFS) --radius 40
-	$(CHECK_SPARES) $(call newest_def,xsp_top) $(TOP_SPARE_RECORD) flow/spares/mix.txt $(SPARE_LEFS) \
-	  $(SLICE_VIEWS)/xsp_slice.lef --radius 60 $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED))
+	@def=$(call newest_def,xsp_top); \
+	if [ -n "$(TOP_SPARES_USED)" ] && [ "$$def" = "$(TOP_FINAL_DIR)/6_final.def" ]; then \
+	  set -x; $(CHECK_SPARES) $$def $(TOP_ECO_RECORD) flow/spares/mix.txt $(SPARE_LEFS) $(SLICE_VIEWS)/xsp_slice.lef \
+	    --radius 60 --used $(TOP_SPARES_USED); \
+	else \
+	  set -x; $(CHECK_SPARES) $$def build/xsp_top flow/spares/mix.txt $(SPARE_LEFS) $(SLICE_VIEWS)/xsp_slice.lef --radius 60; \
+	fi
 
 # Its test: three bad copies of the slice's layout, one spare removed, one spare
 # input taken off its tie net and one spare moved, must each fail on a line that
@@ -243,9 +250,16 @@ check-spares-test:
 	$(call spare_must_fail,removed)
 	$(call spare_must_fail,open)
 	$(call spare_must_fail,moved)
-	$(if $(TOP_SPARES_USED),$(call must_fail,check_spares_unused,$(CHECK_SPARES) $(TOP_SPARE_RECORD)/6_final.def $(TOP_SPARE_RECORD) \
+	@if [ -n "$(TOP_SPARES_USED)" ] && [ -f $(TOP_SPARES_USED) ]; then \
+	  $(MAKE) --no-print-directory check-spares-unused-test; \
+	else \
+	  echo "check_spares_unused: not run, there is no ECO layout of the top"; \
+	fi
+
+check-spares-unused-test:
+	$(call must_fail,check_spares_unused,$(CHECK_SPARES) $(TOP_ECO_RECORD)/6_final.def $(TOP_ECO_RECORD) \
 	  flow/spares/mix.txt $(SPARE_LEFS) $(SLICE_VIEWS)/xsp_slice.lef --radius 60 --used $(TOP_SPARES_USED) > $(SPARES)/unused.log \
-	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log))
+	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log)
 
 # All of them, each run whatever the others gave
 signoff-own:
