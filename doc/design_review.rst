@@ -417,10 +417,9 @@ part of :doc:`plan`.
      - Release 1.4 clears every register of the frame timer, ``FRAME_CYCLES``
        included, on the loss pulse (in the netlist, the timer's start loads
        take start OR the loss pulse).
-     - Release 1.4: a sweep whose first frame is cut by a loss reads
-       ``FRAME_CYCLES`` as 0 after the next power-up, on the RTL and on the
-       final netlist with the slice outputs unknown. Release 1.3 only places
-       the spares for it.
+     - Covered in release 1.4 by the bench run ``frame_loss`` and ``make
+       check-frame-loss`` on the final netlist, with the slice outputs
+       unknown from the loss (J1). Both fail on release 1.3.
    * - I3
      - With ``test_mode`` high and ``pwr_ack`` low, the enable
        ``(~iso_copy | shift) & (pwr_ack | ~shift)`` opens all 72 clamps of a
@@ -430,9 +429,10 @@ part of :doc:`plan`.
      - Release 1.4 uses ``(~iso_copy[n] | shift) & (pwr_ack | ~test_mode)``,
        which closes every clamp in test mode without ``pwr_ack`` and has no
        term in both polarities of ``scan_en``.
-     - Release 1.4: a gate-level case with ``pwr_ack`` low and the slice
-       outputs unknown through a shift and a capture, and mutants of the new
-       term. Release 1.3 only places the spares for it.
+     - Covered in release 1.4 by ``make check-test-clamps`` on the final
+       netlist and the bench run ``clamps``, both of which fail on release
+       1.3, and by the enable's mutants in ``make check-iso-mutants``. The
+       form of the fix was changed again by J3.
    * - I4
      - Do-not-touch keeps a cell's master but not its place. Spares left
        PLACED at a unit's centroid are moved by every detailed placement
@@ -452,5 +452,90 @@ part of :doc:`plan`.
        ``[frozen]`` start and keeps ``base_layers``, ``pins``,
        ``pin_order``, ``outline`` and ``clock_tree``. The project writes no
        copy of that check.
-     - Release 1.4: the sign-off ``frozen`` check.
+     - Covered in release 1.4 by the sign-off ``frozen`` check, which
+       passes with no cell added, removed, resized or moved.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the two fixes that release 1.3 placed spares for, in the
+RTL and, as a metal-only ECO, in the routed 1.3 top. A second reading of the
+revised plan against the release 1.3 sources found the cases below. The
+fixes are part of :doc:`plan` and :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A loss in the first frame cannot see most of the timer fix. At RTL
+       the unknown ``busy`` sends the candidate register to 0, and in the
+       netlist the unknown is cleared at the candidate and pair registers,
+       so the largest register and ``FRAME_CYCLES`` hold 0 anyway. Mutants
+       that drop the loss from those registers survive it, and it passes on
+       release 1.3 too.
+     - moderate
+     - Cases that give every cleared register a nonzero value to lose: a
+       loss in the sixth frame after ``FRAME_CYCLES`` holds the largest
+       count of the first four, and losses around the fall of a slice's
+       ``busy``, each with the first synchronizer stage taking the fall and
+       missing it.
+     - The bench run ``frame_loss`` and ``make check-frame-loss`` on the
+       final netlist, which both fail on release 1.3
+       (``check-frame-loss-test``), and the timer's mutants in ``make
+       check-iso-mutants``.
+   * - J2
+     - Both patches were derived on the routed 1.2 netlist. Release 1.3 was
+       laid out again, so its repair copies of the timer's clear, its
+       ``test_mode`` tree and its slacks differ, and a copy of the clear
+       that the patch misses would leave timer flops on the old function.
+     - moderate
+     - The patch is derived again, by script, on the routed 1.3 netlist
+       that make release-1.3 rebuilds. The patched netlist is proved equal
+       to the 1.4 RTL, the unpatched one is seen to fail that proof, and
+       the patch's timing is read at SS and FF in every mode before the
+       ECO.
+     - The patch proof and control of ``make metal``, and the sign-off ``equiv``
+       and ``rtl`` checks of the final top.
+   * - J3
+     - The enable ``(~iso_copy | shift) & (pwr_ack | ~test_mode)`` of I3
+       takes ``test_mode`` in both polarities. With ``pwr_ack`` low, a copy
+       at 1 and ``scan_en`` high, a rise of ``test_mode`` that reaches the
+       shift term first pulses all 72 clamps of a slice open.
+     - minor
+     - ``clamp_enable[n] = old_enable[n] & (pwr_ack | ~test_mode)``, with
+       the enable of release 1.3 as ``old_enable``. With ``pwr_ack`` low the
+       old enable is ``~iso_copy`` alone. One more gate on the ``func``
+       path.
+     - ``make check-test-clamps`` through edges of ``test_mode`` and
+       ``scan_en``, a shift and a capture, and the sign-off ``equiv`` check
+       with ``test_mode`` free.
+   * - J4
+     - The plan asked the clear to act after the last edge at which an
+       unknown can reach the timer. A clear at the loss pulse's edge already
+       stops everything, and a delayed clear in the RTL would fail
+       equivalence with the patch. When the first synchronizer stage misses
+       the fall, the outputs stay unclamped for four edges, not three.
+     - minor
+     - The clear acts at the loss pulse's edge, with the copies, the dealer
+       and the dump. The documents say three or four edges.
+     - The runs of ``frame_loss`` and ``make check-frame-loss`` with the
+       first stage missing the fall, which also check that the loss acts
+       at the fourth edge.
+   * - J5
+     - Slice 3 takes ``test_mode`` at its north pin, so band 3's inverter
+       needs a new branch of about 120 to 150 um. Case analysis holds
+       ``test_mode``, so no repair times it, while sign-off's electrical
+       check reads its slew.
+     - minor
+     - The branch is measured on the ECO's layout, and its slew is read
+       with the case analysis lifted. A spare buffer would drive it where
+       the slew needs one.
+     - The ECO's timing report (``make eco-report``) and the sign-off
+       ``electrical`` check of the final top.
 

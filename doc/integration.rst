@@ -513,20 +513,21 @@ Special cases
    * - ``pwr_ack`` falls while the slices are powered, from the acknowledge
        of a power-up until the request register falls, with ``rst_core_n``
        high
-     - At the third edge after the fall at the pin it raises isolation and
-       ``slice_rst``, stops the slice clocks and drops its request. A
-       running sweep or dump is aborted, ``SNAP_VALID`` is cleared, waiting
-       host reads are released, ``STATUS.PWR_LOST`` is set and the sequencer
-       goes to Off. The host must write ``POWER_UP`` to use the slices
-       again. The slice outputs are not clamped until that edge, and the
-       block's registers can take floating values from them in those
-       cycles. The window counts from the fall of ``pwr_ack``, so lower
-       ``pwr_ack`` as soon as ``VDD_SW`` fails. A dump that ends inside the
-       window still latches ``SNAP_FLAGS`` and counts in ``SWEEP_COUNT``,
-       and a frame that ends inside it can write ``FRAME_CYCLES``. After
-       ``PWR_LOST`` take ``SNAP_FLAGS``, the overrun and overflow bits of
-       ``STATUS`` and ``FRAME_CYCLES`` as unknown until the next sweep has
-       set ``SNAP_VALID``.
+     - At the third or fourth edge after the fall at the pin, as the first
+       synchronizer stage takes the fall or misses it, it raises isolation
+       and ``slice_rst``, stops the slice clocks and drops its request. A
+       running sweep or dump is aborted, the frame timer is cleared,
+       ``SNAP_VALID`` is cleared, waiting host reads are released,
+       ``STATUS.PWR_LOST`` is set and the sequencer goes to Off. The host
+       must write ``POWER_UP`` to use the slices again. The slice outputs
+       are not clamped until that edge, and the block's registers can take
+       floating values from them in those cycles. The window counts from
+       the fall of ``pwr_ack``, so lower ``pwr_ack`` as soon as ``VDD_SW``
+       fails. A dump that ends inside the window still latches
+       ``SNAP_FLAGS`` and counts in ``SWEEP_COUNT``. After ``PWR_LOST`` take
+       ``SNAP_FLAGS`` and the overrun and overflow bits of ``STATUS`` as
+       unknown until the next sweep has set ``SNAP_VALID``.
+       ``FRAME_CYCLES`` reads 0 after a loss, until the next sweep.
    * - ``pwr_ack`` is slow to rise or to fall
      - The sequencer has no time-out. In a power-up it waits with
        ``PWR_BUSY`` high and ``ON`` low, so the block refuses ``START`` and
@@ -566,7 +567,8 @@ Special cases
    * - ``test_mode`` high
      - ``pwr_req`` is held high, whatever the sequencer does. Your
        controller answers it as usual, so the slices are powered for scan
-       shift, and the clamps open in shift only once ``pwr_ack`` is high.
+       shift. The clamps open in shift only once ``pwr_ack`` is high, and
+       stay closed in every cycle while ``pwr_ack`` is low.
        When ``test_mode`` falls, ``pwr_req`` follows the request register
        again.
 
@@ -753,7 +755,8 @@ and a buffer, so ``scan_out`` is 0 outside shift.
    * - Clamps
      - Open while ``scan_en`` and ``pwr_ack`` are high, so the slice chains
        pass once ``VDD_SW`` is on. In capture they follow the isolation
-       copies.
+       copies. While ``pwr_ack`` is low they are closed, whatever the copies
+       hold.
    * - ``pwr_req``
      - Held high, so the slices stay powered.
 
@@ -771,6 +774,39 @@ since ``pwr_ack`` is high.
 Only shift is constrained and verified. The block has no capture mode
 constraints, no test patterns beyond the shift check and no test
 compression.
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 fixes two faults of the strip's function, as a change of its
+metal layers alone. The slice is release 1.3's, which its GDS digest checks.
+
+- A loss of ``pwr_ack`` now clears the frame timer, so ``FRAME_CYCLES``
+  reads 0 after a loss until the next sweep. Release 1.3 could leave a count of the aborted sweep, or an
+  unknown value taken from the unclamped slice outputs, in ``FRAME_CYCLES``.
+  A power-down after ``POWER_DOWN`` keeps ``FRAME_CYCLES`` as before. The
+  host must treat a ``FRAME_CYCLES`` of 0 after ``PWR_LOST`` as no result.
+- In ``test_mode`` with ``pwr_ack`` low, every clamp is now closed, in shift
+  and in capture, whatever the isolation copies hold. Release 1.3 let the
+  clamps follow the copies, which hold chain data in test mode, so a clamp
+  could open with ``VDD_SW`` off. Your test program may now run the strip's
+  chains with the slices unpowered. The slice chains still need ``pwr_ack``
+  high, as before.
+- The slice outputs stay unclamped for three or four ``clk_core`` edges after
+  ``pwr_ack`` falls, as the first synchronizer stage takes the fall or
+  misses it. Earlier notes said three. The hardware is unchanged in this
+  respect.
+
+No pin, port, mode or timing budget changes, and the UPF is unchanged: the
+power intent names the same isolation signals ``u_clamp0.enable`` to
+``u_clamp3.enable``, which the new gates now drive. The strip's base layers
+(every cell, fill and tap in its place) and its clock tree are release
+1.3's. Only wiring and vias change, on 10 spare cells of the 1.3 clusters and
+51 pins, so the masks of the metal and via layers change and no other. The
+strip's netlist, SPEF, GDS, LEF and Liberty are written again from the new
+layout. Its netlist holds the same instances as release 1.3's with new
+connections and 10 new nets, so tools that compare netlists by instance
+name see only those.
 
 Changes from release 1.2 to 1.3
 -------------------------------

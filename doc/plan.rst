@@ -995,17 +995,16 @@ gates most ECOs ask for.
      - buffering and delay at two drives
    * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
      - 1 each
-     - two-input logic
+     - two-input logic, the frame timer's clear with the loss pulse
    * - ``OR2x2``
      - 2
-     - the OR of start and the loss pulse in the frame timer, the
-       ``pwr_ack | ~test_mode`` term of the enable fix
+     - two-input logic
    * - ``AO21x1``
      - 1
      - AND-OR
    * - ``OA21x2``
      - 2, one of them LVT
-     - the OR-AND of the enable fix
+     - the OR-AND of the enable fix, ``(pwr_ack | ~test_mode) & old_enable``
    * - ``XOR2x1``
      - 1
      - compare and parity
@@ -1063,6 +1062,53 @@ in a slice are on ``VDD_SW`` and those in the top on ``VDD``.
 The top's share is above 1%, because its cells lie along two channels of
 10 um that run the whole 829 um of the strip, and each channel needs a cluster
 about every 113 um to keep every cell within 60 um of one.
+
+Metal-only change of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 makes both fixes in the routed top of release 1.3 with spare
+cells and wiring alone, so that the chip needs new metal masks only. The
+slice does not change. The change starts from the 1.3 top, which ``make
+release-1.3`` rebuilds from its commit and checks against the released GDS,
+and it is a scripted stage (``flow/eco/metal``) that can be run again from
+that database.
+
+``flow/eco/metal/derive.py`` finds the nets of the patch in the routed 1.3
+netlist by their logic function, since the layout's repair made copies of
+the timer's clear and built the ``test_mode`` tree anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cluster
+     - Spares
+     - Change
+   * - Frame timer
+     - ``frame_timer``
+     - ``AND2x2``, ``NAND2x1``
+     - The AND of the inverted clear (``~(rst | start)``) and the inverted
+       loss pulse drives the 16 pins by which the timer took the inverted
+       clear or one of its copies, one of them a buffer that serves the
+       timer alone. The NAND drives the one pin that took the clear itself.
+   * - Clamp enable of band n
+     - ``band<n>``
+     - ``INVx1``, ``OA21x2`` (LVT)
+     - The inverter takes the nearest ``test_mode`` net. The OA21 takes
+       the nearest ``pwr_ack`` net, the inverter and the old enable gate,
+       whose output moves to a new net, and drives the enable net
+       ``u_clamp<n>.enable`` with its buffers and 72 clamps.
+
+That is 10 spares, 51 pins and 10 new nets. The replaced gates' outputs are
+left as they are: the old enable gates now drive their OA21 alone. No cell is
+added, removed, moved or resized, fill and taps included, and the stage
+compares every instance with the start after each step. Band 3's inverter is
+about 121 um from the nearest ``test_mode`` net, in the south channel under
+slice 2, and needs no buffer, because that net's slew stays below the limit
+with its case analysis lifted. The patched netlist is proved equal to the
+1.4 RTL before the layout is touched. The top's sign-off configuration keeps
+the base layers, pins, pin order, outline and clock tree of the routed 1.3
+top, so that sign-off itself judges that only the metal changed.
 
 Timing plan
 ~~~~~~~~~~~
