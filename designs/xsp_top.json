@@ -87,8 +87,7 @@
       "+test=pwr_loss",
       "+test=cases",
       "+test=constant",
-      "+test=dump_edge",
-      "+test=test_mode_on"
+      "+test=dump_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,7 +24,6 @@ runs=(
   "+test=dump_edge"
   "+test=frame_loss"
   "+test=clamps"
-  "+test=test_mode_on"
 )
 period_ns=1.0
 

@@ -169,7 +169,7 @@ module xsp_tb;
       check_results(SNAP_WORDS, "workload");
     endtask
 
-    // Sweep, power-down, reads with the slices off, power-up, sweep
+    // Sweep, power-down, reads with the slices off, power-up, sweep, then sweeps in test mode
     task test_power_cycle();
       logic [31:0] cycles;
       start_watchdog(400);
@@ -200,6 +200,11 @@ module xsp_tb;
       command(CMD_POWER_UP);
       expect_idle(1'b1, "POWER_UP with the slices on");
       run_sweep(1, 3, 0, 64, "sweep 1");
+
+      // Sweeps in test mode with the slices on
+      load_case("accum");
+      apply_config();
+      test_mode_sweeps();
     endtask
 
     // Request register and acknowledge synchronizer up high at power-on, with clk_reg first,
@@ -1202,15 +1207,10 @@ module xsp_tb;
 `endif
 
     // Sweeps in test_mode with scan_en low and pwr_ack high, where the clamps must pass the slices
-    // as in functional use, then the exit from test mode and a sweep after it. The run reads only
-    // pins and registers, so that it runs on a flattened netlist as well.
-    task test_test_mode_on();
-      start_watchdog(300);
-      bring_up(20, 6);
-      load_case("accum");
-      apply_config();
-      power_up("power-up before test_mode");
-
+    // as in functional use, then the exit from test mode and a sweep after it. The slices must be
+    // on with the case loaded. The task reads only pins and registers, so that it runs on a
+    // flattened netlist as well.
+    task test_mode_sweeps();
       // Raise test_mode with scan_en low and both resets high
       @(negedge clk_core);
       bus.test_mode = 1'b1;
@@ -1850,7 +1850,6 @@ module xsp_tb;
       "constant":    tests.test_constant();
       "dump_edge":   tests.test_dump_edge();
       "power_on":    tests.test_power_on();
-      "test_mode_on": tests.test_test_mode_on();
 `ifdef XSP_RTL_PROBES
       "frame_loss":  tests.test_frame_loss();
       "clamps":      tests.test_clamps();
