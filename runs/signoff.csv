@@ -26,7 +26,7 @@ xsp_top,hold_slack_ns,0.013707
 xsp_top,max_delays_ns,26
 xsp_top,period_ns,1
 xsp_top,power_mw,119.845
-xsp_top,setup_slack_ns,0.043657
-xsp_top,synth_cells,17206
+xsp_top,setup_slack_ns,0.043725
+xsp_top,synth_cells,17163
 xsp_top,timed_endpoints,29387
-xsp_top,wire_length_um,321631
+xsp_top,wire_length_um,321797
