@@ -899,7 +899,8 @@ layout tool's written copy.
 Figures and estimates
 ---------------------
 
-The figures below come from the sign-off runs of release 1.3.
+The figures below come from the sign-off runs of release 1.4, and equal
+release 1.3's.
 The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
 with a 10% derate, and their power is the specification's estimate. Every
 figure that rests on them, or on the slice's abstract in place of its
@@ -934,7 +935,7 @@ layout, is an estimate.
      - Estimate, as above.
 
 The drop percentages are relative to 0.7 V. The run records *Release 1.0*,
-*Release 1.1*, *Release 1.3* and *IR drop maps* give the reports and the
+*Release 1.1*, *Release 1.3*, *Release 1.4* and *IR drop maps* give the reports and the
 maps, and *Slice views against flat timing* compares the slice's views with
 flat timing port by port.
 

@@ -295,6 +295,38 @@ a run reaches global and detailed routing.
      - 0
      - 828.8 x 138.0 um
 
+   * - :doc:`release_1_4` ECO with a trial patch
+     - top
+     - before ``6bb8619``
+     - GDS; band 0's enable only, on the ``pwr_ack`` port net, which
+       missed the ``pwr_ack`` crossing bound (the flow's final report)
+     - -35.2
+     - not read
+     - +13.8
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_4` release 1.4
+     - slice
+     - ``e41b5df``, release 1.3's layout
+     - GDS, sign-off with the release bars
+     - +35.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.8%
+   * - :doc:`release_1_4` release 1.4
+     - top
+     - ``e41b5df``, metal-only ECO of the 1.3 top
+     - GDS, sign-off with the release bars
+     - +43.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+
 Records
 -------
 
@@ -316,3 +348,4 @@ Records
    release_1_1
    release_1_2
    release_1_3
+   release_1_4

@@ -2,8 +2,8 @@ IR drop maps
 ============
 
 The maps show the static drop of every rail of both levels on the full-rate
-workload, from the ``ir`` checks of the release runs (release 1.3, the clean
-build of commit ``491770e``). Static drop is linear in the load current, so
+workload, from the ``ir`` checks of the release runs (release 1.4, the clean
+build of commit ``e41b5df``, whose figures equal release 1.3's). Static drop is linear in the load current, so
 each map at 1.25 times peak is the peak map with every drop multiplied by
 1.25. ``make ir-maps`` draws them into ``runs/`` with ``flow/ir_map.py`` from
 ``ir/NET.voltage.csv`` of each run, and ``make handoff`` draws the same maps
