@@ -18,12 +18,12 @@ both levels with that commit's flow and matches both GDS digests of release
 
 ``flow/eco/metal/derive.py`` then derives the patch from that routed
 netlist, finding each net by its logic function rather than its name. The
-layout's repair had made three copies of the timer's inverted clear
-``~(rst | start)``: the buffer ``load_slew11806``, which serves the timer
-alone, ``net10654``, shared with the dealer, and ``net5635``. The timer took
-the clear on 29 pins over these copies, and one pin (``_19882_/A``) took the
-clear itself rather than its inverse, so the patch needs a NAND2 beside the
-AND2.
+timer takes its clear on 29 pins, over the inverted clear ``_06033_``
+(``~(rst | start)``), two copies of it that the layout's repair made (the
+buffer ``load_slew11806``, which serves the timer alone, and ``net10654``,
+shared with the dealer) and ``net5635`` (``~start``). One pin
+(``_19882_/A``) takes the clear itself rather than its inverse, so the patch
+needs a NAND2 beside the AND2.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ the timer.
    * - Enable of band 0, 1, 2, 3
      - +157.3, +133.9, +105.9, +169.8 / +128.7, +104.5, +79.5, +144.9 ps
      - +93.0, +93.3, +117.6, +62.8 / +105.3, +105.8, +129.7, +70.9 ps
-   * - Whole top
+   * - Whole top, as the layout tool times it (sign-off: +43.7 and +13.7 ps)
      - +39.3 / +39.3 ps
      - +13.5 / +13.5 ps
 
