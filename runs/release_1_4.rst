@@ -285,6 +285,19 @@ each enable on its band's OA21, and the pin order page it wrote equals
 ``make release-1.0``, ``release-1.1`` and ``release-1.2`` were not run this
 time. Their targets are unchanged.
 
+The same run was repeated on a clean clone of ``05cdc09``, whose commits
+after ``e41b5df`` change only the record, with version 1.6d of the sign-off
+command and ``build/`` an empty folder, in 93 minutes beside a CI run. Both
+levels said SIGNOFF PASS with the same figures as above, every own script
+passed (33 of 33), release 1.3 matched its digests, and the ECO's GDS had the
+same digest without dates (``4db82f42``). That clone had no locked limits
+beside it, so sign-off's ``lock`` check had nothing to compare and read
+N/A; ``signoff lock`` in the working checkout passed::
+
+  SIGNOFF PASS xsp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xsp_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  LOCK PASS
+
 Before and after
 ----------------
 
