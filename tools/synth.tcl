@@ -86,11 +86,15 @@ link_design
 # Keep the hand-placed cells
 # An always-enabled clock gate would otherwise be removed, and the clamps are
 # ordinary AND gates that isolation depends on. The reset synchronizers'
-# test bypass stays apart from the logic behind it.
+# test bypass stays apart from the logic behind it. The isolation copies keep
+# their enable as written, the old enable gated by pwr_ack or not test_mode,
+# so that case analysis on test_mode cuts pwr_ack off the clamps in
+# functional mode.
 set kept [get_cells -hierarchical -quiet *u_icg]
 if {$level eq "xsp_top"} {
   lappend kept {*}[get_cells -hierarchical -quiet *u_clamp*]
   lappend kept {*}[get_cells -hierarchical -quiet *u_bypass_*]
+  lappend kept {*}[get_cells -quiet {u_iso0 u_iso1 u_iso2 u_iso3}]
 }
 if {[llength $kept]} {
   set_dont_touch $kept
