@@ -1,10 +1,14 @@
 # Top constraints, slices powered down
 
+# Take the period of clk_core from the speed grade, 1000 ps by default
 set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 set reg_period 4000
 
 # The scan pins keep the share of the period that they have in shift (20%)
-set scan_budget 200
+set scan_budget [expr {$core_period * 0.2}]
 source [file join [file dirname [info script]] clocks.tcl]
 
 # Hold the test controls at their functional values
