@@ -8,6 +8,13 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 include tools/tools.mk
 
+# Speed grade: 1000 (release 1.4) by default, or 1100, whose settings are in
+# flow/grade_1100.mk and whose build runs in a folder of its own
+GRADE ?= 1000
+ifneq ($(GRADE),1000)
+include flow/grade_$(GRADE).mk
+endif
+
 # Create the build folder, also where build is a link to a missing folder
 BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 
@@ -15,7 +22,11 @@ BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 TIMED := /usr/bin/time -f 'Elapsed %e s'
 
 .PHONY: all slice top FORCE
+ifeq ($(GRADE),1000)
 all: slice top eco
+else
+all: slice top
+endif
 
 FORCE:
 
@@ -51,7 +62,8 @@ SLICE_SDC := $(firstword $(wildcard flow/constraints/xsp_slice/func.sdc flow/con
                          $(SLICE)/synth/fallback.sdc)
 SLICE_RTL := rtl/common/xsp_pkg.sv $(filter-out rtl/common/xsp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
              $(sort $(wildcard rtl/slice/*.sv))
-SLICE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/slice/config.mk)
+SLICE_SYNTH_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/slice/config.mk)
+SLICE_VT := $(SLICE_SYNTH_VT) $(GRADE_VT)
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_KIT_FILES := $(sort $(foreach vt,$(SLICE_VT),$(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*))) \
                    $(addprefix $(SLICE_PLATFORM)/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib) \
@@ -64,6 +76,7 @@ SLICE_VIEWS := $(SLICE)/views
 SLICE_THREADS := 8
 $(SLICE)/%: PNR_THREADS := $(SLICE_THREADS)
 $(SLICE)/%: SYNTH_THREADS := $(SLICE_THREADS)
+$(SLICE)/%: export SLVT_BUDGET := $(SLICE_SLVT_BUDGET)
 
 # The flow runs from the stock ORFS makefile, with every result under build/xsp_slice.
 SLICE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -89,11 +102,12 @@ slice-equiv: $(SLICE)/reports/equiv.txt
 
 # Stage inputs
 $(SLICE)/synth.stamp: FORCE
-	$(call stamp,$(SLICE_RTL) $(SLICE_CONSTRAINTS) $(SYNTH_TCL) $(SLICE_KIT_FILES),$(SLICE_SDC) $(SLICE_VT) $(SYNTH_THREADS))
+	$(call stamp,$(SLICE_RTL) $(SLICE_CONSTRAINTS) $(SYNTH_TCL) $(SLICE_KIT_FILES),$(SLICE_SDC) $(SLICE_SYNTH_VT) $(SYNTH_THREADS))
 
 $(SLICE)/floorplan.stamp: FORCE
 	$(call stamp,$(SLICE)/synth.stamp flow/slice/config.mk \
-	  $(addprefix flow/slice/,die.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl parasitics.tcl),$(PNR_THREADS))
+	  $(addprefix flow/slice/,die.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl parasitics.tcl),$(PNR_THREADS) \
+	  $(CORE_PERIOD_PS) $(SLICE_DIE_WIDTH) $(SLVT_BUDGET) $(SLVT_MARGIN))
 
 $(SLICE)/place.stamp: FORCE
 	$(call stamp,$(SLICE)/floorplan.stamp flow/slice/scan_stitch.tcl flow/slice/report_place.tcl \
@@ -101,10 +115,10 @@ $(SLICE)/place.stamp: FORCE
 
 $(SLICE)/cts.stamp: FORCE
 	$(call stamp,$(SLICE)/place.stamp $(SLICE_CONSTRAINTS) \
-	  $(addprefix flow/slice/,clock_post.tcl constraints.tcl),)
+	  $(addprefix flow/slice/,clock_post.tcl constraints.tcl) flow/timing/slvt.tcl,)
 
 $(SLICE)/grt.stamp: FORCE
-	$(call stamp,$(SLICE)/cts.stamp flow/slice/report_route.tcl,)
+	$(call stamp,$(SLICE)/cts.stamp flow/slice/report_route.tcl flow/timing/slvt.tcl,)
 
 $(SLICE)/route.stamp: FORCE
 	$(call stamp,$(SLICE)/grt.stamp,)
@@ -135,7 +149,8 @@ $(SLICE)/1_synth.odb: $(SLICE)/synth.stamp | $(SLICE_SDC)
 	@mkdir -p $(SLICE)/synth $(SLICE)/logs
 	@echo "source $(abspath $(SLICE_SDC))" > $(SLICE)/synth/xsp_slice.sdc
 	rm -rf $(SLICE)/synth/stages
-	$(SYNTH_ENV) SYNTH_SOURCES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_VT="$(SLICE_VT)" \
+	@# Synthesize at the 1.0 GHz grade's period in every grade, so that both start from one netlist
+	env -u CORE_PERIOD_PS $(SYNTH_ENV) SYNTH_SOURCES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_VT="$(SLICE_SYNTH_VT)" \
 	  SYNTH_OUT=$(SLICE)/synth/xsp_slice.v SYNTH_REPORTS=$(SLICE)/reports SYNTH_STAGES=$(SLICE)/synth/stages \
 	  $(TIMED) $(SYNTH_CMD) xsp_slice > $(SLICE)/logs/1_1_synth.log 2>&1 \
 	  || { tail -30 $(SLICE)/logs/1_1_synth.log; exit 1; }
@@ -271,15 +286,18 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 
 # The top's final layout, which sign-off, the project's own scripts and the
-# hand-off read. Release 1.4 is the metal-only ECO of the routed 1.3 top.
+# hand-off read. In the 1.0 GHz grade, release 1.4, it is the metal-only ECO
+# of the routed 1.3 top, which keeps the 1.3 top's scan chains, whose lengths
+# its placement logged, and whose new gate of each band must drive that
+# slice's clamp enable. The 1.1 GHz grade's top is its own full layout.
+ifeq ($(GRADE),1000)
 TOP_FINAL := $(ECO)
-export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
-
-# The ECO keeps the 1.3 top's scan chains, whose lengths its placement logged
 export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
-
-# The ECO's new gate of each band, which must drive that slice's clamp enable
 export TOP_ENABLE_DRIVER := spare_band{index}_
+else
+TOP_FINAL := $(TOP_BUILD)
+endif
+export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
 
 # The top's synthesis and floorplan read the slice's views. The views are built
 # before the top's stamps are taken, and those stamps hash the views' content.
@@ -291,6 +309,39 @@ else
 top:
 	@echo "No rules for the top yet"
 endif
+
+# ---------------------------------------------------------------------------
+# The 1.1 GHz grade
+# ---------------------------------------------------------------------------
+
+# The grade builds in build/grade-1100, a tree of links to this checkout's
+# files with a build folder of its own, where make runs with GRADE=1100. Its
+# build/grade-1000 is this checkout's build folder, which holds the 1.0 GHz
+# grade that its sign-off compares with. make grade-1100-TARGET makes TARGET
+# there, for instance grade-1100-slice.
+GRADE_1100 := $(BUILD)/grade-1100
+GRADE_ENTRIES := Makefile README.rst designs doc flow model rtl runs signoff tb tests tools
+
+.PHONY: grade-1100-tree
+grade-1100-tree:
+	@mkdir -p $(GRADE_1100)/build
+	@for entry in $(GRADE_ENTRIES); do ln -sfn $(ROOT)/$$entry $(GRADE_1100)/$$entry; done
+	@ln -sfn $(BUILD_REAL) $(GRADE_1100)/build/grade-1000
+
+grade-1100-%: grade-1100-tree
+	$(MAKE) --no-print-directory -C $(GRADE_1100) GRADE=1100 $*
+
+# Setup endpoints by path class at the grade's period, on its own routed
+# levels, and on the 1.0 GHz grade's (timing-classes-base in a grade's tree)
+.PHONY: timing-classes timing-classes-base
+timing-classes:
+	OUT=$(BUILD)/verif/classes PNR_CMD="$(PNR_CMD)" flow/timing/run_endpoints.sh
+
+timing-classes-base:
+	OUT=$(BUILD)/verif/classes_base PNR_CMD="$(PNR_CMD)" SLICE_VIEWS=$(RELEASE_BUILD)/xsp_slice/views \
+	  SLICE_NETLIST=$(RELEASE_BUILD)/xsp_slice/6_final.v SLICE_SPEF=$(RELEASE_BUILD)/xsp_slice/6_final.spef \
+	  TOP_NETLIST=$(RELEASE_BUILD)/xsp_top_eco/6_final.v TOP_SPEF=$(RELEASE_BUILD)/xsp_top_eco/6_final.spef \
+	  flow/timing/run_endpoints.sh
 
 # ---------------------------------------------------------------------------
 # Hand-off
@@ -526,11 +577,20 @@ handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-ord
 # Tests
 # ---------------------------------------------------------------------------
 
-# The whole sign-off: every level to GDS, the sign-off command at each level,
+# One grade's sign-off: every level to GDS, the sign-off command at each level,
 # then the project's own scripts
-.PHONY: signoff ram-views
-signoff: slice top eco eco-slice-check ram-views
-	tests/run_signoff.sh
+.PHONY: signoff signoff-grade ram-views
+ifeq ($(GRADE),1000)
+signoff-grade: slice top eco eco-slice-check ram-views
+	SIGNOFF_SUFFIX= tests/run_signoff.sh
+else
+signoff-grade: slice top ram-views
+	SIGNOFF_SUFFIX=$(SIGNOFF_SUFFIX) tests/run_signoff.sh
+endif
+
+# The whole sign-off: both grades side by side, each sign-off run on seven cores
+signoff: grade-1100-tree
+	SIGNOFF_CORES=7 tests/run_grades.sh
 
 .PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit
 ci:

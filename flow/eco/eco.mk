@@ -1,9 +1,13 @@
 # Releases 1.0 to 1.3, rebuilt from their commits
 
+# The releases build under RELEASE_BUILD, which a faster grade's tree points at
+# the 1.0 GHz grade's build folder.
+RELEASE_BUILD ?= $(BUILD)
+
 # Release 1.0 is rebuilt from its own commit in a folder of its own, with the
 # flow and thread counts of that commit, and must give the released layouts.
 RELEASE_1_0 := 466e18a
-R10 := $(BUILD)/release-1.0
+R10 := $(RELEASE_BUILD)/release-1.0
 R10_SRC := $(R10)/src
 R10_TOP := $(R10)/build/xsp_top
 R10_SLICE := $(R10)/build/xsp_slice
@@ -47,7 +51,7 @@ release-1.0-check: $(R10_TOP)/6_final.gds
 # flow/eco, and both GDS must equal the released ones. The export has no git
 # folder, so its make finds release 1.0's commit through this checkout's.
 RELEASE_1_1 := 738c24d
-R11 := $(BUILD)/release-1.1
+R11 := $(RELEASE_BUILD)/release-1.1
 R11_SRC := $(R11)/src
 R11_DIGESTS := flow/eco/release-1.1.sha256
 
@@ -81,7 +85,7 @@ release-1.1: $(R11)/commit.txt release-1.0-check
 # Release 1.2 is rebuilt by its own commit's flow in a folder of its own, and
 # both GDS must equal the released ones. Its slice is release 1.0's.
 RELEASE_1_2 := 9a4a7d8
-R12 := $(BUILD)/release-1.2
+R12 := $(RELEASE_BUILD)/release-1.2
 R12_SRC := $(R12)/src
 R12_DIGESTS := flow/eco/release-1.2.sha256
 
@@ -112,7 +116,7 @@ release-1.2: $(R12)/commit.txt
 # both GDS must equal the released ones. The ECO of release 1.4 starts from its
 # routed top.
 RELEASE_1_3 := 491770e
-R13 := $(BUILD)/release-1.3
+R13 := $(RELEASE_BUILD)/release-1.3
 R13_SRC := $(R13)/src
 R13_TOP := $(R13)/build/xsp_top
 R13_DIGESTS := flow/eco/release-1.3.sha256
@@ -147,15 +151,56 @@ release-1.3: $(R13_TOP)/6_final.gds
 # Release 1.4: the metal-only ECO of the routed 1.3 top
 include flow/eco/metal/metal.mk
 
+# Release 1.4 is rebuilt by its own commit's make, in a folder of its own whose
+# release-1.3 is the one above, so that 1.3 is built once, and both GDS must
+# equal the released ones. It is the 1.0 GHz grade of release 1.5.
+RELEASE_1_4 := e41b5df
+R14 := $(RELEASE_BUILD)/release-1.4
+R14_SRC := $(R14)/src
+R14_DIGESTS := flow/eco/release-1.4.sha256
+
+$(R14)/commit.txt: FORCE
+	@mkdir -p $(R14)
+	@commit=$$(git -C $(ROOT) rev-parse --verify $(RELEASE_1_4)^{commit}) || { echo "FAIL no commit $(RELEASE_1_4)"; exit 1; }; \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
+	  echo "== release 1.4: export of $$commit"; \
+	  rm -rf $(R14_SRC) $(R14)/build; \
+	  mkdir -p $(R14_SRC) $(R14)/build; \
+	  git -C $(ROOT) archive $$commit | tar -x -C $(R14_SRC) || exit 1; \
+	  ln -s ../build $(R14_SRC)/build; \
+	  ln -s $(R13) $(R14)/build/release-1.3; \
+	  echo $$commit > $@; \
+	fi
+
+.PHONY: release-1.4
+release-1.4: $(R14)/commit.txt $(R13_TOP)/6_final.gds
+	@echo "== release 1.4: slice and the metal ECO of the 1.3 top"
+	GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(R14_SRC) slice eco > $(R14)/make.log 2>&1 \
+	  || { tail -30 $(R14)/make.log; exit 1; }
+	@grep -h '^== ' $(R14)/make.log || echo "release 1.4 is up to date"
+	@cd $(R14)/build && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds xsp_top_eco/6_final.gds > $(R14)/digests.txt
+	@if diff $(ROOT)/$(R14_DIGESTS) $(R14)/digests.txt; then \
+	  echo "PASS release 1.4 rebuilt: both GDS equal the released ones"; \
+	else \
+	  echo "FAIL the rebuilt release 1.4 differs from the released GDS"; exit 1; \
+	fi
+
 # Release 1.4: the derivation of its patch, with proofs, controls and timing
 include flow/eco/metal/derive.mk
 
-# The slice of this checkout must be release 1.3's, whose top the ECO edits
+# The slice of this checkout must be release 1.3's, whose top the ECO edits,
+# and the ECO's top must be release 1.4's
 .PHONY: eco-slice-check
-eco-slice-check: $(SLICE)/6_final.gds
+eco-slice-check: $(SLICE)/6_final.gds $(ECO)/6_final.gds
 	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds > $(SLICE)/digest.txt
 	@if grep -qxF "$$(cat $(SLICE)/digest.txt)" $(R13_DIGESTS); then \
 	  echo "PASS the slice's GDS equals release 1.3's"; \
 	else \
 	  echo "FAIL the slice's GDS differs from release 1.3's, so the ECO of the 1.3 top cannot use it"; exit 1; \
+	fi
+	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_top_eco/6_final.gds > $(ECO)/digest.txt
+	@if grep -qxF "$$(cat $(ECO)/digest.txt)" $(R14_DIGESTS); then \
+	  echo "PASS the ECO's GDS equals release 1.4's"; \
+	else \
+	  echo "FAIL the ECO's GDS differs from release 1.4's"; exit 1; \
 	fi

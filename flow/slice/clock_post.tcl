@@ -4,6 +4,10 @@
 source $::env(SLICE_FLOW)/constraints.tcl
 estimate_parasitics -placement
 
+# Swap the cells of the failing paths to SLVT, where the grade gives a budget
+source $::env(XSP_ROOT)/flow/timing/slvt.tcl
+slvt_step cts
+
 # Repair setup and hold in functional mode
 repair_timing_helper
 

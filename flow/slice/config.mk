@@ -35,6 +35,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASRHQN*
 
+# SLVT in the faster grade
+# Its layout reads SLVT, which only the swap step places, within the grade's
+# budget, so repair keeps to RVT and LVT as in the 1.0 GHz grade. Fill takes
+# SLVT fillers beside SLVT cells.
+ifneq ($(SLVT_BUDGET),)
+ASAP7_USE_VT += SLVT
+override export DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
 # Floorplan
 export SLICE_UTILIZATION = 53
 export SLICE_HEIGHT = 118

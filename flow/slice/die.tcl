@@ -44,6 +44,16 @@ set core_area [expr {($scan_area + $macro_area) / ($::env(SLICE_UTILIZATION) / 1
 set step 0.432
 set core_width [expr {ceil($core_area / $core_height / $step) * $step}]
 set die_width [expr {$core_width + 2 * $margin}]
+
+# Take a fixed die width instead where the speed grade gives one
+# The faster grade keeps the outline of the first, so that the strip, its
+# grid and the macro places stay as they are whatever its synthesis measures.
+if {[info exists ::env(SLICE_DIE_WIDTH)] && $::env(SLICE_DIE_WIDTH) ne ""} {
+  set die_width $::env(SLICE_DIE_WIDTH)
+  set core_width [expr {$die_width - 2 * $margin}]
+  puts [format "Slice die width fixed at %.3f um, %.3f um from the synthesized area" \
+    $die_width [expr {ceil($core_area / $core_height / $step) * $step + 2 * $margin}]]
+}
 set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -54,3 +64,9 @@ puts [format "Slice cells %.1f um2 (%.1f with %d scan flops), macros %.1f um2" \
   $cell_area $scan_area $flops $macro_area]
 puts [format "Slice die %.3f x %.3f um, core %.3f x %.3f um (%d rows) at %s%%" \
   $die_width $die_height $core_width $core_height $rows $::env(SLICE_UTILIZATION)]
+
+# Keep SLVT out of the floorplan's timing repair, which reads no list of
+# cells to leave out, where the speed grade lets only its swap step place it
+if {[info exists ::env(SLVT_BUDGET)] && $::env(SLVT_BUDGET) ne ""} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}

@@ -1,5 +1,16 @@
 # Slice timing at global route
 
+# Swap what still fails to SLVT, within what is left of the budget
+source $::env(XSP_ROOT)/flow/timing/slvt.tcl
+slvt_step grt
+if {[info exists ::env(SLVT_BUDGET)] && $::env(SLVT_BUDGET) ne ""} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Write the summary and the worst paths on global-route parasitics
 set report $::env(REPORTS_DIR)/grt_timing.txt
 set file [open $report w]

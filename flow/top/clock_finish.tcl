@@ -8,7 +8,10 @@ estimate_parasitics -placement
 source [file join $::env(TOP_FLOW) clock_report.tcl]
 clock_report $::env(REPORTS_DIR)/4_clock_tree.txt
 
-# Repair setup and hold at both corners
+# Swap the cells of the paths that still fail to SLVT, then repair setup and
+# hold at both corners
+source $::env(XSP_ROOT)/flow/timing/slvt.tcl
+slvt_step cts
 repair_timing_helper
 
 # Repair the trees of the test controls, and keep them

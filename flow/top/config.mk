@@ -30,6 +30,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASRHQN*
 
+# SLVT in the faster grade
+# Its layout reads SLVT, which only the swap step places, within the grade's
+# budget, so repair keeps to RVT and LVT as in the 1.0 GHz grade. Fill takes
+# SLVT fillers beside SLVT cells.
+ifneq ($(SLVT_BUDGET),)
+ASAP7_USE_VT += SLVT
+override export DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
 # Floorplan
 # strip.tcl derives the die from the slice's size: channels of 37 rows (9.99 um)
 # north and south of the slices, gaps of at least 4.32 um beside them, and a top
@@ -109,6 +118,8 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
 # Routing and finish
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_timing.tcl
+
 # M8 and M9 carry only the mesh, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl

@@ -18,5 +18,10 @@ proc release_new_cells {} {
 
 release_new_cells
 estimate_parasitics -placement
+
+# Swap the cells of the failing paths to SLVT, where the grade gives a budget
+source $::env(XSP_ROOT)/flow/timing/slvt.tcl
+slvt_step place
+
 repair_timing_helper -setup
 release_new_cells

@@ -7,7 +7,8 @@ TOP_CONSTRAINTS := $(sort $(wildcard flow/constraints/xsp_top/*))
 TOP_SDC := flow/constraints/xsp_top/func.sdc
 TOP_RTL := rtl/common/xsp_pkg.sv $(filter-out rtl/common/xsp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
            $(sort $(wildcard rtl/top/*.sv)) rtl/slice/xsp_slice.sv
-TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/top/config.mk)
+TOP_SYNTH_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/top/config.mk)
+TOP_VT := $(TOP_SYNTH_VT) $(GRADE_VT)
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/xsp_slice.lef $(SLICE_VIEWS)/xsp_slice_ss.lib
 TOP_KIT_FILES := $(sort $(foreach vt,$(TOP_VT),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*))) \
                  $(addprefix $(FLOW_HOME)/platforms/asap7/,lib/NLDM/fakeram7_256x32.lib lib/NLDM/fakeram_256x128.lib \
@@ -38,24 +39,29 @@ top-final: $(TOP_BUILD)/6_final.gds top-route-picture top-band-picture top-spare
 top-spare-picture: $(TOP_BUILD)/xsp_top_spares.png
 top-route-picture: $(TOP_BUILD)/xsp_top_route.png
 top-band-picture: $(TOP_BUILD)/xsp_top_band.png
+ifeq ($(GRADE),1000)
 top-sources: signoff/xsp_top.sources.toml
+else
+top-sources: $(TOP_BUILD)/sources.toml
+endif
 
 # Every step of the top runs on four threads
 $(TOP_BUILD)/% signoff/xsp_top.sources.toml: PNR_THREADS := $(TOP_THREADS)
 $(TOP_BUILD)/%: SYNTH_THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/%: export SLVT_BUDGET := $(TOP_SLVT_BUDGET)
 
 # Stage inputs
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_CONSTRAINTS) $(SYNTH_TCL) $(TOP_KIT_FILES) $(SLICE_VIEWS)/xsp_slice_ss.lib,\
-	  $(TOP_SDC) $(TOP_VT) $(TOP_THREADS))
+	  $(TOP_SDC) $(TOP_SYNTH_VT) $(TOP_THREADS))
 
 $(TOP_BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/synth.stamp $(TOP_SLICE_VIEWS) flow/top/config.mk \
 	  flow/slice/scan_swap.tcl $(addprefix flow/top/,strip.tcl die.tcl pins.tcl macros.tcl clamps.tcl pdn.tcl) \
-	  doc/pin_order.rst,$(TOP_THREADS))
+	  doc/pin_order.rst,$(TOP_THREADS) $(CORE_PERIOD_PS) $(SLVT_BUDGET) $(SLVT_MARGIN))
 
 $(TOP_BUILD)/place.stamp: FORCE
-	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl) \
+	$(call stamp,$(TOP_BUILD)/floorplan.stamp $(addprefix flow/top/,scan_stitch.tcl repair.tcl timing.tcl) flow/timing/slvt.tcl \
 	  $(wildcard flow/spares/*.tcl flow/spares/*.py flow/spares/*.txt),)
 
 $(TOP_BUILD)/picture.stamp: FORCE
@@ -66,7 +72,7 @@ $(TOP_BUILD)/cts.stamp: FORCE
 	  $(addprefix flow/top/,clock_prepare.tcl clock_finish.tcl clock_report.tcl),$(TOP_CORNERS))
 
 $(TOP_BUILD)/grt.stamp: FORCE
-	$(call stamp,$(TOP_BUILD)/cts.stamp,)
+	$(call stamp,$(TOP_BUILD)/cts.stamp flow/top/route_timing.tcl flow/timing/slvt.tcl,)
 
 $(TOP_BUILD)/route.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/grt.stamp,)
@@ -85,7 +91,8 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/synth.stamp
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	@echo "source $(abspath $(TOP_SDC))" > $(TOP_BUILD)/synth/xsp_top.sdc
 	rm -rf $(TOP_BUILD)/synth/stages
-	$(SYNTH_ENV) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_VT="$(TOP_VT)" \
+	@# Synthesize at the 1.0 GHz grade's period in every grade, so that both start from one netlist
+	env -u CORE_PERIOD_PS $(SYNTH_ENV) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_VT="$(TOP_SYNTH_VT)" \
 	  SYNTH_LIBS=$(SLICE_VIEWS)/xsp_slice_ss.lib SYNTH_BLACKBOX=xsp_slice \
 	  SYNTH_OUT=$(TOP_BUILD)/synth/xsp_top.v SYNTH_REPORTS=$(TOP_BUILD)/reports SYNTH_STAGES=$(TOP_BUILD)/synth/stages \
 	  $(TIMED) $(SYNTH_CMD) xsp_top > $(TOP_BUILD)/logs/1_1_synth.log 2>&1 \
@@ -171,6 +178,14 @@ signoff/xsp_top.sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_source
 	ODB_FILE=$< SOURCES=$@ $(PNR_CMD) flow/top/power_sources.tcl > $(TOP_BUILD)/logs/power_sources.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
 	@grep -E 'bumps' $(TOP_BUILD)/logs/power_sources.log
+
+# A faster grade shares the grid and bumps, so its sources must equal the file
+$(TOP_BUILD)/sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_sources.tcl signoff/xsp_top.sources.toml
+	ODB_FILE=$< SOURCES=$@ $(PNR_CMD) flow/top/power_sources.tcl > $(TOP_BUILD)/logs/power_sources.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
+	@cmp -s $@ signoff/xsp_top.sources.toml || { diff signoff/xsp_top.sources.toml $@ | head; \
+	  echo "FAIL the grade's power sources differ from signoff/xsp_top.sources.toml"; rm -f $@; exit 1; }
+	@echo "PASS the grade's power sources equal signoff/xsp_top.sources.toml"
 
 # Spare clusters of the routed top, each with the circle that it must serve
 $(TOP_BUILD)/xsp_top_spares.png: $(TOP_BUILD)/6_final.gds flow/spares/picture.py flow/ir_map.py
