@@ -25,7 +25,8 @@ runs=(
   "+test=frame_loss"
   "+test=clamps"
 )
-period_ns=1.0
+# Run at the speed grade's period, 1.0 ns unless BENCH_PERIOD_NS gives another
+period_ns=${BENCH_PERIOD_NS:-1.0}
 
 # File list: the package first, then the RTL, the cell and macro models and the bench
 if [ ! -f "$rtl/common/xsp_pkg.sv" ]; then

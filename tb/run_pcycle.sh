@@ -56,9 +56,9 @@ echo "Simulating xsp_pcycle_tb from $list"
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
 if [ "$#" -eq 0 ]; then
-  $sim_cmd xsp_pcycle_tb -f "$list" ${PCYCLE_ARGS:-} > "$log" 2>&1
+  $sim_cmd xsp_pcycle_tb -f "$list" ${PCYCLE_ARGS:-} ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
 else
-  $sim_cmd xsp_pcycle_tb --netlist -f "$list" ${PCYCLE_ARGS:-} > "$log" 2>&1
+  $sim_cmd xsp_pcycle_tb --netlist -f "$list" ${PCYCLE_ARGS:-} ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
 fi
 status=$?
 end=$(date +%s.%N)

@@ -11,10 +11,12 @@ mkdir -p build/signoff
 passed=0
 failed=0
 
+# SIGNOFF_SUFFIX names the speed grade's configurations (_1100), empty for 1.0 GHz
 for level in xsp_slice xsp_top; do
-  echo "== sign-off of $level"
-  signoff run signoff/$level.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee build/signoff/$level.log
-  if tail -1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'; then
+  config=$level${SIGNOFF_SUFFIX:-}
+  echo "== sign-off of $config"
+  signoff run signoff/$config.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee build/signoff/$config.log
+  if tail -1 build/signoff/$config.log | grep -q '^SIGNOFF PASS'; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

@@ -92,7 +92,7 @@ check-power-on-test:
 
 # SLVT share of the instances of both levels
 check-slvt:
-	python3 tests/layout/check_slvt.py $(call newest_def,xsp_slice) $(call newest_def,xsp_top)
+	python3 tests/layout/check_slvt.py --slice-copies 4 $(call newest_def,xsp_slice) $(call newest_def,xsp_top)
 
 check-slvt-test:
 	@mkdir -p $(VERIF)/layout

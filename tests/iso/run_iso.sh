@@ -106,7 +106,7 @@ start_run() {
   shift
   (
     start=$(date +%s.%N)
-    $sim_cmd xsp_pcycle_tb --netlist -f "$list" ${SIM_ARGS:-} "$@" > "$out/$name.log" 2>&1
+    $sim_cmd xsp_pcycle_tb --netlist -f "$list" ${SIM_ARGS:-} ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} "$@" > "$out/$name.log" 2>&1
     status=$?
     echo "$status $(echo "$(date +%s.%N) - $start" | bc)" > "$out/$name.status"
   ) &

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""SLVT share of the instances of each level."""
+"""SLVT share of the instances of each level, and of the strip."""
 
+import argparse
 import sys
 
 from defread import Design
@@ -9,22 +10,42 @@ LIMIT_PERCENT = 25.0
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 
 
-def main(paths):
+def judge(name, slvt, total):
+    share = 100.0 * slvt / total if total else 100.0
+    ok = total > 0 and share <= LIMIT_PERCENT
+    print(f"{'PASS' if ok else 'FAIL'} slvt {name}: {slvt} of {total} instances SLVT, "
+          f"{share:.2f}% (at most {LIMIT_PERCENT:.0f}%)")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("defs", nargs="+", help="DEF of each level, the slice first")
+    parser.add_argument("--slice-copies", type=int, default=0,
+                        help="count the first DEF this many times in a strip total with the others")
+    args = parser.parse_args()
+
+    # Count each level
     failed = 0
-    for path in paths:
+    counts = []
+    for path in args.defs:
         print(f"Reading {path}")
         design = Design(path)
         masters = [master for _, master, _, _, _ in design.components if not master.startswith(PHYSICAL_ONLY)]
-        total = len(masters)
         slvt = sum(1 for master in masters if master.endswith("_SL"))
-        share = 100.0 * slvt / total if total else 100.0
-        ok = total > 0 and share <= LIMIT_PERCENT
-        print(f"{'PASS' if ok else 'FAIL'} slvt {path}: {slvt} of {total} instances SLVT, "
-              f"{share:.2f}% (at most {LIMIT_PERCENT:.0f}%)")
-        failed += 0 if ok else 1
-    print(f"{len(paths) - failed} passed, {failed} failed")
-    return 1 if failed or not paths else 0
+        counts.append((slvt, len(masters)))
+        failed += 0 if judge(path, slvt, len(masters)) else 1
+    checks = len(counts)
+
+    # Count the strip, with every copy of the slice
+    if args.slice_copies:
+        slvt = args.slice_copies * counts[0][0] + sum(count[0] for count in counts[1:])
+        total = args.slice_copies * counts[0][1] + sum(count[1] for count in counts[1:])
+        failed += 0 if judge(f"strip ({args.slice_copies} slices and the top)", slvt, total) else 1
+        checks += 1
+    print(f"{checks - failed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main())

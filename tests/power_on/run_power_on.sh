@@ -147,7 +147,7 @@ sim_cmd=${SIM_CMD:-$(make -s --no-print-directory -f tools/tools.mk --eval 'prin
 [ -n "$sim_cmd" ] || setup_failed "no simulator command in tools/tools.mk"
 
 # Run with clk_reg's first edge ahead of clk_core's (seed 17)
-plusargs=(+seed=17)
+plusargs=(+seed=17 ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS})
 name=power_on
 if [ "$bad" -eq 1 ]; then
   plusargs+=(+bad)

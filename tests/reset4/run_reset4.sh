@@ -67,10 +67,10 @@ for start in $starts; do
   log=$build/reset4_$start.log
   if [ "$start" = x ]; then
     echo "Simulating reset4_tb in four states from $build/files.f"
-    $SIM_CMD reset4_tb -f "$build/files.f" > "$log" 2>&1
+    $SIM_CMD reset4_tb -f "$build/files.f" ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
   else
     echo "Simulating reset4_tb on the netlists from random start $start"
-    $SIM_CMD reset4_tb --netlist --random-start "$start" xsp_top -f "$build/files.f" > "$log" 2>&1
+    $SIM_CMD reset4_tb --netlist --random-start "$start" xsp_top -f "$build/files.f" ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
   fi
   status=$?
   grep -E "^\[.*\] (both|power-up|rst_|checked|ERROR)" "$log" | head -30
