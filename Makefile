@@ -296,6 +296,8 @@ export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
 export TOP_ENABLE_DRIVER := spare_band{index}_
 else
 TOP_FINAL := $(TOP_BUILD)
+export TOP_SCAN_LOGS :=
+export TOP_ENABLE_DRIVER :=
 endif
 export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
 

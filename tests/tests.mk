@@ -140,13 +140,19 @@ check-clamps:
 	  $(if $(TOP_ENABLE_DRIVER),--enable-driver '$(TOP_ENABLE_DRIVER)')
 
 # Its test: the bad copy, with a buffer before one clamp and another clamp
-# merged into an AO21, must fail it on lines that name both. After the ECO, the
-# start top, whose enables come from the old gates, must fail the driver rule.
+# merged into an AO21, must fail it on lines that name both, and a copy whose
+# band 1 enable takes test_mode in both polarities with pwr_ack at 0 must fail
+# on that band. After the ECO, the start top, whose enables come from the old
+# gates, must fail the driver rule.
 check-clamps-test:
 	@mkdir -p $(ISO)
 	python3 tests/iso/make_bad_netlist.py $(TOP_FINAL_DIR)/6_final.v $(SLICE_VIEWS)/xsp_slice.lef $(ISO)/xsp_top_bad.v
 	$(call must_fail,check_clamps_test,$(CHECK_CLAMPS_PY) $(ISO)/xsp_top_bad.v $(SLICE_VIEWS)/xsp_slice.lef > $(ISO)/clamps_bad.log \
 	  || ! grep '^FAIL .*bad_buffer' $(ISO)/clamps_bad.log || ! grep '^FAIL .*bad_merged' $(ISO)/clamps_bad.log)
+	python3 tests/iso/make_bad_enable.py $(TOP_FINAL_DIR)/6_final.v $(ISO)/xsp_top_bad_enable.v
+	$(call must_fail,check_clamps_enable_test,$(CHECK_CLAMPS_PY) $(ISO)/xsp_top_bad_enable.v $(SLICE_VIEWS)/xsp_slice.lef \
+	  $(if $(TOP_ENABLE_DRIVER),--enable-driver '$(TOP_ENABLE_DRIVER)') > $(ISO)/clamps_bad_enable.log \
+	  || ! grep '^FAIL u_slice1: test_mode reaches the enable in both polarities' $(ISO)/clamps_bad_enable.log)
 	$(if $(TOP_ENABLE_DRIVER),$(call must_fail,check_clamps_driver_test,$(CHECK_CLAMPS_PY) $(TOP_ECO_RECORD)/6_final.v \
 	  $(SLICE_VIEWS)/xsp_slice.lef --enable-driver '$(TOP_ENABLE_DRIVER)' > $(ISO)/clamps_driver.log \
 	  || ! grep '^FAIL u_slice0: enable net .* not by a gate spare_band0_' $(ISO)/clamps_driver.log))

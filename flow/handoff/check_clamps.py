@@ -2,6 +2,10 @@
 # Slice output clamps in the routed top netlist
 
 import argparse
+import glob
+import gzip
+import itertools
+import os
 import re
 import sys
 from collections import defaultdict
@@ -11,6 +15,16 @@ CLAMP_NAME = re.compile(r"u_clamp(\d+)\.u_and_(\d+)$")
 AND2_CELL = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER_CELL = re.compile(r"(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER_CELL = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
+
+# Cell functions for the enable rule, from the kit's slow corner
+LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+LIBERTY_FAMILIES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
+LIBERTY_THRESHOLDS = ["RVT", "LVT", "SLVT"]
+LIBERTY_GROUP = re.compile(r'\s*(cell|pin|ff|ff_bank|latch|latch_bank|statetable)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+LIBERTY_ATTRIBUTE = re.compile(r'\s*(function|direction)\s*:\s*"?([^";]*?)"?\s*;')
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_\[\]]*)|([01])|([!'*&+|^()]))")
+TEST_MODE = "test_mode"
+POWER_ACK = "pwr_ack"
 
 # Flattening keeps one name of each slice's enable net: the top's wire, the
 # isolation copy's output or the clamp wrapper's port. Release 1.1 has one
@@ -35,6 +49,14 @@ DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "su
 
 
 class NetlistError(Exception):
+    pass
+
+
+class LibertyError(Exception):
+    pass
+
+
+class ConeError(Exception):
     pass
 
 
@@ -67,7 +89,10 @@ class Module:
         self.position = 0
         self.ranges = {}
         self.ports = set()
+        self.directions = {}
         self.instances = {}
+        self.constant_pins = {}
+        self.aliases = {}
         self.connections = defaultdict(list)
         self.assigns = 0
         self.seek_module(top)
@@ -128,6 +153,7 @@ class Module:
                 self.ranges[name] = bus
             if keyword in ("input", "output", "inout"):
                 self.ports.add(name)
+                self.directions[name] = keyword
             if self.take()[1] == ";":
                 return
 
@@ -171,6 +197,9 @@ class Module:
         right = self.parse_expression()
         self.take(";")
         self.assigns += 1
+        for net, source in zip(reversed(left), reversed(right)):
+            if net is not None:
+                self.aliases[net] = source
         for net in left + right:
             if net is not None:
                 self.connections[net].append(("assign", f"#{self.assigns}"))
@@ -187,6 +216,8 @@ class Module:
                 raise NetlistError(f"instance {name}: only named connections are read")
             pin = self.take()[1]
             self.take("(")
+            if self.peek()[0] == "number":
+                self.constant_pins[(name, pin)] = self.peek()[1]
             bits = [] if self.peek()[1] == ")" else self.parse_expression()
             self.take(")")
             pins[pin] = bits
@@ -368,6 +399,384 @@ def reached(module, ends):
     return ", ".join(words)
 
 
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.sequential = False
+
+
+class Function:
+    def __init__(self, text):
+        self.text = text
+        self.tokens = []
+        position = 0
+        while text[position:].strip():
+            match = FUNCTION_TOKEN.match(text, position)
+            if match is None:
+                raise LibertyError(f"unreadable function \"{text}\"")
+            self.tokens.append(match.group(0).strip())
+            position = match.end()
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise LibertyError(f"unreadable function \"{text}\"")
+        self.inputs = sorted(self.names(self.tree))
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def parse_or(self):
+        tree = self.parse_and()
+        while self.peek() in ("+", "|"):
+            self.position += 1
+            tree = ("or", tree, self.parse_and())
+        return tree
+
+    def parse_and(self):
+        tree = self.parse_xor()
+        while True:
+            word = self.peek()
+            if word in ("*", "&"):
+                self.position += 1
+            elif word is None or word in ("+", "|", ")", "^", "'"):
+                return tree
+            tree = ("and", tree, self.parse_xor())
+
+    def parse_xor(self):
+        tree = self.parse_unary()
+        while self.peek() == "^":
+            self.position += 1
+            tree = ("xor", tree, self.parse_unary())
+        return tree
+
+    def parse_unary(self):
+        word = self.peek()
+        if word is None:
+            raise LibertyError(f"function \"{self.text}\" ends early")
+        self.position += 1
+        if word == "!":
+            tree = ("not", self.parse_unary())
+        elif word == "(":
+            tree = self.parse_or()
+            if self.peek() != ")":
+                raise LibertyError(f"unbalanced function \"{self.text}\"")
+            self.position += 1
+        elif word in ("0", "1"):
+            tree = ("constant", int(word))
+        elif re.match(r"[A-Za-z_]", word):
+            tree = ("input", word)
+        else:
+            raise LibertyError(f"unexpected '{word}' in function \"{self.text}\"")
+        while self.peek() == "'":
+            self.position += 1
+            tree = ("not", tree)
+        return tree
+
+    def names(self, tree):
+        if tree[0] == "input":
+            return {tree[1]}
+        if tree[0] == "constant":
+            return set()
+        return set().union(*(self.names(branch) for branch in tree[1:]))
+
+    def value(self, values, tree=None):
+        tree = self.tree if tree is None else tree
+        kind = tree[0]
+        if kind == "input":
+            return values[tree[1]]
+        if kind == "constant":
+            return tree[1]
+        if kind == "not":
+            return 1 - self.value(values, tree[1])
+        left = self.value(values, tree[1])
+        right = self.value(values, tree[2])
+        return {"and": left & right, "or": left | right, "xor": left ^ right}[kind]
+
+
+def liberty_files(directory):
+    paths = []
+    for family in LIBERTY_FAMILIES:
+        for threshold in LIBERTY_THRESHOLDS:
+            found = [path for path in sorted(glob.glob(os.path.join(directory, f"asap7sc7p5t_{family}_{threshold}_SS_*")))
+                     if re.search(r"_nldm_\d+\.lib(\.gz)?$", path)]
+            if not found:
+                raise LibertyError(f"no SS Liberty file of the {family} {threshold} cells in {directory}")
+            paths += found
+    return paths
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                if "{" in line:
+                    match = LIBERTY_GROUP.match(line)
+                    if match is None:
+                        continue
+                    kind, name = match.groups()
+                    if kind == "cell":
+                        cell = cells.setdefault(name, Cell(name))
+                        pin = None
+                    elif cell is not None and kind == "pin":
+                        pin = name
+                    elif cell is not None:
+                        cell.sequential = True
+                        pin = None
+                elif pin is not None and ("function" in line or "direction" in line):
+                    match = LIBERTY_ATTRIBUTE.match(line)
+                    if match is None:
+                        continue
+                    attribute, value = match.groups()
+                    if attribute == "direction":
+                        cell.directions[pin] = value
+                    else:
+                        try:
+                            cell.functions[pin] = Function(value)
+                        except LibertyError as error:
+                            raise LibertyError(f"{path}: cell {cell.name} pin {pin}: {error}")
+    if not cells:
+        raise LibertyError("no cells in the Liberty files")
+    return cells
+
+
+def constant_value(text):
+    # Value of a one-bit constant on a pin, or None for x and z
+    if "'" not in text:
+        return int(text) & 1
+    base, digits = re.match(r"\d*'[sS]?([bBoOdDhH])(\S+)", text).groups()
+    digits = digits.replace("_", "").lower()
+    if any(digit in "xz?" for digit in digits):
+        return None
+    return int(digits, {"b": 2, "o": 8, "d": 10, "h": 16}[base.lower()]) & 1
+
+
+def gate_behaviour(function, values):
+    # Constant output of a gate, or for each free input whether it passes a change in phase (0),
+    # inverted (1) or both, with the other free inputs taking every value
+    free = [name for name in function.inputs if values[name] is None]
+    outputs = set()
+    rises = defaultdict(bool)
+    falls = defaultdict(bool)
+    for assignment in itertools.product((0, 1), repeat=len(free)):
+        trial = dict(values)
+        trial.update(zip(free, assignment))
+        output = function.value(trial)
+        outputs.add(output)
+        for name, bit in zip(free, assignment):
+            if bit == 0:
+                trial[name] = 1
+                flipped = function.value(trial)
+                trial[name] = 0
+                rises[name] |= flipped > output
+                falls[name] |= flipped < output
+    if len(outputs) == 1:
+        return outputs.pop(), {}
+    senses = {}
+    for name in free:
+        sense = {parity for parity, seen in ((0, rises[name]), (1, falls[name])) if seen}
+        if sense:
+            senses[name] = sense
+    return None, senses
+
+
+class EnableCone:
+    def __init__(self, module, pin_nets, cells, macro, macro_outputs):
+        self.module = module
+        self.pin_nets = pin_nets
+        self.cells = cells
+        self.macro = macro
+        self.macro_outputs = set(macro_outputs)
+        self.values = {}
+        self.reach = {}
+        self.gates = set()
+        self.constant_gates = set()
+        self.flops = set()
+        self.ports = set()
+
+    def driver(self, net):
+        # Input port, cell output or assign that drives a net
+        found = []
+        unknown = []
+        for instance, pin in self.module.connections.get(net, []):
+            if instance == "port":
+                if self.module.directions.get(pin.split("[")[0]) == "input":
+                    found.append(("port", pin))
+            elif instance != "assign":
+                cell = self.module.instances[instance][0]
+                if cell in self.cells:
+                    if self.cells[cell].directions.get(pin) == "output":
+                        found.append((instance, pin))
+                elif cell == self.macro and pin in self.macro_outputs:
+                    found.append((instance, pin))
+                elif cell != self.macro:
+                    unknown.append(f"{display(instance)} ({cell})")
+        if net in self.module.aliases:
+            found.append(("assign", self.module.aliases[net]))
+        if len(found) > 1:
+            raise ConeError(f"net {display(net)} has {len(found)} drivers: "
+                            + ", ".join(display(instance) for instance, pin in found))
+        if not found:
+            cells = ""
+            if unknown:
+                cells = (f", and the cell of {', '.join(unknown)} on it is not in the Liberty files, "
+                         f"so it has no function")
+            raise ConeError(f"net {display(net)} has no driver{cells}")
+        return found[0]
+
+    def inputs(self, instance, function):
+        # Net or constant on each input of a gate
+        connected = {}
+        for pin in function.inputs:
+            net = self.pin_nets.get((instance, pin))
+            if net is not None:
+                connected[pin] = ("net", net)
+            elif (instance, pin) in self.module.constant_pins:
+                value = constant_value(self.module.constant_pins[(instance, pin)])
+                if value is None:
+                    raise ConeError(f"{display(instance)} pin {pin} is tied to "
+                                    f"{self.module.constant_pins[(instance, pin)]}")
+                connected[pin] = ("constant", value)
+            else:
+                raise ConeError(f"{display(instance)} pin {pin} is not connected")
+        return connected
+
+    def walk(self, root):
+        # Order the cone's nets from its sources to the root, and stop at a combinational loop
+        order = []
+        state = {}
+        stack = [(root, False)]
+        while stack:
+            net, finished = stack.pop()
+            if finished:
+                state[net] = "done"
+                order.append(net)
+                continue
+            if state.get(net) == "done":
+                continue
+            if state.get(net) == "open":
+                raise ConeError(f"combinational loop through net {display(net)}")
+            state[net] = "open"
+            stack.append((net, True))
+            for source in self.sources(net):
+                if state.get(source) != "done":
+                    if state.get(source) == "open":
+                        raise ConeError(f"combinational loop through net {display(source)}")
+                    stack.append((source, False))
+        return order
+
+    def sources(self, net):
+        instance, pin = self.driver(net)
+        if instance == "port":
+            return []
+        if instance == "assign":
+            if pin is None:
+                raise ConeError(f"net {display(net)} is set to a constant by an assign")
+            return [pin]
+        cell = self.module.instances[instance][0]
+        if cell == self.macro:
+            raise ConeError(f"net {display(net)} comes from {display(instance)} {pin}, "
+                            f"and {cell} has no function in the Liberty files")
+        if self.cells[cell].sequential:
+            return []
+        function = self.cells[cell].functions.get(pin)
+        if function is None:
+            raise ConeError(f"{display(instance)} ({cell}) has no function for its output {pin} in the Liberty files")
+        return [value for kind, value in self.inputs(instance, function).values() if kind == "net"]
+
+    def analyse(self, root):
+        # Propagate pwr_ack at 0 from the sources, then the parities on which test_mode reaches each net
+        for net in self.walk(root):
+            if net in self.values:
+                continue
+            instance, pin = self.driver(net)
+            if instance == "port":
+                self.ports.add(pin)
+                self.values[net] = 0 if pin == POWER_ACK else None
+                self.reach[net] = {0: (1, ())} if pin == TEST_MODE else {}
+                continue
+            if instance == "assign":
+                self.values[net] = self.values[pin]
+                self.reach[net] = self.reach[pin]
+                continue
+            cell = self.module.instances[instance][0]
+            if self.cells[cell].sequential:
+                self.flops.add(instance)
+                self.values[net] = None
+                self.reach[net] = {}
+                continue
+            self.gates.add(instance)
+            function = self.cells[cell].functions[pin]
+            connected = self.inputs(instance, function)
+            values = {name: (value if kind == "constant" else self.values[value])
+                      for name, (kind, value) in connected.items()}
+            constant, senses = gate_behaviour(function, values)
+            self.values[net] = constant
+            self.reach[net] = {}
+            if constant is not None:
+                self.constant_gates.add(instance)
+                continue
+            for name, sense in senses.items():
+                source = connected[name][1]
+                label = {(0,): "", (1,): "inverting", (0, 1): "both"}[tuple(sorted(sense))]
+                step = (instance, name, cell, label)
+                for parity, (count, path) in self.reach[source].items():
+                    for flip in sense:
+                        target = parity ^ flip
+                        before = self.reach[net].get(target)
+                        if before is None:
+                            self.reach[net][target] = (count, path + (step,))
+                        else:
+                            shortest = before[1] if len(before[1]) <= len(path) + 1 else path + (step,)
+                            self.reach[net][target] = (before[0] + count, shortest)
+        return self.reach[root]
+
+
+def tree_route(module, pin_nets, root, target):
+    # Buffers and inverters from the enable's root to one of its nets
+    parents = {root: None}
+    queue = [root]
+    while queue:
+        net = queue.pop(0)
+        if net == target:
+            break
+        for instance, pin in module.connections[net]:
+            if instance in ("port", "assign") or pin != "A" or not is_repeater(module.instances[instance][0]):
+                continue
+            output = pin_nets.get((instance, "Y"))
+            if output is not None and output not in parents:
+                parents[output] = (net, instance)
+                queue.append(output)
+    route = []
+    net = target
+    while parents.get(net):
+        net, instance = parents[net]
+        route.append(instance)
+    return list(reversed(route))
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def show_path(module, path, root, route, clamp):
+    words = [TEST_MODE]
+    for instance, pin, cell, label in path:
+        words.append(f"{display(instance)} {pin} ({cell}{', ' + label if label else ''})")
+    words.append(display(root))
+    for instance in route:
+        cell = module.instances[instance][0]
+        words.append(f"{display(instance)} A ({cell}{', inverting' if INVERTER_CELL.match(cell) else ''})")
+    if clamp:
+        words.append(f"{display(clamp)} B")
+    return " -> ".join(words)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the slice output clamps of a routed top netlist")
     parser.add_argument("netlist")
@@ -375,6 +784,7 @@ def main():
     parser.add_argument("--top", default="xsp_top")
     parser.add_argument("--enable-driver", help="prefix of the instance that must drive each enable net, "
                                                 "with {index} for the slice's number")
+    parser.add_argument("--liberty-dir", default=LIBERTY_DIR, help="folder of the ASAP7 NLDM Liberty files")
     arguments = parser.parse_args()
 
     # Read the slice's outputs and the top netlist
@@ -424,6 +834,69 @@ def main():
             else:
                 counts["passed"] += 1
                 print(f"PASS {slice_name}: enable net {display(root)} driven by {display(drivers[0])}")
+
+    # Read the cell functions for the enable rule
+    cells = None
+    try:
+        paths = liberty_files(arguments.liberty_dir)
+        cells = read_liberty(paths)
+        print(f"cell functions: {len(cells)} cells from {len(paths)} Liberty files in {arguments.liberty_dir}")
+    except (LibertyError, OSError, EOFError) as error:
+        liberty_problem = f"no cell functions, {error}"
+    missing_ports = [port for port in (TEST_MODE, POWER_ACK) if module.directions.get(port) != "input"]
+
+    # Test_mode may reach each enable in one polarity at most while pwr_ack is 0. With both, an edge
+    # of test_mode can race through the two paths and open all of a slice's clamps while it is unpowered.
+    for index, slice_name in enumerate(SLICES):
+        if index not in roots:
+            continue
+        root = roots[index]
+        if cells is None:
+            fail(f"{slice_name}: the enable rule cannot judge {display(root)}, {liberty_problem}")
+            continue
+        if missing_ports:
+            fail(f"{slice_name}: the enable rule cannot judge {display(root)}, "
+                 f"no input port {' or '.join(missing_ports)} in {arguments.top}")
+            continue
+        cone = EnableCone(module, pin_nets, cells, macro, outputs)
+        try:
+            reach = cone.analyse(root)
+        except ConeError as error:
+            fail(f"{slice_name}: the enable rule cannot judge {display(root)}, {error}")
+            continue
+        print(f"enable cone of {slice_name}: {plural(len(cone.gates), 'gate')}, {plural(len(cone.flops), 'flop')} "
+              f"and the ports "
+              f"{', '.join(sorted(cone.ports, key=natural_key)) or 'none'}, "
+              f"{plural(len(cone.constant_gates), 'gate')} constant with {POWER_ACK} at 0")
+
+        # End the paths at the first clamp on the enable's polarity
+        tree = enable_tree(module, pin_nets, root)
+        clamp = None
+        for name in sorted((name for name in module.instances if CLAMP_NAME.match(name)
+                            and int(CLAMP_NAME.match(name).group(1)) == index), key=natural_key):
+            net = pin_nets.get((name, "B"))
+            if net in tree and tree[net][1] % 2 == 0:
+                clamp = name
+                break
+        route = tree_route(module, pin_nets, root, pin_nets[(clamp, "B")]) if clamp else []
+        polarities = []
+        for parity, word in ((0, "non-inverted"), (1, "inverted")):
+            if parity in reach:
+                count, path = reach[parity]
+                shortest = "" if count == 1 else " the shortest"
+                polarities.append(f"{word} on {plural(count, 'path')},{shortest} "
+                                  f"{show_path(module, path, root, route, clamp)}")
+        if len(reach) == 2:
+            fail(f"{slice_name}: {TEST_MODE} reaches the enable in both polarities with {POWER_ACK} at 0, "
+                 + ", and ".join(polarities))
+        elif reach:
+            counts["passed"] += 1
+            word = "non-inverted" if 0 in reach else "inverted"
+            print(f"PASS {slice_name}: {TEST_MODE} reaches the enable {word} only with {POWER_ACK} at 0, "
+                  f"{polarities[0].split(' ', 1)[1]}")
+        else:
+            counts["passed"] += 1
+            print(f"PASS {slice_name}: {TEST_MODE} reaches the enable in neither polarity with {POWER_ACK} at 0")
 
     # Nets of the slice outputs, found at the slice instances' pins
     slice_instances = sorted((name for name, (cell, pins) in module.instances.items() if cell == macro),
