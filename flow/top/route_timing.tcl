@@ -4,13 +4,6 @@
 source $::env(XSP_ROOT)/flow/timing/slvt.tcl
 slvt_step grt
 
-# Repair hold again after the swap
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Pad pwr_ack's hold with SLVT buffers
 # pwr_ack is timed to clk_reg, whose tree is short, and taken by a flop at the
 # end of the clk_core tree, which is balanced against the slices' insertion
@@ -57,7 +50,16 @@ proc pad_ack_hold {margin} {
   set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
   puts [format "pwr_ack padding: %d SLVT buffers, hold slack %.1f ps, setup slack %.1f ps" $added [ack_hold_slack] $setup]
 }
-pad_ack_hold 25
+
+# Repair hold again after the swap, then pad pwr_ack, where the grade reads SLVT
+if {[info exists ::env(SLVT_BUDGET)] && $::env(SLVT_BUDGET) ne ""} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  pad_ack_hold 25
+}
 
 # Write the summary and the worst paths on global-route parasitics
 set report $::env(REPORTS_DIR)/grt_timing.txt
