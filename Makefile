@@ -377,7 +377,7 @@ slice_libs = $(call kit_libs,$(1),$(SLICE_VT)) $(addprefix $(NLDM)/,fakeram7_256
 # Every hand-off session runs on four threads
 handoff handoff-%: PNR_THREADS := 4
 
-.PHONY: handoff handoff-inputs handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir \
+.PHONY: handoff handoff-grade handoff-inputs handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir \
         handoff-upf handoff-upf-test handoff-clamps handoff-clamps-test pin-order ir-maps
 
 # Check the inputs and clear what an earlier hand-off wrote
@@ -388,7 +388,7 @@ handoff-inputs:
 	  [ -f $$file ] || { echo "FAIL $$file is missing"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ] || { echo "The hand-off reads the final databases: make signoff builds them"; exit 1; }
-	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice xsp_top
+	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice$(SIGNOFF_SUFFIX) xsp_top$(SIGNOFF_SUFFIX)
 	rm -rf $(addprefix $(HANDOFF)/,xsp_top* xsp_slice* pin_order.rst logs ir)
 	@mkdir -p $(HANDOFF_LOGS)
 
@@ -412,10 +412,23 @@ define top_view
 	@grep -h '^no driving cell' $(HANDOFF_LOGS)/views_$(2).log
 endef
 
+# Clock insertion delay at the strip's port registers, one corner a session
+# $(call port_latency,CORNER,corner)
+define port_latency
+	@LIBS="$(call top_libs,$(1),$(2))" VIEW_CORNER=$(2) ODB_FILE=$(TOP_FINAL)/6_final.odb SPEF_FILE=$(TOP_FINAL)/6_final.spef \
+	  OUT=$(HANDOFF)/port_latency.txt $(PNR_CMD) flow/handoff/port_latency.tcl > $(HANDOFF_LOGS)/port_latency_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/port_latency_$(2).log; exit 1; }
+	@grep -h '^$(2) ' $(HANDOFF_LOGS)/port_latency_$(2).log
+endef
+
 handoff-views: handoff-inputs
 	$(call top_view,SS,ss)
 	$(call top_view,TT,tt)
 	$(call top_view,FF,ff)
+	@rm -f $(HANDOFF)/port_latency.txt
+	$(call port_latency,SS,ss)
+	$(call port_latency,TT,tt)
+	$(call port_latency,FF,ff)
 
 # Read an SDC back in a fresh session, where any warning or error of the read fails it
 # $(call read_back,SDC,LIBS,ODB,LOG)
@@ -529,8 +542,8 @@ pin-order:
 # is drawn as one box.
 IR_RAIL := 0.7
 IR_LIMIT := 3
-SLICE_IR = $(BUILD)/signoff/xsp_slice/ir
-TOP_IR = $(BUILD)/signoff/xsp_top/ir
+SLICE_IR = $(BUILD)/signoff/xsp_slice$(SIGNOFF_SUFFIX)/ir
+TOP_IR = $(BUILD)/signoff/xsp_top$(SIGNOFF_SUFFIX)/ir
 SLICE_OUTLINE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(SLICE_VIEWS)/xsp_slice.lef 2>/dev/null)
 TOP_OUTLINE = $(shell awk '/^UNITS/{ units = $$4 } /^DIEAREA/{ print $$7 / units, $$8 / units; exit }' $(TOP_FINAL)/6_final.def)
 
@@ -549,7 +562,7 @@ define ir_maps
 endef
 
 ir-maps:
-	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice xsp_top
+	python3 flow/handoff/check_runs.py $(BUILD) xsp_slice$(SIGNOFF_SUFFIX) xsp_top$(SIGNOFF_SUFFIX)
 	$(call ir_maps,runs)
 
 handoff-ir: handoff-inputs
@@ -557,9 +570,16 @@ handoff-ir: handoff-inputs
 	$(call ir_maps,$(HANDOFF)/ir)
 
 # Everything above, then the pin order against the committed page, and the
-# slice's views against flat timing
-handoff: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir handoff-upf handoff-upf-test \
-         handoff-clamps-test
+# slice's views against flat timing, for this grade. The 1.0 GHz grade's
+# make handoff also makes the 1.1 GHz grade's, in its own tree.
+ifeq ($(GRADE),1000)
+handoff: handoff-grade grade-1100-handoff-grade
+else
+handoff: handoff-grade
+endif
+
+handoff-grade: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir handoff-upf \
+               handoff-upf-test handoff-clamps-test
 	@echo "== pin order"
 	$(PIN_ORDER) $(HANDOFF)/xsp_top.lef $(HANDOFF)/pin_order.rst
 	@echo "== the slice's views against flat timing"

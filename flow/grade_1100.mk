@@ -23,3 +23,7 @@ export BENCH_PERIOD_NS := 0.909
 # Take releases 1.0 to 1.4, and the 1.3 top that the clamp and frame-loss
 # tests read, from the 1.0 GHz grade's build
 RELEASE_BUILD := $(BUILD)/grade-1000
+
+# Hold the grade's clock pins to the sign-off slew bar at SS too, since its
+# trees are built for it
+export SINK_CORNERS := SS TT FF

@@ -22,9 +22,9 @@ define must_fail
 	fi
 endef
 
-OWN_CHECKS := check-ir check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
+OWN_CHECKS := check-ir check-clock-slew check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
               check-clamps check-xprop check-dump-loss check-frame-loss check-test-clamps check-spares
-OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
+OWN_TESTS := check-ir-test check-clock-slew-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
              check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-frame-loss-test check-test-clamps-test \
              check-iso-mutants check-spares-test
 
@@ -33,11 +33,20 @@ OWN_TESTS := check-ir-test check-scan-test check-reset4-test check-power-on-test
 # Combined static drop of both levels per rail, from the sign-off runs' reports,
 # scaled to 1.25 times peak
 check-ir:
-	python3 tests/ir/combined_ir.py build/signoff/xsp_slice/report.json build/signoff/xsp_top/report.json
+	python3 tests/ir/combined_ir.py build/signoff/xsp_slice$(SIGNOFF_SUFFIX)/report.json build/signoff/xsp_top$(SIGNOFF_SUFFIX)/report.json
 
 check-ir-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_ir_test,python3 tests/ir/combined_ir.py tests/cases/ir_over_slice.json tests/cases/ir_over_top.json)
+
+# Clock-path slew at every pin of both levels' trees, in every mode at SS, TT
+# and FF, and its test with the sinks held to 20 ps
+check-clock-slew:
+	PNR_CMD="$(PNR_CMD)" tests/clocks/run_clock_slew.sh
+
+check-clock-slew-test:
+	@mkdir -p $(VERIF)
+	$(call must_fail,check_clock_slew_test,PNR_CMD="$(PNR_CMD)" tests/clocks/run_clock_slew.sh --bad)
 
 # Flat timing of both routed netlists, every slice copy annotated, in every
 # mode at SS and FF

@@ -5,6 +5,7 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import sys
 
 # Sources whose change alters a layout; the testbench and its cases do not
@@ -47,7 +48,7 @@ def check_level(build, level):
 
     # Compare the routed DEF and the layout's sources with what the run read
     for path, recorded in sorted(report["inputs"].items()):
-        if path == f"build/{level}/6_final.def":
+        if path == f"build/{re.sub(r'_[0-9]+$', '', level)}/6_final.def":
             current = os.path.join(build, path[len("build/"):])
             if not os.path.isfile(current):
                 failures.append(f"FAIL {level}: {current} is missing")

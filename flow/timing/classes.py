@@ -40,9 +40,29 @@ def is_port(name):
     return "/" not in name and "." not in name and "$" not in name
 
 
+# Endpoints of the crossing bounds, by the bound's name
+BOUND_ENDPOINTS = [
+    ("pwr_ack", re.compile(r"^u_power\.u_ack_sync\.stage1")),
+    ("request", re.compile(r"^u_reg_core\.u_request_sync\.stage1")),
+    ("access", re.compile(r"^u_reg_core\.(write_q|addr_q|wdata_q)")),
+    ("done", re.compile(r"^u_reg_host\.u_done_sync\.stage1")),
+    ("read_data", re.compile(r"^u_reg_host\.reg_rdata")),
+    ("power_request", re.compile(r"^u_pwr_req_sync\.stage1")),
+    ("reset", re.compile(r"^u_rst_\w+_sync\.u_stage\d/RESETN")),
+]
+
+
 def classify(level, kind, start, end):
     if kind.startswith("bound_"):
         return BOUND_NAMES[kind[len("bound_"):]]
+    for bound, pattern in BOUND_ENDPOINTS:
+        if not pattern.search(end):
+            continue
+        if bound == "access" and not start.startswith("u_reg_host"):
+            continue
+        if bound == "read_data" and not start.startswith("u_reg_core"):
+            continue
+        return BOUND_NAMES[bound]
     if start.startswith("u_rst_core_sync") or start.startswith("u_rst_reg_sync"):
         return "reset fan-out"
     if re.match(r"scan_(in|out)\[", end) or re.match(r"scan_(in|out)\[", start):
