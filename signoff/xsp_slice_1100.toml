@@ -12,13 +12,13 @@ gds = "build/xsp_slice/6_final.gds"
 # The grade is a new layout in the 1.0 GHz grade's outline, with its pins in
 # the same places and order, so that the strip takes either grade
 [frozen]
-start = "build/grade-1000/xsp_slice/6_final.odb"
+start = "build/grade-1000/xsp_slice/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1.1 GHz grade is a drop-in for the 1.0 GHz grade's place in the strip"
 
 # Power over the workload's busy stretch, which the bench marks
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.909"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 
