@@ -32,9 +32,14 @@ if {[dict size $clock_pins] == 0} {
   error "no port register found"
 }
 
-# Report the arrival by clock
+# Report the arrival by clock, at flops alone, since a slice's or a RAM's
+# clock pin is not where its own registers are clocked
 set arrivals [dict create]
 dict for {name pin} $clock_pins {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match xsp_slice* $cell] || [string match fakeram* $cell]} {
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     continue

@@ -11,7 +11,7 @@ slvt_step grt
 # is bound to the port's budget and one clk_core period from the clk_reg edge,
 # without the capture clock's latency. RVT padding costs about 3.3 ps at SS for
 # each ps at FF, and leaves too little of that bound at 909 ps. The padding
-# that repair put in is taken out, and SLVT buffers, which cost about 2.3 ps at
+# that repair put in is taken out, and SLVT buffers, which cost about 1.6 ps at
 # SS for each ps at FF, are put before the synchronizer until its hold slack
 # at both corners reaches the margin.
 proc ack_hold_slack {} {
