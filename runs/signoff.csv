@@ -14,6 +14,21 @@ xsp_slice,setup_slack_ns,0.035268
 xsp_slice,synth_cells,14186
 xsp_slice,timed_endpoints,9316
 xsp_slice,wire_length_um,159060
+xsp_slice_1100,bench_busy_from_ns,11139
+xsp_slice_1100,bench_busy_to_ns,29671
+xsp_slice_1100,bench_frame_cycles,2893
+xsp_slice_1100,cell_area_um2,2324.74
+xsp_slice_1100,core_area_um2,17828.3
+xsp_slice_1100,die_area_um2,18120.4
+xsp_slice_1100,excepted_endpoints,0
+xsp_slice_1100,exceptions,4
+xsp_slice_1100,hold_slack_ns,0.009143
+xsp_slice_1100,period_ns,0.909
+xsp_slice_1100,power_mw,28.2121
+xsp_slice_1100,setup_slack_ns,0.026928
+xsp_slice_1100,synth_cells,14186
+xsp_slice_1100,timed_endpoints,9318
+xsp_slice_1100,wire_length_um,157569
 xsp_top,bench_busy_from_ns,11943
 xsp_top,bench_busy_to_ns,32327
 xsp_top,bench_frame_cycles,2893
@@ -30,3 +45,19 @@ xsp_top,setup_slack_ns,0.043725
 xsp_top,synth_cells,17163
 xsp_top,timed_endpoints,29387
 xsp_top,wire_length_um,321797
+xsp_top_1100,bench_busy_from_ns,11139
+xsp_top_1100,bench_busy_to_ns,29671
+xsp_top_1100,bench_frame_cycles,2893
+xsp_top_1100,cell_area_um2,3871.88
+xsp_top_1100,core_area_um2,113901
+xsp_top_1100,die_area_um2,114348
+xsp_top_1100,excepted_endpoints,2212
+xsp_top_1100,exceptions,23
+xsp_top_1100,hold_slack_ns,0.01322
+xsp_top_1100,max_delays_ns,25.818
+xsp_top_1100,period_ns,0.909
+xsp_top_1100,power_mw,131.595
+xsp_top_1100,setup_slack_ns,0.028928
+xsp_top_1100,synth_cells,17114
+xsp_top_1100,timed_endpoints,29390
+xsp_top_1100,wire_length_um,321702
