@@ -44,6 +44,17 @@ proc sweep_order {flops} {
     lappend order [lindex $item 0]
   }
 
+  # Put each isolation copy at an odd place from scan_in
+  # Every scan flop inverts the chain, so a constant shifted into a chain
+  # reaches only the flops at odd places unchanged. The test program sets the
+  # copies, and with them the clamps, by shifting a constant in.
+  for {set index 1} {$index < [llength $order]} {incr index 2} {
+    if {[string match u_iso*.iso_q* [[lindex $order $index] getName]]} {
+      set before [expr {$index - 1}]
+      set order [lreplace $order $before $index [lindex $order $index] [lindex $order $before]]
+    }
+  }
+
   # End no chain on a synchronizer's first stage
   if {[string match *.stage1* [[lindex $order end] getName]]} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
