@@ -11,7 +11,7 @@ if [ "${1:-}" = "--bad" ]; then
   build=build/verif/reset4_bad
   rm -rf "$build"
   mkdir -p "$build"
-  cp -r rtl "$build/rtl"
+  cp -rL rtl "$build/rtl"
   rtl=$build/rtl
   sed -i '0,/overrun <= 1.b0;/{/overrun <= 1.b0;/d}' "$rtl/slice/xsp_slice_status.sv"
   echo "Reset of the overrun flag removed in $rtl/slice/xsp_slice_status.sv"

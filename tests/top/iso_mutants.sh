@@ -83,7 +83,7 @@ fresh_copy() {
   local name=$1
   rm -rf "${scratch:?}/$name"
   mkdir -p "$scratch/$name"
-  cp -r rtl "$scratch/$name/rtl"
+  cp -rL rtl "$scratch/$name/rtl"
 }
 
 passed=0
