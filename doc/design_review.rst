@@ -539,3 +539,92 @@ fixes are part of :doc:`plan` and :doc:`interface`.
      - The ECO's timing report (``make eco-report``) and the sign-off
        ``electrical`` check of the final top.
 
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 1.1 GHz grade of the strip, ``clk_core`` at 0.909 ns at
+SS with every other figure unchanged, as a drop-in beside the 1.0 GHz grade,
+which stays release 1.4. A reading of the grade's plan against the release
+1.4 sources and both grades' limits found the cases below. The fixes are
+part of :doc:`plan` and :doc:`integration`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The slice's die is sized from its synthesized area in steps of
+       0.432 um, and release 1.4 sits at 18,120.4 of the 18,121 um2 goal.
+       One more step gives 154.008 by 117.990 um, which fails the goal and
+       moves slices 1 to 3, the grid, the macro places and the power
+       sources. Synthesis at 0.909 ns gave two more steps.
+     - serious
+     - The grade's slice takes the width of 153.576 um as a fixed setting,
+       which the 1.0 GHz grade leaves unset. Both grade configurations name
+       the 1.0 GHz grade's routed database of their level under
+       ``[frozen]`` and keep ``pins``, ``pin_order`` and ``outline``.
+     - Sign-off ``goals`` and ``frozen`` on ``xsp_slice_1100`` and
+       ``xsp_top_1100``. The grade's power sources, written from its
+       floorplan, must equal ``signoff/xsp_top.sources.toml``. The 1.0 GHz
+       GDS digests.
+   * - K2
+     - The utilization band ends at 55% and the 1.4 slice is at 54.8%,
+       about 36 um2 of headroom. A shorter period in synthesis and more
+       hold repair both add area.
+     - serious
+     - The means are taken in order of area cost. Synthesis keeps the
+       1.0 GHz period in both grades, and SLVT, which keeps each cell's
+       footprint, is placed by a step of its own on the failing paths,
+       within a budget of 4,000 instances a level, with repair barred from
+       it.
+     - ``make check-util`` on the grade's routed slice, and the cell area
+       by stage in ``runs/release_1_5.rst``.
+   * - K3
+     - Every crossing bound is one ``clk_core`` period and loses 91 ps.
+       The ``pwr_ack`` bound is mostly hold padding into ``clk_core``,
+       whose length follows the tree's insertion delay at FF, and the 1.4
+       top timed at 0.909 ns misses it by 39 ps.
+     - moderate
+     - The bounds keep one period. The grade pads ``pwr_ack``'s hold with
+       SLVT buffers after the last repair, which cost about 1.6 ps at SS
+       for each ps at FF, against 3.3 ps for RVT.
+     - The class report of ``runs/release_1_5.rst``, setup at SS into the
+       acknowledge synchronizer and hold at FF on ``xsp_top_1100``, and
+       ``make check-frame-loss`` on the grade for the edge count.
+   * - K4
+     - Synthesis makes each band's enable from the RTL, and may take
+       ``test_mode`` into it in both polarities with ``pwr_ack`` at 0,
+       which J3 ruled out. Synthesis also folded the ``pwr_ack`` term into
+       an AO21 with the old enable, so case analysis on ``test_mode`` no
+       longer cut ``pwr_ack`` off the clamps in ``func``, and a path from
+       ``pwr_ack`` through the clamps read -2.7 ns at placement.
+     - moderate
+     - No RTL change. Synthesis keeps the isolation copies as written, so
+       the enable is an AND2 of the old enable and an OR2 of ``pwr_ack``
+       and the inverted ``test_mode``. The clamp check reads each enable's
+       cone with ``pwr_ack`` at 0 and fails a slice where ``test_mode``
+       reaches it in both polarities.
+     - ``make check-clamps`` on both grades, and ``check-clamps-test`` on a
+       copy whose band 1 enable takes both polarities. Sign-off ``equiv``
+       and ``rtl`` of both tops against the one RTL.
+   * - K5
+     - The 1.0 GHz grade is the 1.3 base layers with the 1.4 metal, and
+       the 1.1 GHz grade a new layout at both levels, so every layer,
+       instance name, chain order and spare place differs, as does the
+       clock insertion delay. Notes that name only the period, views,
+       power and IR let a chip team assume shared masks, one test program
+       and one metal patch per fix.
+     - moderate
+     - :doc:`integration` gives each grade's GDS digests, chain lengths
+       and insertion delay at the port registers at SS, TT and FF, says
+       that the grades share no mask layer, and that a metal fix is
+       derived for each grade on its own spares.
+     - The scan check's chain lengths on each grade's final netlist, and
+       ``port_latency.txt`` of each grade's ``make handoff``, equal those
+       in the notes.

@@ -1197,6 +1197,62 @@ therefore reads copies of the views with zero internal power
 (``make ram-views``), so that each macro counts with its estimate once, plus
 its leakage. Timing arcs are the same as in the kit's views.
 
+The 1.1 GHz grade
+-----------------
+
+The strip comes in two speed grades. The 1.0 GHz grade is release 1.4. The
+1.1 GHz grade runs ``clk_core`` at 0.909 ns at SS, 0.63 V and 100 C, and
+keeps every other figure of this plan: the uncertainties and the 5% OCV,
+``clk_reg`` at 250 MHz, scan shift at 100 MHz, the three modes, the port
+delays, 53% per slice, channels of at most 10 um, the layers, at most 25%
+SLVT and 3% of static drop at 1.25 times the grade's own peak. A slice still
+has 4,096 cycles a frame, so the grade's sample rate rises with its clock.
+
+The grade is a drop-in for the same place in the chip. It has the RTL and
+function of release 1.4, both outlines, the slice places, the pins and their
+order (:doc:`pin_order`), the bumps, the grid, the power sources, the macro
+places and the spare scheme. The slice's die is not sized from its synthesis
+in this grade but takes the 1.0 GHz grade's width of 153.576 um, so that the
+strip does not move. Everything else comes from the same scripts with the
+grade's settings (``flow/grade_1100.mk``), in a layout of its own at both
+levels, so the two grades share no mask layer, no scan chain order and no
+spare place.
+
+At 0.909 ns, the bank read-add-write cycle keeps 909 - 30 - 240 - 55 = 584 ps
+for the adders and wires, less about 30 ps of OCV, against 640 ps at 1.0 GHz.
+Timed at 0.909 ns, the routed 1.4 layouts miss by 63.0 ps in the slice (the
+butterfly, the separation adders and the bank cycle) and by 51.7 ps in the
+top (the conditioning ramp, the dump adder, the window multiply and the
+CORDIC), and the ``pwr_ack`` bound misses by 39.3 ps. Every crossing bound
+stays one ``clk_core`` period, because the three or four edges of a loss
+rest on it, and loses 91 ps, which leaves each at least 615 ps to spare.
+
+The means are taken in order of their area cost, because the slice's
+utilization is at 54.8% and the band ends at 55%. Synthesis keeps the
+1.0 GHz period, so that both grades start from one netlist. SLVT, which
+keeps each cell's footprint, is placed only by a swap step on the cells of
+the paths under 20 ps of setup slack, before each timing repair from the
+clock tree on and again at global route, within a budget of 4,000 instances
+a level. Repair keeps to RVT and LVT, and hold is repaired after each swap.
+The hold padding of ``pwr_ack`` is SLVT too. Its check into ``clk_core``
+needs about 270 ps at FF and 520 ps at SS, because the capture flop sits at
+the end of a tree balanced against the slices, while its setup bound counts
+from the ``clk_reg`` edge without the capture clock's latency. RVT padding
+costs about 3.3 ps at SS for each ps at FF and leaves the bound short, and
+SLVT padding about 1.6 ps. The slice keeps giving the top 600 ps of each
+cycle at its pins, since the flat timing of the 1.4 layouts at 0.909 ns left
+the top's side of the boundary paths 86 ps and the slice's own side within
+15 ps of meeting, which SLVT closes. The cell area of the slice may grow by
+about 30 um\ :sup:`2` over the 1.0 GHz grade's.
+
+Each grade is signed off with its own configurations: ``xsp_slice`` and
+``xsp_top`` for 1.0 GHz, ``xsp_slice_1100`` and ``xsp_top_1100`` for
+1.1 GHz, whose ``[frozen]`` table holds the grade's pins, pin order and
+outline to the 1.0 GHz grade's routed layouts. The benches and the power
+workload run at the grade's clock, so every crossing sees the grade's ratio
+to ``clk_reg``. Each RAM's power estimate scales with its access rate by 1.1
+(0.99, 1.54 and 2.64 mW).
+
 Hand-off views
 --------------
 

@@ -326,6 +326,116 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um
+   * - :doc:`release_1_5` grade, synthesis at 909 ps
+     - slice
+     - before ``dede036``
+     - global route; die measured 154.440 um, over the frozen outline
+     - +29.9
+     - 0
+     - +10.2
+     - 0
+     -
+     - 153.6 x 118.0 um
+   * - :doc:`release_1_5` grade, synthesis at 1.0 GHz
+     - slice
+     - before ``dede036``
+     - global route; 2,318 SLVT cells from the floorplan's repair
+     - +20.3
+     - 0
+     - +10.4
+     - 0
+     -
+     - 153.6 x 118.0 um
+   * - :doc:`release_1_5` grade, SLVT barred from the floorplan
+     - slice
+     - before ``dede036``
+     - fill, which found no SLVT fillers (DPL-0050)
+     - +20.7
+     - 0
+     - +10.5
+     - 0
+     -
+     - 153.6 x 118.0 um
+   * - :doc:`release_1_5` grade, first top
+     - top
+     - before ``4779d29``
+     - placement; ``pwr_ack`` through band 3's enable to ``scan_out[12]``
+     - -2,712.7
+     - -688,570
+     - not read
+     -
+     -
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_5` grade, copies kept as written
+     - top
+     - before ``dede036``
+     - GDS; the swap took ``pwr_ack``'s hold buffers to SLVT
+     - +21.3
+     - 0
+     - -60.8 (SS), -35.5 (FF)
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_5` grade, hold buffers kept, ``pwr_ack`` padded with SLVT
+     - top
+     - before ``dede036``
+     - global route; the dump adder with every cell SLVT but the flops
+     - -14.2
+     - -31.5
+     - +15.0
+     - 0
+     -
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_5` grade, scan flops in the swap
+     - slice
+     - ``3e09e32``
+     - GDS, sign-off
+     - +26.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.96%
+   * - :doc:`release_1_5` grade, scan flops in the swap
+     - top
+     - ``3e09e32``
+     - GDS, sign-off PASS; three isolation copies at even chain places
+     - +28.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade
+     - slice
+     - ``32ab2d5``
+     - GDS, sign-off with the release bars
+     - +26.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 153.6 x 118.0 um, 54.96%
+   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade
+     - top
+     - ``32ab2d5``
+     - GDS, sign-off with the release bars; clock pins up to 62.6 ps at SS
+     - +19.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 828.8 x 138.0 um
+   * - :doc:`release_1_5` release 1.5, 1.0 GHz grade (release 1.4)
+     - slice and top
+     - ``32ab2d5``
+     - GDS equal to release 1.4's, sign-off with the release bars
+     - +35.3, +43.7
+     - 0
+     - +3.8, +13.7
+     - 0
+     - 0
+     - as release 1.4
 
 Records
 -------
@@ -349,3 +459,4 @@ Records
    release_1_2
    release_1_3
    release_1_4
+   release_1_5
