@@ -141,3 +141,18 @@ puts "Clamps placed under their slice pins and kept: $placed, $port_buffers of t
 if {$placed != 288} {
   error "expected 288 slice outputs with a clamp each, found $placed"
 }
+
+# Name each slice's enable net after the clamp wrapper's port
+# The power intent names u_clamp<n>.enable as each slice's isolation signal.
+# Where synthesis gave that net the isolation copy's name, it is renamed.
+for {set slice 0} {$slice < 4} {incr slice} {
+  if {[$block findNet "u_clamp$slice.enable"] ne "NULL"} {
+    continue
+  }
+  set net [$block findNet "u_iso$slice.enable"]
+  if {$net eq "NULL"} {
+    error "slice $slice has no enable net u_clamp$slice.enable or u_iso$slice.enable"
+  }
+  $net rename "u_clamp$slice.enable"
+  puts "Enable net of slice $slice renamed u_clamp$slice.enable"
+}

@@ -110,7 +110,10 @@ export TOP_SDC_FILE = $(abspath $(TOP_FLOW)/../constraints/xsp_top/func.sdc)
 # The tree balances the registers against the slices' clock pins plus the
 # insertion delay that the slice's timing view states. Timing repair waits for
 # the project's constraints to be read again in the hook after the tree.
-export CTS_ARGS = $(call cts_bounds,30,60)
+# A grade that holds its clock pins to 60 ps at SS builds the tree to 50 ps,
+# since the builder meets its bound on its own estimate and the routed tree
+# came out up to 2.6 ps over at SS with a bound of 60.
+export CTS_ARGS = $(call cts_bounds,30,$(or $(TOP_TREE_SLEW_PS),60))
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_finish.tcl

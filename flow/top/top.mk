@@ -69,7 +69,7 @@ $(TOP_BUILD)/picture.stamp: FORCE
 
 $(TOP_BUILD)/cts.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/place.stamp $(SLICE_VIEWS)/xsp_slice_ff.lib \
-	  $(addprefix flow/top/,clock_prepare.tcl clock_finish.tcl clock_report.tcl),$(TOP_CORNERS))
+	  $(addprefix flow/top/,clock_prepare.tcl clock_finish.tcl clock_report.tcl),$(TOP_CORNERS) $(TOP_TREE_SLEW_PS))
 
 $(TOP_BUILD)/grt.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/cts.stamp flow/top/route_timing.tcl flow/timing/slvt.tcl,)
