@@ -62,7 +62,7 @@ step slice-early signoff_step signoff/xsp_slice.toml --early build/xsp_slice/3_p
 step top-early signoff_step signoff/xsp_top.toml --early build/xsp_top/3_place.def --out build/signoff/ci_top_early
 
 # The 1.1 GHz grade through placement in its own tree, and its early checks
-step grade-place make -s grade-1100-slice-place grade-1100-top-place
+step grade-place make -s grade-1100-ram-views grade-1100-slice-place grade-1100-top-place
 step grade-slice-early bash -c "cd build/grade-1100 && signoff run signoff/xsp_slice_1100.toml \
   --early build/xsp_slice/3_place.def --out build/signoff/ci_slice_early | tee /dev/stderr | tail -1 \
   | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
