@@ -806,7 +806,7 @@ netlist, and a metal fix must be derived for each grade on its own spares.
      - ``b7b863a6fa425724...``
    * - GDS digest, strip
      - ``4db82f420c7b4481...``
-     - ``74b5436da5126197...``
+     - ``bad28e56c42e9f08...``
    * - Scan chains of each slice (bits 4s to 4s+3)
      - 469, 469, 469, 469
      - 469, 469, 469, 470
@@ -816,29 +816,29 @@ netlist, and a metal fix must be derived for each grade on its own spares.
    * - ``clk_core`` insertion delay at the port registers, mean (least to
        most), SS
      - 496.7 ps (487.0 to 509.7)
-     - 508.2 ps (494.7 to 510.9)
+     - 513.1 ps (498.4 to 520.2)
    * - The same at TT
      - 360.2 ps (348.8 to 365.7)
-     - 369.8 ps (364.4 to 377.0)
+     - 365.6 ps (356.9 to 372.0)
    * - The same at FF
      - 280.9 ps (270.1 to 291.0)
-     - 289.1 ps (287.3 to 303.9)
+     - 281.8 ps (274.9 to 286.9)
    * - ``clk_reg`` insertion delay at the port registers, mean, SS, TT, FF
      - 113.5, 77.2, 57.1 ps
-     - 112.4, 76.8, 57.2 ps
+     - 114.5, 77.9, 57.4 ps
    * - SLVT share of the instances, strip
      - 0%
-     - 2.98% (slice 3.12%, top 2.65%)
+     - 3.04% (slice 3.12%, top 2.84%)
    * - Power on the full-rate workload at TT, strip (slice)
      - 119.8 mW (25.71 mW)
-     - 131.4 mW (28.21 mW)
+     - 131.7 mW (28.21 mW)
    * - Leakage at TT, strip (slice)
      - 9.44 mW (2.20 mW)
      - 9.49 mW (2.20 mW)
    * - Static IR drop at the measured peak, ``VDD``, ``VDD_SW``, ``VSS``
        (top), and the slice's ``VDD``, ``VSS``
      - 0.53%, 1.28%, 1.22%; 0.31%, 0.26%
-     - 0.57%, 1.40%, 1.34%; 0.31%, 0.29%
+     - 0.64%, 1.40%, 1.34%; 0.31%, 0.29%
 
 ``make handoff`` writes each grade's views, ``build/handoff`` for the
 1.0 GHz grade and ``build/grade-1100/build/handoff`` for the 1.1 GHz grade,
@@ -850,11 +850,6 @@ same pins, blockages and supplies. The port registers are the flops that
 take an input port or drive an output port (76 on ``clk_core`` and 90 on
 ``clk_reg`` in the 1.0 GHz grade, 77 and 89 in the 1.1 GHz grade), by their
 clock.
-
-Note that in this release the 1.1 GHz grade is not signed off. Its routed top
-names each slice's enable net ``u_iso<n>.enable`` where the UPF names
-``u_clamp<n>.enable``, so the UPF does not read into that netlist as it
-stands, and six of its port flops see up to 62.6 ps of clock slew at SS.
 
 Changes from release 1.3 to 1.4
 -------------------------------

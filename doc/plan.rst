@@ -1225,7 +1225,7 @@ butterfly, the separation adders and the bank cycle) and by 51.7 ps in the
 top (the conditioning ramp, the dump adder, the window multiply and the
 CORDIC), and the ``pwr_ack`` bound misses by 39.3 ps. Every crossing bound
 stays one ``clk_core`` period, because the three or four edges of a loss
-rest on it, and loses 91 ps, which leaves each at least 615 ps to spare.
+rest on it, and loses 91 ps, which leaves each at least 600 ps to spare.
 
 The means are taken in order of their area cost, because the slice's
 utilization is at 54.8% and the band ends at 55%. Synthesis keeps the

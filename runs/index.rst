@@ -406,9 +406,9 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um
-   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade
+   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade (both runs)
      - slice
-     - ``32ab2d5``
+     - ``32ab2d5``, ``0e7d2e6``
      - GDS, sign-off with the release bars
      - +26.9
      - 0
@@ -416,7 +416,7 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 153.6 x 118.0 um, 54.96%
-   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade
+   * - :doc:`release_1_5` first release run, 1.1 GHz grade
      - top
      - ``32ab2d5``
      - GDS, sign-off with the release bars; clock pins up to 62.6 ps at SS
@@ -426,9 +426,19 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 828.8 x 138.0 um
+   * - :doc:`release_1_5` release 1.5, 1.1 GHz grade, tree to 50 ps
+     - top
+     - ``0e7d2e6``
+     - GDS, sign-off with the release bars; clock pins 50.8 ps at SS
+     - +26.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 828.8 x 138.0 um
    * - :doc:`release_1_5` release 1.5, 1.0 GHz grade (release 1.4)
      - slice and top
-     - ``32ab2d5``
+     - ``32ab2d5``, ``0e7d2e6``
      - GDS equal to release 1.4's, sign-off with the release bars
      - +35.3, +43.7
      - 0

@@ -189,8 +189,8 @@ After the closure
 -----------------
 
 ``make grade-1100-timing-classes`` on the grade's routed levels of the
-release run below (commit ``32ab2d5``) gives the figures below, with no
-failing endpoint in any class, mode or corner.
+second release run below (commit ``0e7d2e6``) gives the figures below, with
+no failing endpoint in any class, mode or corner.
 
 .. list-table::
    :header-rows: 1
@@ -209,51 +209,52 @@ failing endpoint in any class, mode or corner.
      - +24.3
    * - Conditioning
      - -51.7
-     - +39.2
+     - +32.7
    * - Dump adder
      - -47.6
-     - +18.0
+     - +23.1
    * - Window multiply
      - -43.4
-     - +25.3
+     - +27.3
    * - CORDIC
      - -40.2
-     - +24.9
+     - +24.5
    * - ``pwr_ack`` bound
      - -39.3
-     - +170.2
+     - +179.7
    * - Slice boundary, in the slice
      - -14.6
      - +34.1
    * - Slice boundary, the top's side
      - +86.2
-     - +59.7
+     - over +100 (not listed)
    * - Reset fan-out
      - -3.0
      - over +100 (not listed)
    * - Crossing bounds, least
      - +622.1 (held access)
-     - +617.4 (held access)
+     - +608.5 (held access)
    * - Reset bound
      - +363.0
-     - +276.4
+     - +433.7
    * - Hold at FF: slice, top, flat
      - +3.9, +13.5, +3.9
-     - +9.3, +13.5, +9.3
+     - +9.3, +12.6, +9.3
 
 The slice keeps giving the top 600 ps of each cycle at its pins. At 909 ps
 the top's side of the boundary paths had +86.2 ps on the 1.4 layout and the
 slice's side -14.6 ps, which SLVT closed (+34.1 ps), so no budget moved. The
-top's side keeps +59.7 ps.
+top's side has more than 100 ps.
 
-In the release run's top the padding step sized ``pwr_ack``'s padding with
-placement parasitics and read +1.0 ps of hold at global route::
+The padding step sizes ``pwr_ack``'s padding with placement parasitics. In
+the first release run's top it read +1.0 ps of hold at global route and
++46.3 ps once extracted. In the second::
 
-  pwr_ack padding: hold slack 4.0 ps with 17 repair buffers
-  pwr_ack padding: 21 SLVT buffers, hold slack 1.0 ps, setup slack 162.7 ps
+  pwr_ack padding: hold slack 36.2 ps with 16 repair buffers
+  pwr_ack padding: 20 SLVT buffers, hold slack 35.2 ps, setup slack 169.1 ps
 
-On the routed top, with extracted parasitics, that path has +46.3 ps of
-hold at FF and the bound +170.2 ps of setup at SS.
+On that routed top, with extracted parasitics, the path has +48.4 ps of
+hold at FF and the bound +179.7 ps of setup at SS.
 
 SLVT and area
 -------------
@@ -272,22 +273,22 @@ SLVT and area
      - 526 of 16,866
      - 3.12%
    * - Top
-     - 1,343 (1,956 at placement)
-     - 713
-     - 734 of 27,726, with the 21 padding buffers
-     - 2.65%
+     - 1,338 (1,956 at placement)
+     - 757
+     - 777 of 27,337, with the 20 padding buffers
+     - 2.84%
    * - Strip (four slices and the top)
      -
      -
-     - 2,838 of 95,190
-     - 2.98%
+     - 2,881 of 94,801
+     - 3.04%
 
 Repair resizes some swapped cells back to LVT after each swap, since SLVT is
 barred from it, so the count falls between the stages. In the slice, SLVT
 went to 92 full adders, 84 scan flops, 56 AO21 and 49 inverters, among
-others, on the butterfly, separation and bank paths, and in the top to 216
-scan flops, 167 majority gates and 88 full adders, on the dump adder, the
-window multiply and the CORDIC.
+others, on the butterfly, separation and bank paths, and in the top to 214
+scan flops, 178 majority gates and 116 full adders, on the dump adder, the
+window multiply and the CORDIC (second release run).
 
 The slice's cell area by stage, from the flow's reports of the release run
 (cells and macros over the core):
@@ -322,12 +323,12 @@ The slice's cell area by stage, from the flow's reports of the release run
 
 The growth stays within the plan's 30 um2, and the grade's slice is at
 54.96% (``make check-util``), against 54.83% for the 1.0 GHz grade. The top
-grew by 40 um2 (82,451 to 82,491).
+grew by 4 um2 (82,451 to 82,455).
 
 Both grades side by side
 ------------------------
 
-From the release run below. Timing is sign-off's at SS for setup and at FF
+From the second release run below. Timing is sign-off's at SS for setup and at FF
 for hold, power at TT on the full-rate workload at each grade's clock, with
 every RAM at its estimate (1.1 times in the 1.1 GHz grade), IR at the
 measured peak.
@@ -343,13 +344,13 @@ measured peak.
      - +26.9 ps, +9.1 ps
    * - Top setup, hold
      - +43.7 ps, +13.7 ps
-     - +19.1 ps, +13.2 ps
+     - +26.9 ps, +12.5 ps
    * - Flat setup, hold (every mode)
      - +28.0 ps, +3.9 ps
-     - +18.0 ps, +9.3 ps
+     - +23.1 ps, +9.3 ps
    * - Power, slice and strip
      - 25.71 mW, 119.8 mW
-     - 28.21 mW, 131.4 mW
+     - 28.21 mW, 131.7 mW
    * - Leakage at TT, slice, top's own, strip
      - 2.20 mW, 0.66 mW, 9.44 mW (7.9%)
      - 2.20 mW, 0.67 mW, 9.49 mW (7.2%)
@@ -358,31 +359,32 @@ measured peak.
      - 0.31%, 0.29%
    * - IR, top ``VDD``, ``VDD_SW``, ``VSS``
      - 0.53%, 1.28%, 1.22%
-     - 0.57%, 1.40%, 1.34%
+     - 0.64%, 1.40%, 1.34%
    * - IR combined at 1.25 times peak, ``VDD``, ``VDD_SW``, ``VSS``
      - 0.66%, 1.99%, 1.86%
-     - 0.71%, 2.14%, 2.04%
+     - 0.80%, 2.14%, 2.04%
    * - Clock insertion at TT (sign-off), slice and top
      - 243.0 ps, 465.8 ps
-     - 263.5 ps, 476.8 ps
+     - 263.5 ps, 476.4 ps
    * - Clock skew (sign-off), slice and top
      - 17.8 ps, 38.7 ps
-     - 18.9 ps, 31.6 ps
+     - 18.9 ps, 28.1 ps
    * - Clock-pin slew at SS, slice and top (own check)
      - 36.0 ps, 64.4 ps
-     - 35.5 ps, 62.6 ps
+     - 35.5 ps, 50.8 ps
    * - Utilization of the slice
      - 54.83%
      - 54.96%
    * - Placed cells, slice and top
      - 16,682, 27,712
-     - 16,849, 27,717
+     - 16,849, 27,328
    * - SLVT, strip
      - 0%
-     - 2.98%
+     - 3.04%
 
 The IR maps of the grade's rails, from its hand-off, are
-``runs/ir_1100_*.png``. The grade's routed levels are pictured in
+``runs/ir_1100_*.png``, from the second run, whose sign-off output is in
+``runs/signoff_*.txt``. The grade's routed levels are pictured in
 ``runs/xsp_slice_1100_route.png`` and ``runs/xsp_top_1100_route.png``, and its
 top's spare clusters in ``runs/xsp_top_1100_spares.png``.
 
@@ -451,13 +453,47 @@ in 176 s and matched both GDS digests::
 
   PASS release 1.4 rebuilt: both GDS equal the released ones
 
+The second release run
+----------------------
+
+Commit ``3b4c255`` builds the grade's top tree to a 50 ps bound
+(``TOP_TREE_SLEW_PS``) and renames each enable net after the clamp
+wrapper's port in the floorplan::
+
+  Enable net of slice 1 renamed u_clamp1.enable
+
+A second ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
+``0e7d2e6``, whose commits after ``3b4c255`` change only the README, with
+``build/`` an empty folder and both grades side by side, beside a CI run.
+The 1.0 GHz grade's results equal the first run's (the same GDS digests and
+verdicts). The grade's slice is the same layout, with the same GDS digest,
+and its top is new (digest ``bad28e56``)::
+
+  SIGNOFF PASS xsp_slice_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xsp_top_1100: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  clock slew top func SS: 4358 sinks, worst 50.8 ps at u_port3.overrun$_SDFF_PP0_/CLK (limit 60), ...
+  35 passed, 0 failed
+
+The tree of the 50 ps bound has 770 pins against 404, and the top's clock
+power at TT rises from 2.12 to 2.44 mW, 131.4 to 131.7 mW in all, within the
+2% of the recorded figures.
+The run took 117 minutes, and both grades passed every own script (35 of
+35 each). ``make handoff`` (312 s) then wrote and checked every view of both
+grades, and the 1.1 GHz grade's UPF read into its top cleanly::
+
+  PASS power intent read and written back, every name found in xsp_top
+  580 passed, 0 failed
+  doc/pin_order.rst matches the routed DEF
+
+The pin order page equals the committed one for both grades.
+``make release-1.4`` matched release 1.4's digests again (196 s).
+
 What was not run
 ----------------
 
-- The fixes of the two misses above were not laid out and signed off in a
-  release run.
 - DRC was sampled, as the sign-off command does. Releases 1.0 to 1.3 were
   not rebuilt by their own targets, but ``make signoff`` rebuilds 1.3.
+- The pending list is empty again after the second run.
 - The grade's top bench runs, and the power-cycle bench, ran at 0.909 ns
   through the sign-off command's bench and ``gatesim`` checks and the
   isolation mutants' unmutated run; ``make test-bench`` and
