@@ -164,8 +164,8 @@ The same development run showed that two test scripts wrote into the
 checkout's RTL: in the grade's tree ``rtl`` is a link, and ``cp -r`` of it
 copied the link, so the reset check's bad input and the isolation mutants
 edited the sources in place. They now copy with ``cp -rL``. The layouts of
-that run that came after the edit were not used, and the release run below
-starts from a clean clone.
+that run that came after the edit were not used, and the release runs below
+start from clean clones.
 
 The ``pwr_ack`` bound
 ---------------------
@@ -189,7 +189,7 @@ After the closure
 -----------------
 
 ``make grade-1100-timing-classes`` on the grade's routed levels of the
-second release run below (commit ``0e7d2e6``) gives the figures below, with
+second release run (commit ``0e7d2e6``) gives the figures below, with
 no failing endpoint in any class, mode or corner.
 
 .. list-table::
@@ -328,7 +328,7 @@ grew by 4 um2 (82,451 to 82,455).
 Both grades side by side
 ------------------------
 
-From the second release run below. Timing is sign-off's at SS for setup and at FF
+From the second release run. Timing is sign-off's at SS for setup and at FF
 for hold, power at TT on the full-rate workload at each grade's clock, with
 every RAM at its estimate (1.1 times in the 1.1 GHz grade), IR at the
 measured peak.
@@ -392,8 +392,8 @@ top's spare clusters in ``runs/xsp_top_1100_spares.png``.
    :width: 100%
    :alt: The routed strip of the 1.1 GHz grade
 
-The release run
----------------
+The first release run
+---------------------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
 commit ``32ab2d5`` with ``build/`` an empty folder, in 121 minutes, with
