@@ -204,3 +204,38 @@ eco-slice-check: $(SLICE)/6_final.gds $(ECO)/6_final.gds
 	else \
 	  echo "FAIL the ECO's GDS differs from release 1.4's"; exit 1; \
 	fi
+
+# Release 1.5 holds two grades. Its 1.0 GHz grade is release 1.4, rebuilt
+# above. Its 1.1 GHz grade is rebuilt by release 1.5's own make in a folder
+# of its own, and all four GDS must equal the released ones.
+RELEASE_1_5 := 0e7d2e6
+R15 := $(RELEASE_BUILD)/release-1.5
+R15_SRC := $(R15)/src
+R15_DIGESTS := flow/eco/release-1.5.sha256
+
+$(R15)/commit.txt: FORCE
+	@mkdir -p $(R15)
+	@commit=$$(git -C $(ROOT) rev-parse --verify $(RELEASE_1_5)^{commit}) || { echo "FAIL no commit $(RELEASE_1_5)"; exit 1; }; \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
+	  echo "== release 1.5: export of $$commit"; \
+	  rm -rf $(R15_SRC) $(R15)/build; \
+	  mkdir -p $(R15_SRC) $(R15)/build; \
+	  git -C $(ROOT) archive $$commit | tar -x -C $(R15_SRC) || exit 1; \
+	  ln -s ../build $(R15_SRC)/build; \
+	  echo $$commit > $@; \
+	fi
+
+.PHONY: release-1.5
+release-1.5: $(R15)/commit.txt release-1.4
+	@echo "== release 1.5: the 1.1 GHz grade's slice and top"
+	GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(R15_SRC) grade-1100-slice-final grade-1100-top-final \
+	  > $(R15)/make.log 2>&1 || { tail -30 $(R15)/make.log; exit 1; }
+	@grep -h '^== ' $(R15)/make.log || echo "release 1.5 is up to date"
+	@{ cd $(R14)/build && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds xsp_top_eco/6_final.gds; \
+	  cd $(R15)/build/grade-1100/build && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds xsp_top/6_final.gds \
+	    | sed 's|  |  grade-1100/|'; } > $(R15)/digests.txt
+	@if diff $(ROOT)/$(R15_DIGESTS) $(R15)/digests.txt; then \
+	  echo "PASS release 1.5 rebuilt: all four GDS equal the released ones"; \
+	else \
+	  echo "FAIL the rebuilt release 1.5 differs from the released GDS"; exit 1; \
+	fi
