@@ -667,3 +667,77 @@ slices are isolated.
      - in, out
      - 4 each
      - Scan chains; ``scan_out`` is driven low in the RTL.
+
+The two-slice derivative
+------------------------
+
+``xsp_duo`` is the block with two slices for receivers that deliver half the
+sample rate. It has the full size's ports, registers, addresses, latencies,
+clocks, modes and handshakes, and the same hardened slice. Everything above
+holds for it except the items in this table, which follow from the slice
+count (``SLICES``: 4 in ``xsp_top``, 2 in ``xsp_duo``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``xsp_top``
+     - ``xsp_duo``
+   * - Beat spacing
+     - A beat in the cycle after a beat is a protocol error.
+     - A beat less than four cycles after the previous beat is a protocol
+       error, whether that beat was taken or dropped. It is dropped and
+       counted as in the full size. In general the spacing is
+       8 / ``SLICES`` cycles.
+   * - Frame to slice
+     - Frame f goes to slice f mod 4, and frames 0 to 3 overwrite the
+       banks.
+     - Frame f goes to slice f mod 2, and frames 0 and 1 overwrite the
+       banks.
+   * - ``FRAMES``
+     - ``START`` is refused unless ``FRAMES`` is a multiple of 4 from 4 to
+       65536.
+     - ``START`` is refused unless ``FRAMES`` is a multiple of 2 from 2 to
+       65536.
+   * - ``ID``
+     - 0x58535001
+     - 0x58535002
+   * - ``SNAP_FLAGS``
+     - Bits 3:0 overflow and bits 7:4 overrun of slices 0 to 3.
+     - Bits 1:0 overflow and bits 5:4 overrun of slices 0 and 1. Bits 3:2
+       and 7:6 read 0.
+   * - Input time of a sweep of F frames
+     - F x 1,024 cycles
+     - F x 2,048 cycles
+   * - Frames in each slice's banks
+     - ``FRAMES`` / 4
+     - ``FRAMES`` / 2
+   * - ``PROD_SHIFT`` for any legal sweep at full scale
+     - 15
+     - 16
+   * - Dump
+     - Sums four readback buses.
+     - Sums two readback buses, with the same latency.
+   * - Scan chains
+     - 20: bits 4s+3 to 4s for slice s, bits 19 to 16 for the top, bit 19
+       the ``clk_reg`` flops
+     - 12: bits 4s+3 to 4s for slice s, bits 11 to 8 for the top, bit 11
+       the ``clk_reg`` flops (``scan_in`` and ``scan_out`` are 12 bits
+       wide)
+   * - Clamps, isolation copies and slice clock gates
+     - 288, 4 and 4
+     - 144, 2 and 2
+
+Each slice of the derivative still receives a frame every 2 x 2,048 = 4,096
+cycles at the full input rate of the derivative, so a slice has the same
+4,096 cycles for a frame as in the full size, and legal traffic cannot make
+it overrun.
+
+Because each slice's banks take half the frames of a sweep, the derivative
+has half the full size's headroom. No bank saturates while
+``FRAMES`` / ``SLICES`` stays below 2^``PROD_SHIFT`` for a full-scale input,
+so a sweep of 65,536 frames needs ``PROD_SHIFT`` 16 in the derivative. The
+snapshot of the derivative equals that of the full size for the same
+samples only where no bank saturates. When a bank saturates, the snapshot
+holds the sum of two saturated slice words instead of four, and
+``SNAP_FLAGS`` shows it in bits 1:0.

@@ -829,7 +829,8 @@ bits.
 
 After ``PROD_SHIFT`` = S the largest product is 2^(31-S), and a 32-bit bank
 part holds 2^S - 1 such frames before it saturates. A slice receives
-``FRAMES``/4 frames of a sweep, so no bank can saturate while ``FRAMES``/4 is
+``FRAMES`` / ``SLICES`` frames of a sweep (``SLICES`` is 4 in the full size and
+2 in the derivative), so no bank can saturate while ``FRAMES`` / ``SLICES`` is
 below 2^S. The largest product needs both X values at -32,768 in both parts,
 and real spectra lie far below it, so you can often use a smaller shift and
 keep more resolution. ``SNAP_FLAGS`` tells you whether a sweep saturated.
@@ -840,22 +841,37 @@ keep more resolution. ``SNAP_FLAGS`` tells you whether a sweep saturated.
    * - ``PROD_SHIFT``
      - Largest product after the shift
      - Frames a bank holds at that product
-     - Largest ``FRAMES`` that cannot saturate
+     - Largest ``FRAMES`` that cannot saturate, four slices
+     - Largest ``FRAMES`` that cannot saturate, two slices
+   * - 2
+     - 2^29
+     - 3
+     - 12
+     - 6
    * - 8
      - 2^23
      - 255
      - 1,020
+     - 510
    * - 12
      - 2^19
      - 4,095
      - 16,380
+     - 8,190
    * - 14
      - 2^17
      - 16,383
      - 65,532
+     - 32,766
    * - 15
      - 2^16
      - 32,767
+     - 65,536, any legal sweep
+     - 65,534
+   * - 16
+     - 2^15
+     - 65,535
+     - 65,536, any legal sweep
      - 65,536, any legal sweep
 
 The four slice words of a part sum to at most 2^33 in magnitude, so a 64-bit
