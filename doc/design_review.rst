@@ -628,3 +628,93 @@ part of :doc:`plan` and :doc:`integration`.
      - The scan check's chain lengths on each grade's final netlist, and
        ``port_latency.txt`` of each grade's ``make handoff``, equal those
        in the notes.
+
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``xsp_duo``, a derivative with two of the 1.0 GHz grade's
+hardened slices at half the input rate, in an outline of its own, and keeps
+both speed grades of the full size as released. A reading of the
+derivative's plan, its draft limits, the specification and the RTL, through
+ordinary operation, limits, mode changes and the budgets, found the cases
+below. The fixes are part of :doc:`plan`, :doc:`interface` and
+:doc:`integration`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Each slice of the derivative accumulates ``FRAMES`` / 2 frames, not
+       ``FRAMES`` / 4. At ``PROD_SHIFT`` 15 a sweep of 65,536 frames puts
+       32,768 x 2^16 = 2^31 into a bank, which saturates. The model fixed
+       the slice count at 4, and the ``saturate`` case (12 frames,
+       ``PROD_SHIFT`` 0) expects four saturated slice words a part and
+       ``SNAP_FLAGS`` 0x0F, where the derivative gives two and 0x03.
+     - serious
+     - The model and the headroom table take the slice count: no bank
+       saturates while ``FRAMES`` / ``SLICES`` is below 2^``PROD_SHIFT``
+       at full scale, and the derivative needs ``PROD_SHIFT`` 16 for its
+       longest sweep. Every saturating case has the derivative's own
+       expectation, and the snapshots of the two designs are the same
+       only where no bank saturates.
+     - The model's self-test with two slices on a saturating case, and the
+       derivative's ``saturate``, ``saturate_imag`` and headroom cases,
+       with flags and sums checked.
+   * - L2
+     - ``u_slice2``, ``u_port2``, ``u_slice_cg2``, ``u_iso2`` and
+       ``u_clamp2`` and those of slice 3 are plain instances of
+       ``xsp_top``. A generate block that drops them at two slices renames
+       them at four, so ``equiv`` cannot pair the 1.0 GHz grade's frozen
+       layout with the new synthesis, and the UPF, ``slices_off.sdc``,
+       the power sources and the benches that name them break.
+     - serious
+     - ``xsp_top.sv`` is not edited. ``xsp_duo`` is a top module of its
+       own made from the same units, which take the slice count and
+       ``ID`` as parameters with the full size's defaults. If the
+       1.1 GHz grade's top then synthesizes differently, it is laid out
+       again and signed off as a new layout.
+     - Sign-off ``rtl`` and ``equiv`` at all four full-size levels, the
+       full size's synthesized top compared with release 1.5's, the
+       1.0 GHz grade's GDS digests, and ``make release-1.5``.
+   * - L3
+     - The plan's die of 450 to 490 um left out the two gaps of 4.32 um
+       and the rounding to 0.432 um. A top region of 185 um gives a die of
+       501.3 um and 69,170 um\ :sup:`2`, over the goal of 69,000.
+     - moderate
+     - The plan gives the die as about 456 to 496 um for a top region of
+       140 to 180 um, and a top region of at most about 183 um.
+     - Sign-off ``goals`` on ``xsp_duo``, and the die and channel checks
+       on its floorplan.
+   * - L4
+     - ``xsp_pkg`` holds ``SLICES`` and the ``ID`` value, and the slice
+       imports it. A second package compiles the slice against RTL that
+       its own run never saw, so ``levels`` fails, and editing the shared
+       package reopens both grades' slice runs.
+     - moderate
+     - The package and every file that the slice reads stay exactly as
+       released. The count and ``ID`` are parameters of the top's units.
+     - The slice's RTL files unchanged since release 1.5, ``levels`` on
+       ``xsp_duo`` against the 1.0 GHz grade's slice run, and the slice's
+       GDS digest.
+   * - L5
+     - The dealer marked a slice's first frame as one of the first four.
+       A sweep of the derivative takes twice as long, so coverage
+       exclusions that cite one beat in two cycles are wrong for it. A die
+       under about 466 um has four ``VDD_SW`` bump sites for about 51 mW.
+       The window RAM keeps its full-rate power estimate. The cell ceiling
+       of 30,000 is twice an estimate.
+     - minor
+     - The first frame is one of the first ``SLICES``. The derivative has
+       its own coverage exclusions, an IR estimate from its bump map
+       before its first layout, and the first synthesis's cell count in
+       :doc:`plan`.
+     - Sweeps of two and six frames on the derivative with each snapshot
+       checked, its coverage run, sign-off ``ir`` and the combined IR
+       check.
