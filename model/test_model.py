@@ -375,6 +375,88 @@ def test_sweep():
     check("plain dump replaces SNAP_FLAGS", snapshot.flags == 0x01)
 
 
+def full_scale_sweep(frames, shift, slices):
+    """Constant frames with every windowed AM and PM at -32768, so that each product at bin 0 is 2^30.
+    Returns the sweep and its snapshot."""
+    config = model.Config(window=[0x8000] * 512, a_nom=(0x1FFFF, 0x1FFFF), freq=(0, 0),
+                          phase0=(0x80000000, 0x80000000), prod_shift=shift, frames=frames)
+    beats = np.full(frames * 512, int(model.pack_beats([12000], [-5000], [-7000], [9000])[0]), dtype=np.uint64)
+    sweep = model.Sweep(config, slices=slices).run(beats)
+    return sweep, model.Snapshot().dump(sweep)
+
+
+def test_slices():
+    print("Slice count: dealing, FRAMES, headroom and saturation with two slices")
+    rng = np.random.default_rng(53)
+    config = model.Config(window=make_cases.hann_window(), a_nom=(30000, 30000), freq=(0x01000000, 0x02000000),
+                          phase0=(0, 0), prod_shift=3, frames=6)
+    beats = rng.integers(0, 1 << 63, 6 * 512, dtype=np.uint64)
+    sweep = model.Sweep(config, slices=2).run(beats)
+    frames = sweep.words.reshape(6, 512)
+    same = True
+    for slice_index in range(2):
+        bank_re, bank_im, _ = model.slice_run(frames[[slice_index, slice_index + 2, slice_index + 4]], 3)
+        same = (same and np.array_equal(bank_re, sweep.bank_re[slice_index])
+                and np.array_equal(bank_im, sweep.bank_im[slice_index]))
+    check("frame f goes to slice f mod 2, frames 0 and 1 overwriting", same and sweep.bank_re.shape[0] == 2)
+
+    taken = {slices: [f for f in (0, 2, 3, 4, 6, 8, 65536, 65538) if model.frames_valid(f, slices)]
+             for slices in (2, 4)}
+    check("FRAMES taken: 2, 4, 6, 8 and 65536 by two slices, 4, 8 and 65536 by four",
+          taken == {2: [2, 4, 6, 8, 65536], 4: [4, 8, 65536]}, str(taken))
+    refused = []
+    for frames, slices in ((0, 2), (3, 2), (65538, 2), (2, 4), (6, 4)):
+        try:
+            model.Sweep(model.Config(frames=frames), slices=slices)
+        except ValueError:
+            refused.append((frames, slices))
+    check("a sweep of 0, 3 or 65538 frames is refused with two slices, 2 or 6 with four",
+          len(refused) == 5, str(refused))
+
+    # The specification's headroom table, both columns
+    table = {2: (12, 6), 8: (1020, 510), 12: (16380, 8190), 14: (65532, 32766), 15: (65536, 65534),
+             16: (65536, 65536)}
+    computed = {shift: (model.largest_safe_frames(shift, 4), model.largest_safe_frames(shift, 2)) for shift in table}
+    check("largest FRAMES that cannot saturate, four and two slices", computed == table, str(computed))
+
+    # Full scale at bin 0: 2^30 a product, 2^29 after PROD_SHIFT 1, so a bank holds three frames
+    for slices in (4, 2):
+        clean, clean_snapshot = full_scale_sweep(3 * slices, 1, slices)
+        full, full_snapshot = full_scale_sweep(4 * slices, 1, slices)
+        real, _ = clean_snapshot.signed()
+        check(f"{slices} slices: three full-scale frames a slice leave every bank clear",
+              clean.flags() == 0 and all(int(real[p, 0]) == 3 * slices << 29 for p in range(4)),
+              f"{3 * slices} frames, SNAP_FLAGS {clean.flags():#04x}, AM-AM bin 0 {int(real[0, 0])}")
+        real, imag = full_snapshot.signed()
+        limit = (1 << 31) - 1
+        check(f"{slices} slices: the fourth saturates every bank",
+              full.flags() == (1 << slices) - 1 and all(int(real[p, 0]) == slices * limit for p in range(4))
+              and not imag.any() and not real[:, 1:].any(),
+              f"{4 * slices} frames, SNAP_FLAGS {full.flags():#04x}, AM-AM bin 0 {int(real[0, 0])}")
+
+    # Eight frames: two a slice in the full size, four in the derivative
+    four, four_snapshot = full_scale_sweep(8, 1, 4)
+    two, two_snapshot = full_scale_sweep(8, 1, 2)
+    check("eight full-scale frames at PROD_SHIFT 1 saturate two slices but not four",
+          four.flags() == 0 and two.flags() == 0x03
+          and int(four_snapshot.signed()[0][0, 0]) == 1 << 32
+          and int(two_snapshot.signed()[0][0, 0]) == 2 * ((1 << 31) - 1),
+          f"SNAP_FLAGS {four.flags():#04x} and {two.flags():#04x}")
+
+    # The full size's saturating case on two slices
+    case = make_cases.case_saturate()
+    results = {slices: model.run_sweeps(case.config, case.sweeps, slices=slices)[0] for slices in (4, 2)}
+    differ = sum(1 for a, b in zip(results[4][0], results[2][0]) if a != b)
+    check("case saturate: SNAP_FLAGS 0x0f with four slices and 0x03 with two, and the sums differ",
+          results[4][1] == 0x0F and results[2][1] == 0x03 and differ > 0,
+          f"{differ} snapshot words differ")
+
+    # Where no bank saturates, the slice count does not show
+    case = make_cases.case_workload()
+    results = {slices: model.run_sweeps(case.config, case.sweeps, slices=slices)[0] for slices in (4, 2)}
+    check("case workload: the same snapshot with two slices as with four", results[4] == results[2])
+
+
 def bias_error(half_up, frames=4096, sigma=64.0):
     """Mean AM-AM product at bin 1 less the float reference, with its standard error."""
     rng = np.random.default_rng(61)
@@ -443,7 +525,7 @@ def test_cases():
 def main():
     started = time.time()
     tests = (test_rounding, test_cordic, test_twiddles, test_fft, test_fullscale, test_products,
-             test_conditioning, test_sweep, test_bias, test_slice_vectors, test_cases)
+             test_conditioning, test_sweep, test_slices, test_bias, test_slice_vectors, test_cases)
     for test in tests:
         try:
             test()

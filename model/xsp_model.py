@@ -394,20 +394,35 @@ def bank_words(bank_re, bank_im):
 
 # Sweep and snapshot
 
+def frames_valid(frames, slices=SLICES):
+    """START takes FRAMES only as a multiple of the slice count up to 65536."""
+    return frames % slices == 0 and slices <= frames <= 65536
+
+
+def largest_safe_frames(shift, slices=SLICES):
+    """Largest FRAMES whose banks no input can saturate at PROD_SHIFT shift.
+
+    The largest product after the shift is 2^(31 - shift), and a bank part holds 2^shift - 1 of
+    them, so FRAMES / slices must stay below 2^shift.
+    """
+    return min(65536, slices * ((1 << shift) - 1))
+
+
 class Sweep:
     """One sweep: conditioning, dealing frames to slices, slice processing."""
 
-    def __init__(self, config, half_up=False):
-        if config.frames % 4 or not 4 <= config.frames <= 65536:
-            raise ValueError(f"FRAMES {config.frames} is not a multiple of 4 from 4 to 65536")
+    def __init__(self, config, half_up=False, slices=SLICES):
+        if not frames_valid(config.frames, slices):
+            raise ValueError(f"FRAMES {config.frames} is not a multiple of {slices} from {slices} to 65536")
         self.config = config
         self.half_up = half_up
+        self.slices = slices
         self.counts = {}
         self.words = None
         self.bank_re = None
         self.bank_im = None
-        self.overflow = [False] * SLICES
-        self.overrun = [False] * SLICES
+        self.overflow = [False] * slices
+        self.overrun = [False] * slices
 
     def run(self, beats):
         beats = np.asarray(beats, dtype=np.uint64)
@@ -416,10 +431,10 @@ class Sweep:
             raise ValueError(f"sweep needs {expected} beats, got {len(beats)}")
         self.words = condition(beats, self.config, self.counts)
         frames = self.words.reshape(self.config.frames, FRAME_POINTS)
-        self.bank_re = np.zeros((SLICES, PRODUCTS, BINS), dtype=np.int64)
-        self.bank_im = np.zeros((SLICES, PRODUCTS, BINS), dtype=np.int64)
-        for slice_index in range(SLICES):
-            bank_re, bank_im, overflow = slice_run(frames[slice_index::SLICES], self.config.prod_shift,
+        self.bank_re = np.zeros((self.slices, PRODUCTS, BINS), dtype=np.int64)
+        self.bank_im = np.zeros((self.slices, PRODUCTS, BINS), dtype=np.int64)
+        for slice_index in range(self.slices):
+            bank_re, bank_im, overflow = slice_run(frames[slice_index::self.slices], self.config.prod_shift,
                                                    self.half_up, self.counts)
             self.bank_re[slice_index] = bank_re
             self.bank_im[slice_index] = bank_im
@@ -427,8 +442,8 @@ class Sweep:
         return self
 
     def flags(self):
-        overflow = sum(1 << s for s in range(SLICES) if self.overflow[s])
-        overrun = sum(1 << s for s in range(SLICES) if self.overrun[s])
+        overflow = sum(1 << s for s in range(self.slices) if self.overflow[s])
+        overrun = sum(1 << s for s in range(self.slices) if self.overrun[s])
         return overflow | (overrun << 4)
 
 
@@ -465,12 +480,12 @@ class Snapshot:
         return self.real.view(np.int64).copy(), self.imag.view(np.int64).copy()
 
 
-def run_sweeps(config, sweeps_beats, half_up=False):
+def run_sweeps(config, sweeps_beats, half_up=False, slices=SLICES):
     """Run consecutive sweeps from reset. Returns a list of (words, flags) after each dump."""
     snapshot = Snapshot()
     results = []
     for beats in sweeps_beats:
-        sweep = Sweep(config, half_up).run(beats)
+        sweep = Sweep(config, half_up, slices).run(beats)
         snapshot.dump(sweep)
         results.append((snapshot.words(), snapshot.flags))
     return results
@@ -539,20 +554,29 @@ def command_slice_vectors(args):
 
 def command_check(args):
     prefix = args.case
-    writes = read_hex(prefix + ".cfg.hex")
+    source = args.stimulus or prefix
+    for path in (source + ".cfg.hex", source + ".stim.hex", prefix + ".exp.hex", prefix + ".meta.hex"):
+        if not os.path.exists(path):
+            print(f"check: no {path}")
+            return 1
+    writes = read_hex(source + ".cfg.hex")
     if writes[-1] != 0xFFFFFFFFFFFF:
-        print(f"check: {prefix}.cfg.hex has no sentinel")
+        print(f"check: {source}.cfg.hex has no sentinel")
         return 1
     config = Config.from_register_writes([(w >> 32, w & MASK32) for w in writes[:-1]])
     meta = read_hex(prefix + ".meta.hex")
     sweeps, frames = meta[0], meta[1]
-    beats = np.array(read_hex(prefix + ".stim.hex"), dtype=np.uint64)
+    beats = np.array(read_hex(source + ".stim.hex"), dtype=np.uint64)
     expected = read_hex(prefix + ".exp.hex")
     per_sweep = frames * FRAME_POINTS
     if frames != config.frames or len(beats) != sweeps * per_sweep or len(expected) != sweeps * PRODUCTS * BINS:
         print(f"check: {prefix} file sizes do not match its meta data")
         return 1
-    results = run_sweeps(config, [beats[s * per_sweep:(s + 1) * per_sweep] for s in range(sweeps)])
+    if not frames_valid(frames, args.slices):
+        print(f"check: {prefix} has {frames} frames, which {args.slices} slices refuse")
+        return 1
+    results = run_sweeps(config, [beats[s * per_sweep:(s + 1) * per_sweep] for s in range(sweeps)],
+                         slices=args.slices)
     failures = 0
     for sweep, (words, flags) in enumerate(results):
         block = expected[sweep * PRODUCTS * BINS:(sweep + 1) * PRODUCTS * BINS]
@@ -590,6 +614,11 @@ def main(argv=None):
         description="Read NAME.cfg.hex, NAME.stim.hex and NAME.meta.hex, run the model and "
                     "compare the snapshot with NAME.exp.hex and SNAP_FLAGS with the meta data.")
     check.add_argument("case", metavar="NAME", help="case path without suffix (tests/cases/workload)")
+    check.add_argument("--slices", type=int, default=SLICES, choices=(2, 4),
+                       help=f"slice count of the design, 4 in xsp_top and 2 in xsp_duo (default {SLICES})")
+    check.add_argument("--stimulus", metavar="SOURCE",
+                       help="take the configuration and stimulus from SOURCE.cfg.hex and SOURCE.stim.hex, "
+                            "for a case that reuses another's samples")
     check.set_defaults(handler=command_check)
 
     args = parser.parse_args(argv)
