@@ -2,7 +2,9 @@
 
 module xsp_capture
   import xsp_pkg::*;
-(
+#(
+  parameter int SLICE_COUNT = SLICES
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -26,6 +28,9 @@ module xsp_capture
   // The gate must stay open until the last beat has left the CORDIC and
   // conditioning stages, which are 23 deep.
   localparam int DRAIN_CYCLES = 31;
+
+  // Least cycles from one beat to the next
+  localparam int BEAT_SPACING = 8 / SLICE_COUNT;
 
   logic        capture_valid_q;
   logic        previous_valid_q;
@@ -64,8 +69,27 @@ module xsp_capture
   end
 
   // Classify the beat
-  assign proto_error = capture_valid_q & previous_valid_q;
-  assign accept = capture_valid_q & ~previous_valid_q & taking_q;
+  if (BEAT_SPACING > 2) begin : g_spacing
+    logic [BEAT_SPACING-3:0] earlier_valid_q;
+    logic                    recent;
+
+    // Remember the beats of the cycles before the previous one
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        earlier_valid_q <= '0;
+      end else begin
+        earlier_valid_q <= (BEAT_SPACING-2)'({earlier_valid_q, previous_valid_q});
+      end
+    end
+
+    assign recent = previous_valid_q | (|earlier_valid_q);
+    assign proto_error = capture_valid_q & recent;
+    assign accept = capture_valid_q & ~recent & taking_q;
+  end else begin : g_adjacent
+    assign proto_error = capture_valid_q & previous_valid_q;
+    assign accept = capture_valid_q & ~previous_valid_q & taking_q;
+  end
+
   assign frame_end = &beat_q;
   assign sweep_end = frame_end & last_frame_q;
 

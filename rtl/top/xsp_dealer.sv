@@ -2,7 +2,9 @@
 
 module xsp_dealer
   import xsp_pkg::*;
-(
+#(
+  parameter int SLICE_COUNT = SLICES
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -13,15 +15,17 @@ module xsp_dealer
   input  logic        beat_valid,
   input  logic        beat_last,
 
-  output logic [SLICES-1:0] deal_valid,
-  output logic              deal_first,
-  output logic              deal_ctl_first,
-  output logic [SLICES-1:0] deal_frame_end,
+  output logic [SLICE_COUNT-1:0] deal_valid,
+  output logic                   deal_first,
+  output logic                   deal_ctl_first,
+  output logic [SLICE_COUNT-1:0] deal_frame_end,
 
   output logic        sweep,
   output logic        sweep_done,
   output logic [16:0] frame_count
 );
+
+  localparam int SELECT_BITS = $clog2(SLICE_COUNT);
 
   logic       dealing_q;
   logic       last_dealt_q;
@@ -34,16 +38,18 @@ module xsp_dealer
   assign deal = beat_valid & dealing_q;
   assign frame_end = last_beat_q;
 
-  // Frame f goes to slice f mod 4
+  // Frame f goes to slice f mod SLICE_COUNT
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      deal_valid[s] = deal & (frame_count[1:0] == 2'(s));
-      deal_frame_end[s] = deal & frame_end & (frame_count[1:0] == 2'(s));
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      deal_valid[s] = deal & (frame_count[SELECT_BITS-1:0] == SELECT_BITS'(s));
+      deal_frame_end[s] = deal & frame_end & (frame_count[SELECT_BITS-1:0] == SELECT_BITS'(s));
     end
   end
 
   assign deal_first = first_beat_q;
-  assign deal_ctl_first = (frame_count[16:2] == 15'd0);
+
+  // Each slice's first frame of the sweep overwrites its banks
+  assign deal_ctl_first = (frame_count[16:SELECT_BITS] == (17-SELECT_BITS)'(0));
 
   // Count beats and whole frames, with the first and last beat flagged ahead
   always_ff @(posedge clk) begin

@@ -2,7 +2,9 @@
 
 module xsp_dump
   import xsp_pkg::*;
-(
+#(
+  parameter int SLICE_COUNT = SLICES
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -12,7 +14,7 @@ module xsp_dump
 
   output logic        rb_req,
   output logic [9:0]  rb_addr,
-  input  logic [63:0] rb_data [SLICES],
+  input  logic [63:0] rb_data [SLICE_COUNT],
 
   output logic        dumping,
   output logic        done,
@@ -276,12 +278,23 @@ module xsp_dump
     end
   end
 
-  // Sum the four slices
-  always_ff @(posedge clk) begin
-    pair_real_q[0] <= 33'($signed(rb_data[0][31:0])) + 33'($signed(rb_data[1][31:0]));
-    pair_real_q[1] <= 33'($signed(rb_data[2][31:0])) + 33'($signed(rb_data[3][31:0]));
-    pair_imag_q[0] <= 33'($signed(rb_data[0][63:32])) + 33'($signed(rb_data[1][63:32]));
-    pair_imag_q[1] <= 33'($signed(rb_data[2][63:32])) + 33'($signed(rb_data[3][63:32]));
+  // Sum the slices
+  if (SLICE_COUNT == 2) begin : g_two_slices
+    // Widen each bus in the pair stage, so that both sizes write the
+    // snapshot in the same cycle
+    always_ff @(posedge clk) begin
+      pair_real_q[0] <= 33'($signed(rb_data[0][31:0]));
+      pair_real_q[1] <= 33'($signed(rb_data[1][31:0]));
+      pair_imag_q[0] <= 33'($signed(rb_data[0][63:32]));
+      pair_imag_q[1] <= 33'($signed(rb_data[1][63:32]));
+    end
+  end else begin : g_four_slices
+    always_ff @(posedge clk) begin
+      pair_real_q[0] <= 33'($signed(rb_data[0][31:0])) + 33'($signed(rb_data[1][31:0]));
+      pair_real_q[1] <= 33'($signed(rb_data[2][31:0])) + 33'($signed(rb_data[3][31:0]));
+      pair_imag_q[0] <= 33'($signed(rb_data[0][63:32])) + 33'($signed(rb_data[1][63:32]));
+      pair_imag_q[1] <= 33'($signed(rb_data[2][63:32])) + 33'($signed(rb_data[3][63:32]));
+    end
   end
 
   always_ff @(posedge clk) begin

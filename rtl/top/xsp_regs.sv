@@ -2,7 +2,10 @@
 
 module xsp_regs
   import xsp_pkg::*;
-(
+#(
+  parameter int          SLICE_COUNT = SLICES,
+  parameter logic [31:0] ID = ID_VALUE
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -23,8 +26,8 @@ module xsp_regs
   input  logic        proto_error,
   input  logic [16:0] frame_count,
   input  logic [15:0] frame_cycles,
-  input  logic [SLICES-1:0] slice_overflow,
-  input  logic [SLICES-1:0] slice_overrun,
+  input  logic [SLICE_COUNT-1:0] slice_overflow,
+  input  logic [SLICE_COUNT-1:0] slice_overrun,
 
   output logic        start,
   output logic        power_up,
@@ -40,6 +43,8 @@ module xsp_regs
   output logic [31:0] phase0_0,
   output logic [31:0] phase0_1
 );
+
+  localparam int SELECT_BITS = $clog2(SLICE_COUNT);
 
   logic [4:0]  config_shift_q;
   logic        config_accum_q;
@@ -68,7 +73,7 @@ module xsp_regs
   assign power_down = down_taken;
   assign power_up = command & wdata[CMD_POWER_UP] & off;
 
-  assign frames_valid = (frames[1:0] == 2'd0) & (frames != 17'd0) & (~frames[16] | (frames[15:0] == 16'd0));
+  assign frames_valid = (frames[SELECT_BITS-1:0] == SELECT_BITS'(0)) & (frames != 17'd0) & (~frames[16] | (frames[15:0] == 16'd0));
   assign start_allowed = on & ~lost & ~down_taken & ~sweep & ~dumping & frames_valid;
   assign start = command & wdata[CMD_START] & start_allowed;
   assign start_refused = command & wdata[CMD_START] & ~start_allowed;
@@ -151,6 +156,7 @@ module xsp_regs
     end
   end
 
+  // Latch the slice flags in the full size's layout, absent slices as 0
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_count_q <= 32'd0;
@@ -158,9 +164,9 @@ module xsp_regs
     end else if (dump_done) begin
       sweep_count_q <= sweep_count_q + 32'd1;
       if (dump_accumulated) begin
-        snap_flags_q <= snap_flags_q | {slice_overrun, slice_overflow};
+        snap_flags_q <= snap_flags_q | {4'(slice_overrun), 4'(slice_overflow)};
       end else begin
-        snap_flags_q <= {slice_overrun, slice_overflow};
+        snap_flags_q <= {4'(slice_overrun), 4'(slice_overflow)};
       end
     end
   end
@@ -180,7 +186,7 @@ module xsp_regs
 
   always_comb begin
     case (addr)
-      ADDR_ID[7:0]: rdata = ID_VALUE;
+      ADDR_ID[7:0]: rdata = ID;
       ADDR_CONFIG[7:0]: rdata = {23'd0, config_accum_q, 3'd0, config_shift_q};
       ADDR_FRAMES[7:0]: rdata = {15'd0, frames};
       ADDR_STATUS[7:0]: rdata = {21'd0, status};
