@@ -1,6 +1,7 @@
 `verilator_config
 // Scan ports and chain inputs are stitched after placement
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/xsp_top.sv" -match "*scan_in*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/xsp_duo.sv" -match "*scan_in*"
 // Rounding keeps the upper bits only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/xsp_weight.sv" -match "*biased*"
 // The package serves both levels
