@@ -45,12 +45,27 @@ proc overlaps {spans x0 x1} {
   return 0
 }
 
+# List the slices of the design and count their outputs
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xsp_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+set slice_outputs 0
+foreach mterm [[[ord::get_db] findMaster xsp_slice] getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+    incr slice_outputs
+  }
+}
+
 set placed 0
 set port_buffers 0
-foreach slice {0 1 2 3} {
+for {set slice 0} {$slice < [llength $slices]} {incr slice} {
   set slice_inst [$block findInst u_slice$slice]
   if {$slice_inst eq "NULL"} {
-    error "no slice instance u_slice$slice"
+    error "no slice instance u_slice$slice among [llength $slices] slices: $slices"
   }
   set slice_bottom [[$slice_inst getBBox] yMin]
   set row_cache [dict create]
@@ -138,14 +153,15 @@ foreach slice {0 1 2 3} {
   }
 }
 puts "Clamps placed under their slice pins and kept: $placed, $port_buffers of them buffered to a top port"
-if {$placed != 288} {
-  error "expected 288 slice outputs with a clamp each, found $placed"
+set expected [expr {[llength $slices] * $slice_outputs}]
+if {$placed != $expected} {
+  error "expected $expected slice outputs with a clamp each, found $placed"
 }
 
 # Name each slice's enable net after the clamp wrapper's port
 # The power intent names u_clamp<n>.enable as each slice's isolation signal.
 # Where synthesis gave that net the isolation copy's name, it is renamed.
-for {set slice 0} {$slice < 4} {incr slice} {
+for {set slice 0} {$slice < [llength $slices]} {incr slice} {
   if {[$block findNet "u_clamp$slice.enable"] ne "NULL"} {
     continue
   }

@@ -40,7 +40,7 @@ proc slice_insertion {pin corner} {
 # Write latency and skew at the registers, and latency at the slices and RAMs
 proc clock_report {report} {
   set file [open $report w]
-  set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+  set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == xsp_slice" *] { get_full_name $cell }]]
   set rams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] { get_full_name $cell }]]
   foreach clock {clk_core clk_reg} {
     dict for {corner pins} [::clock_arrival::sinks $clock] {

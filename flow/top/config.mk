@@ -4,14 +4,15 @@ TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export TOP_FLOW
 include $(TOP_FLOW)/../../tools/tools.mk
 
-export DESIGN_NAME = xsp_top
-export DESIGN_NICKNAME = xsp_top
+# The full size by default, or a derivative's top module of the same units
+export DESIGN_NAME ?= xsp_top
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
 export PLATFORM = asap7
 
 # Synthesis
 # The netlist and the constraints' entry file are written by the project's own synthesis rule.
-export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/synth/xsp_top.v
-export SDC_FILE = $(RESULTS_DIR)/synth/xsp_top.sdc
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(RESULTS_DIR)/synth/$(DESIGN_NAME).sdc
 
 # Libraries: the slow corner, RVT first so that ties, taps and fill are RVT
 export CORNER = WC
@@ -40,10 +41,11 @@ override export DONT_USE_CELLS += *_ASAP7_75t_SL
 endif
 
 # Floorplan
-# strip.tcl derives the die from the slice's size: channels of 37 rows (9.99 um)
-# north and south of the slices, gaps of at least 4.32 um beside them, and a top
-# region of 112.32 um. Each slice's port registers and clamps take a band of 12 rows
-# along its pins.
+# strip.tcl derives the die from the slice's size and count: channels of 37 rows
+# (9.99 um) north and south of the slices, gaps of at least 4.32 um beside them,
+# and a top region that gives the strip its 6:1 aspect (196.236 um wide), unless
+# a derivative sets TOP_REGION_WIDTH. Each slice's port registers and clamps take
+# a band of 12 rows along its pins.
 export TOP_CHANNEL_ROWS = 37
 export TOP_SLICE_GAP = 4.32
 export TOP_ASPECT = 6
@@ -51,8 +53,9 @@ export TOP_PIN_CHANNEL = 12.096
 export TOP_PORT_ROWS = 12
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 # The pins keep release 1.2's places, which the pin order page gives the neighbors.
+# A derivative names its own page.
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
-export TOP_PIN_ORDER = $(abspath $(TOP_FLOW)/../../doc/pin_order.rst)
+export TOP_PIN_ORDER ?= $(abspath $(TOP_FLOW)/../../doc/pin_order.rst)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 # Each clamp is placed under its slice pin once the taps are in, and kept with
 # its input net through every repair.
@@ -72,14 +75,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # Spare clusters, made before the chains are stitched: one at the centroid of each
 # control unit, one beside each slice's isolation copy in its south band, and more
 # until every row lies within SPARE_RADIUS um of a cluster. The register host's
-# spare flop is on clk_reg. Each isolation copy is fixed where the first
-# placement put it, so that its band's cluster stays beside it.
+# spare flop is on clk_reg. The stitch script adds a band unit for each slice of
+# the design and fixes each isolation copy where the first placement put it, so
+# that its band's cluster stays beside it.
 export XSP_ROOT = $(abspath $(TOP_FLOW)/../..)
 export SPARE_UNITS = power=u_power.* reg_core=u_reg_core.* reg_host=u_reg_host.*=clk_reg \
                      frame_timer=u_frame_timer.* dump=u_dump.* dealer=u_dealer.* twiddle=u_twiddle_loader.* \
-                     condition=u_condition.* cordic=u_cordic.* \
-                     band0=u_iso0.* band1=u_iso1.* band2=u_iso2.* band3=u_iso3.*
-export SPARE_HOLD = band0 band1 band2 band3
+                     condition=u_condition.* cordic=u_cordic.*
 export SPARE_RADIUS = 60
 export SPARE_MARGIN = 3
 

@@ -8,13 +8,13 @@ proc microns_to_dbu {value} {
   return [expr {round($value * $strip::dbu)}]
 }
 
-# Place the slices in one row, the eastern two mirrored
+# Place the slices in one row, the eastern half mirrored
 # Each goes exactly where strip.tcl puts it, and every signal pin is then checked
 # against the top's tracks of its layer. A mirrored slice can have its M5 pins on
 # track or its M3 pins, never both, since the two grids have different offsets.
 set tracks {}
 set off_track 0
-foreach slice {0 1 2 3} {
+foreach slice $strip::slices {
   set name u_slice$slice
   place_macro -macro_name $name -location [list [lindex $strip::slice_x $slice] $strip::slice_y] \
     -orientation [lindex $strip::slice_orient $slice] -exact
@@ -138,7 +138,7 @@ proc pull_in {group iterm depth} {
 
 set band [expr {$::env(TOP_PORT_ROWS) * $strip::row_height}]
 set slice_top [expr {$strip::slice_y + $strip::slice_height}]
-foreach slice {0 1 2 3} {
+foreach slice $strip::slices {
   set x0 [lindex $strip::slice_x $slice]
   set x1 [expr {$x0 + $strip::slice_width}]
   set north [make_region north$slice [list [list $x0 $slice_top $x1 [expr {$slice_top + $band}]]]]

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] strip.tcl]
 
 # Connect the slices to VDD_SW and everything else to the always-on VDD
-add_global_connection -net VDD_SW -inst_pattern {^u_slice[0-3]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern [format {^u_slice[0-%d]$} [lindex $strip::slices end]] \
+  -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -18,11 +19,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 
 # Keep M7 straps to the gaps and the top region, since M7 is the top's signal layer over a slice
 set slice_x $strip::slice_x
-set gaps [list \
-  [expr {[lindex $slice_x 0] + $strip::slice_width}] [lindex $slice_x 1] \
-  [expr {[lindex $slice_x 1] + $strip::slice_width}] $strip::region_x0 \
-  $strip::region_x1 [lindex $slice_x 2] \
-  [expr {[lindex $slice_x 2] + $strip::slice_width}] [lindex $slice_x 3]]
+set gaps {}
+foreach slice $strip::slices {
+  set slice_x0 [lindex $slice_x $slice]
+  set slice_x1 [expr {$slice_x0 + $strip::slice_width}]
+  if {$slice in $strip::west_slices} {
+    set next [expr {$slice == [lindex $strip::west_slices end] ? $strip::region_x0 : [lindex $slice_x $slice+1]}]
+    lappend gaps $slice_x1 $next
+  } else {
+    set previous [expr {$slice == [lindex $strip::east_slices 0] ? $strip::region_x1 : [lindex $slice_x $slice-1] + $strip::slice_width}]
+    lappend gaps $previous $slice_x0
+  }
+}
 foreach {gap_start gap_end} $gaps {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 \
     -offset [strip::snap [expr {($gap_start + $gap_end) / 2 - 0.672}]] -number_of_straps 1 -nets {VDD VSS}
@@ -33,8 +41,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 \
 
 # Take the channels' M8 straps down to their rows with a pair centred on each slice
 # The slices' grid cuts the pair back to the two channels, so it takes no M7
-# track over a slice. Without it the rows over u_slice0 and u_slice3 hang on
-# the M7 strap of the one gap beside them, up to 155 um away.
+# track over a slice. Without it the rows over an outer slice hang on the M7
+# strap of the one gap beside them, up to 155 um away.
 foreach x $slice_x {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 \
     -offset [strip::snap [expr {$x + $strip::slice_width / 2 - 0.672}]] -number_of_straps 1 -nets {VDD VSS}
@@ -51,15 +59,15 @@ foreach x $slice_x {
 # every bump over it has a strap of its supply under its pad.
 set group_count [expr {int(ceil(($strip::slice_width - 1.5 - 14.0) / 15.6)) + 1}]
 set group_pitch [strip::snap [expr {floor(($strip::slice_width - 1.5 - 14.0) / ($group_count - 1) * 250) / 250.0}]]
-foreach slice {0 1 2 3} {
+foreach slice $strip::slices {
   set x [lindex $strip::slice_x $slice]
   add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $group_pitch -offset [strip::snap [expr {$x + 0.8}]] \
     -number_of_straps $group_count -nets {VDD_SW VSS VDD_SW VSS VDD_SW VDD}
 }
-# Over the middle, from u_slice1 to u_slice2 with both gaps, every bump site
-# is VSS or VDD.
-set middle_x0 [strip::snap [expr {[lindex $strip::slice_x 1] + $strip::slice_width}]]
-set middle_width [expr {[lindex $strip::slice_x 2] - $middle_x0}]
+# Over the middle, from the inner west slice to the inner east slice with both
+# gaps, every bump site is VSS or VDD.
+set middle_x0 [strip::snap [expr {[lindex $strip::slice_x [lindex $strip::west_slices end]] + $strip::slice_width}]]
+set middle_width [expr {[lindex $strip::slice_x [lindex $strip::east_slices 0]] - $middle_x0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.4 -offset [strip::snap [expr {$middle_x0 + 0.8}]] \
   -number_of_straps [expr {int(($middle_width - 1.6) / 6.4)}] -nets {VSS VDD}
 
@@ -83,7 +91,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # nothing over the slices, which leaves M7 there free for a strap pair every 4.32 um.
 set pair_pitch 4.32
 set pair_offset [strip::snap [expr {fmod($strip::slice_width / 2 - 0.672, $pair_pitch)}]]
-define_pdn_grid -name slices -macro -instances {u_slice0 u_slice1 u_slice2 u_slice3} -voltage_domains CORE \
+define_pdn_grid -name slices -macro -instances [lmap slice $strip::slices { format u_slice%d $slice }] -voltage_domains CORE \
   -grid_over_boundary
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch $pair_pitch -offset $pair_offset -nets {VDD_SW VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

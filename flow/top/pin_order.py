@@ -21,7 +21,7 @@ def read_def(path):
     with open(path) as handle:
         for line in handle:
             inside = inside or line.startswith("PINS ")
-            if inside or line.startswith(("UNITS", "DIEAREA")):
+            if inside or line.startswith(("DESIGN ", "UNITS", "DIEAREA")):
                 lines.append(line)
             if line.startswith("END PINS"):
                 break
@@ -50,7 +50,8 @@ def read_def(path):
             shapes.append((layer, (min(xs) / units - die[0], min(ys) / units - die[1],
                                    max(xs) / units - die[0], max(ys) / units - die[1])))
         pins[name] = (direction, shapes)
-    return pins, (0.0, 0.0, die[2] - die[0], die[3] - die[1])
+    design = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
+    return pins, (0.0, 0.0, die[2] - die[0], die[3] - die[1]), design
 
 
 def read_lef(path):
@@ -119,11 +120,13 @@ def edge_of(shapes, die):
     return edges.pop() if len(edges) == 1 else None
 
 
-def write_page(path, rows):
+def write_page(path, rows, design, intro=None):
+    """Write the page of (edge, x, name, direction, layer) rows, with the standard intro unless one is given."""
     title = "Pin order"
-    out = [title, "=" * len(title), "",
-           "This page is written by ``flow/top/pin_order.py`` from the routed DEF of ``xsp_top`` "
-           "and is not edited by hand.", ""]
+    if intro is None:
+        intro = f"This page is written by ``flow/top/pin_order.py`` from the routed DEF of ``{design}`` " \
+                "and is not edited by hand."
+    out = [title, "=" * len(title), "", intro, ""]
     header = ("Edge", "Order west to east", "Pin", "Direction", "Layer", "X position (um)")
     for edge, neighbour in NEIGHBOURS:
         ordered = sorted((row for row in rows if row[0] == edge), key=lambda row: (row[1], row[2]))
@@ -145,7 +148,7 @@ def main():
     def_path, lef_path, page_path = sys.argv[1:]
 
     # Compare every signal pin of the DEF with the LEF
-    def_pins, die = read_def(def_path)
+    def_pins, die, design = read_def(def_path)
     lef_pins = read_lef(lef_path)
     failures = compare(def_pins, lef_pins)
     print(f"checked {len(def_pins)} signal pins of {def_path} against the {len(lef_pins)} of {lef_path}: "
@@ -165,7 +168,7 @@ def main():
         print(line)
     if failures:
         raise SystemExit(f"{len(failures)} mismatches, no page written")
-    write_page(page_path, rows)
+    write_page(page_path, rows, design)
     for edge, neighbour in NEIGHBOURS:
         print(f"{edge}: {sum(row[0] == edge for row in rows)} pins for the {neighbour}")
     print(f"wrote {page_path}")

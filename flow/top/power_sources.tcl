@@ -15,9 +15,21 @@ set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
-# Find the middle, from the east edge of u_slice1 to the west edge of u_slice2
-set middle_x0 [expr {[[[$block findInst u_slice1] getBBox] xMax] / double($dbu)}]
-set middle_x1 [expr {[[[$block findInst u_slice2] getBBox] xMin] / double($dbu)}]
+# Find the middle, from the east edge of the inner west slice to the west edge
+# of the inner east slice
+set slice_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xsp_slice"} {
+    incr slice_count
+  }
+}
+set inner_west [$block findInst u_slice[expr {$slice_count / 2 - 1}]]
+set inner_east [$block findInst u_slice[expr {$slice_count / 2}]]
+if {$slice_count < 2 || $inner_west eq "NULL" || $inner_east eq "NULL"} {
+  error "expected the slices u_slice0 to u_slice[expr {$slice_count - 1}], found $slice_count"
+}
+set middle_x0 [expr {[[$inner_west getBBox] xMax] / double($dbu)}]
+set middle_x1 [expr {[[$inner_east getBBox] xMin] / double($dbu)}]
 
 # Collect the M9 straps of each supply
 set straps {}

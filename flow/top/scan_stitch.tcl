@@ -8,11 +8,24 @@ set reg_clock [[$block findBTerm clk_reg] getNet]
 # The pins are fixed, so the flow has skipped its placement without pins.
 global_placement -density [place_density_with_lb_addon]
 
+# Add a spare unit for each slice's band, held beside its isolation copy
+set slice_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xsp_slice"} {
+    incr slice_count
+  }
+}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  lappend ::env(SPARE_UNITS) band$slice=u_iso$slice.*
+  lappend ::env(SPARE_HOLD) band$slice
+}
+
 # Add the spare clusters, whose flops join the chains below
 source $::env(XSP_ROOT)/flow/spares/clusters.tcl
 
 # Collect the scan flops with their centres, by clock
-# The clk_reg flops make up chain 19 and the clk_core flops chains 16 to 18.
+# The top has the last four chains: the clk_reg flops make up the last one
+# and the clk_core flops the three before it.
 set core_flops {}
 set reg_flops {}
 foreach inst [$block getInsts] {
@@ -111,14 +124,19 @@ proc stitch {bit order} {
 }
 
 # Cut the clk_core flops into thirds by x, west to east
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+set reg_chain [expr {$chains - 1}]
 set core_flops [lsort -real -index 1 $core_flops]
 set total [llength $core_flops]
 for {set chain 0} {$chain < 3} {incr chain} {
   set first [expr {$chain * $total / 3}]
   set last [expr {($chain + 1) * $total / 3 - 1}]
-  stitch [expr {16 + $chain}] [sweep_order [lrange $core_flops $first $last]]
+  stitch [expr {$reg_chain - 3 + $chain}] [sweep_order [lrange $core_flops $first $last]]
 }
-stitch 19 [sweep_order $reg_flops]
+stitch $reg_chain [sweep_order $reg_flops]
 
 # Connect the new gates' supply pins
 global_connect

@@ -23,9 +23,11 @@ set_output_delay {*}$reg_clock -max 2000 [get_ports pwr_req]
 set_output_delay {*}$reg_clock -min 0 [get_ports pwr_req]
 
 # Time the scan chains
-# Bit 19 is the chain of the clk_reg flops, so it is timed on that clock.
+# The last bit is the chain of the clk_reg flops (19 in the full size), so it
+# is timed on that clock.
+set reg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_chains {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < $reg_chain} {incr chain} {
   lappend core_chains $chain
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
@@ -34,10 +36,10 @@ set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$reg_clock -max $scan_budget [get_ports {scan_in[19]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$reg_clock -max $scan_budget [get_ports {scan_out[19]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$reg_clock -max $scan_budget [get_ports "scan_in\[$reg_chain\]"]
+set_input_delay {*}$reg_clock -min 0 [get_ports "scan_in\[$reg_chain\]"]
+set_output_delay {*}$reg_clock -max $scan_budget [get_ports "scan_out\[$reg_chain\]"]
+set_output_delay {*}$reg_clock -min 0 [get_ports "scan_out\[$reg_chain\]"]
 
 # Bound the resets
 # Both resets are asserted at any time and released through synchronizers, so they take
