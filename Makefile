@@ -15,6 +15,12 @@ ifneq ($(GRADE),1000)
 include flow/grade_$(GRADE).mk
 endif
 
+# Derivative: none by default, or duo, the two-slice top of flow/duo.mk, whose
+# build runs in a folder of its own and reads the 1.0 GHz grade's slice
+ifdef DERIVATIVE
+include flow/$(DERIVATIVE).mk
+endif
+
 # Create the build folder, also where build is a link to a missing folder
 BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 
@@ -22,7 +28,9 @@ BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 TIMED := /usr/bin/time -f 'Elapsed %e s'
 
 .PHONY: all slice top FORCE
-ifeq ($(GRADE),1000)
+ifdef DERIVATIVE
+all: top
+else ifeq ($(GRADE),1000)
 all: slice top eco
 else
 all: slice top
@@ -55,7 +63,7 @@ endef
 # Slice (xsp_slice)
 # ---------------------------------------------------------------------------
 
-SLICE := $(BUILD)/xsp_slice
+SLICE := $(or $(SLICE_BUILT),$(BUILD)/xsp_slice)
 SLICE_FLOW := $(ROOT)/flow/slice
 SLICE_CONSTRAINTS := $(sort $(wildcard flow/constraints/xsp_slice/*))
 SLICE_SDC := $(firstword $(wildcard flow/constraints/xsp_slice/func.sdc flow/constraints/xsp_slice.sdc) \
@@ -70,6 +78,16 @@ SLICE_KIT_FILES := $(sort $(foreach vt,$(SLICE_VT),$(wildcard $(SLICE_PLATFORM)/
                    $(addprefix $(SLICE_PLATFORM)/lef/,fakeram7_256x32.lef fakeram_256x64.lef) \
                    $(SLICE_PLATFORM)/config.mk $(SLICE_PLATFORM)/setRC.tcl
 SLICE_VIEWS := $(SLICE)/views
+
+# A derivative reads a hardened slice, which it never builds
+ifdef SLICE_BUILT
+SLICE_REFUSED = echo "FAIL $(TOP_MODULE) reads the hardened slice in $(SLICE), which only its own build folder makes"; exit 1
+.PHONY: slice
+slice:
+	@$(SLICE_REFUSED)
+slice-%:
+	@$(SLICE_REFUSED)
+else
 
 # Every step of the slice runs on eight threads, also when a top target needs
 # it, since the top's targets set their own thread count for their prerequisites
@@ -278,8 +296,10 @@ $(SLICE)/xsp_slice_route.png: $(SLICE)/6_final.odb $(SLICE)/route_picture.stamp
 	$(SLICE_FLOW_MAKE) DEF_FILE=$(SLICE)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.2 do-slice-picture \
 	  > $(SLICE)/logs/route_picture.log 2>&1 || { tail -20 $(SLICE)/logs/route_picture.log; exit 1; }
 
+endif
+
 # ---------------------------------------------------------------------------
-# Top (xsp_top)
+# Top (xsp_top, or a derivative's top)
 # ---------------------------------------------------------------------------
 
 include flow/top/top.mk
@@ -289,8 +309,9 @@ include flow/eco/eco.mk
 # hand-off read. In the 1.0 GHz grade, release 1.4, it is the metal-only ECO
 # of the routed 1.3 top, which keeps the 1.3 top's scan chains, whose lengths
 # its placement logged, and whose new gate of each band must drive that
-# slice's clamp enable. The 1.1 GHz grade's top is its own full layout.
-ifeq ($(GRADE),1000)
+# slice's clamp enable. The 1.1 GHz grade's top and a derivative's top are
+# their own full layouts.
+ifeq ($(GRADE)$(DERIVATIVE),1000)
 TOP_FINAL := $(ECO)
 export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
 export TOP_ENABLE_DRIVER := spare_band{index}_
@@ -332,6 +353,25 @@ grade-1100-tree:
 
 grade-1100-%: grade-1100-tree
 	$(MAKE) --no-print-directory -C $(GRADE_1100) GRADE=1100 $*
+
+# ---------------------------------------------------------------------------
+# The two-slice derivative
+# ---------------------------------------------------------------------------
+
+# The derivative xsp_duo builds in build/duo, a tree of links like the grade's,
+# where make runs with DERIVATIVE=duo and the settings of flow/duo.mk. Its
+# build/grade-1000 is this checkout's build folder, whose hardened slice it
+# places twice. make duo-TARGET makes TARGET there, for instance duo-top-place.
+DUO := $(BUILD)/duo
+
+.PHONY: duo-tree
+duo-tree:
+	@mkdir -p $(DUO)/build
+	@for entry in $(GRADE_ENTRIES); do ln -sfn $(ROOT)/$$entry $(DUO)/$$entry; done
+	@ln -sfn $(BUILD_REAL) $(DUO)/build/grade-1000
+
+duo-%: duo-tree
+	$(MAKE) --no-print-directory -C $(DUO) DERIVATIVE=duo $*
 
 # Setup endpoints by path class at the grade's period, on its own routed
 # levels, and on the 1.0 GHz grade's (timing-classes-base in a grade's tree)
@@ -572,7 +612,7 @@ handoff-ir: handoff-inputs
 # Everything above, then the pin order against the committed page, and the
 # slice's views against flat timing, for this grade. The 1.0 GHz grade's
 # make handoff also makes the 1.1 GHz grade's, in its own tree.
-ifeq ($(GRADE),1000)
+ifeq ($(GRADE)$(DERIVATIVE),1000)
 handoff: handoff-grade grade-1100-handoff-grade
 else
 handoff: handoff-grade
@@ -600,9 +640,15 @@ handoff-grade: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-p
 # ---------------------------------------------------------------------------
 
 # One grade's sign-off: every level to GDS, the sign-off command at each level,
-# then the project's own scripts
+# then the project's own scripts. A derivative's top is built to GDS and
+# signed off against the 1.0 GHz grade's slice run.
 .PHONY: signoff signoff-grade ram-views
-ifeq ($(GRADE),1000)
+ifdef DERIVATIVE
+signoff-grade: top ram-views
+	@echo "== sign-off of $(TOP_MODULE)"
+	signoff run signoff/$(TOP_MODULE).toml -j $(or $(SIGNOFF_CORES),8) $(SIGNOFF_FLAGS) | tee build/$(TOP_MODULE).signoff.log
+	@tail -1 build/$(TOP_MODULE).signoff.log | grep -q '^SIGNOFF PASS'
+else ifeq ($(GRADE),1000)
 signoff-grade: slice top eco eco-slice-check ram-views
 	SIGNOFF_SUFFIX= tests/run_signoff.sh
 else
@@ -614,7 +660,7 @@ endif
 signoff: grade-1100-tree
 	SIGNOFF_CORES=7 tests/run_grades.sh
 
-.PHONY: ci test-model test-ram-models test-bench test-pcycle test-slice-unit test-slice-bench test-top-unit
+.PHONY: ci test-model test-ram-models test-bench test-bench-duo test-pcycle test-slice-unit test-slice-bench test-top-unit
 ci:
 	tests/run_ci.sh
 
@@ -626,6 +672,9 @@ test-ram-models:
 
 test-bench:
 	tb/run_bench.sh
+
+test-bench-duo:
+	BENCH_DESIGN=duo tb/run_bench.sh
 
 test-pcycle:
 	SIM_CMD="$(SIM_CMD)" tb/run_pcycle.sh
