@@ -32,3 +32,20 @@ export TOP_REGION_WIDTH := 155.52
 # Take the pins from the derivative's own pin order page
 TOP_PIN_PAGE := doc/pin_order_duo.rst
 export TOP_PIN_ORDER := $(ROOT)/$(TOP_PIN_PAGE)
+
+# Estimate the static drop before the first layout
+# Each rail's M8 and M9 mesh is solved under the bump points, with each slice
+# drawing the 25.71 mW of its own run along its centre line, the RAMs their
+# estimates and the top's cells the full size's 6.46 mW scaled by the
+# synthesized cell area (2,289 of 2,559 um2). The mesh is scaled so that the
+# full size's floorplan gives what sign-off measured on it in release 1.5.
+# On the first floorplan this gave 0.72% (VDD), 1.62% (VDD_SW, at u_slice0,
+# whose two sites lie 16 and 66 um off its centre line) and 1.21% (VSS) at
+# peak, within the top's 2.0%, so the grid keeps the full size's pattern over
+# each slice and the middle. A die of 456 um, with four VDD_SW sites,
+# estimated 1.46%, since its sites fall nearer the slices' centre lines.
+IR_SLICE_MW := 25.71
+IR_CELLS_MW := 5.78
+IR_MACRO_MW := fakeram7_256x32=0.9 fakeram_256x128=2.4
+IR_REFERENCE := $(RELEASE_BUILD)/xsp_top/2_floorplan.def signoff/xsp_top.sources.toml 6.46
+IR_REFERENCE_MEASURED := VDD=0.53 VDD_SW=1.28 VSS=1.22

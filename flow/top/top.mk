@@ -90,6 +90,8 @@ $(TOP_BUILD)/route_picture.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/final.stamp flow/top/picture.tcl,)
 
 # Synthesis, with the slice as a macro of its slow-corner view
+# A derivative's top module is synthesized as the top level, under its own name.
+TOP_SYNTH_MODULE := $(if $(filter-out xsp_top,$(TOP_MODULE)),SYNTH_TOP=$(TOP_MODULE))
 # The flow writes its constraints back without case analysis and derates, so the
 # stages that time read the project's own file instead (1_synth.sdc, 2_floorplan.sdc).
 $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/synth.stamp
@@ -101,7 +103,7 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/synth.stamp
 	env -u CORE_PERIOD_PS $(SYNTH_ENV) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_VT="$(TOP_SYNTH_VT)" \
 	  SYNTH_LIBS=$(SLICE_VIEWS)/xsp_slice_ss.lib SYNTH_BLACKBOX=xsp_slice \
 	  SYNTH_OUT=$(TOP_BUILD)/synth/$(TOP_MODULE).v SYNTH_REPORTS=$(TOP_BUILD)/reports SYNTH_STAGES=$(TOP_BUILD)/synth/stages \
-	  $(TIMED) $(SYNTH_CMD) $(TOP_MODULE) > $(TOP_BUILD)/logs/1_1_synth.log 2>&1 \
+	  $(TOP_SYNTH_MODULE) $(TIMED) $(SYNTH_CMD) xsp_top > $(TOP_BUILD)/logs/1_1_synth.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/1_1_synth.log; exit 1; }
 	@grep -h '^Elapsed' $(TOP_BUILD)/logs/1_1_synth.log
 	cp $(TOP_BUILD)/synth/$(TOP_MODULE).v $(TOP_BUILD)/1_synth.v
@@ -181,7 +183,7 @@ $(TOP_BUILD)/$(TOP_MODULE)_band.png: $(TOP_BUILD)/6_final.gds flow/top/band_pict
 # A derivative's first pin order page: the full size's page moved onto the
 # derivative's outline. The strip script gives both outlines, the full size's
 # for the slices of its page and the derivative's for the slices of its netlist.
-TOP_OUTLINE = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+STRIP_OUTLINE = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   SITE_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef SLICE_LEF=$(SLICE_VIEWS)/xsp_slice.lef \
   PLACE_SITE=$(shell sed -n 's/^export PLACE_SITE *?= *//p' $(FLOW_HOME)/platforms/asap7/config.mk) \
   $(foreach name,TOP_CHANNEL_ROWS TOP_SLICE_GAP TOP_ASPECT,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/top/config.mk)) \
@@ -191,8 +193,8 @@ TOP_OUTLINE = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 top-pin-order-derive: $(TOP_BUILD)/1_synth.odb
 	@[ "$(TOP_PIN_PAGE)" != doc/pin_order.rst ] || { echo "FAIL the full size's pin order comes from its routed DEF"; exit 1; }
 	chains=$$(grep -c '``scan_in\[' doc/pin_order.rst); \
-	  SLICE_COUNT=$$(( (chains - 4) / 4 )) TOP_REGION_WIDTH= $(TOP_OUTLINE) > $(TOP_BUILD)/logs/outline_full.log 2>&1
-	SLICE_COUNT=$$(grep -c '^ *xsp_slice ' $(TOP_BUILD)/1_synth.v) $(TOP_OUTLINE) > $(TOP_BUILD)/logs/outline.log 2>&1
+	  SLICE_COUNT=$$(( (chains - 4) / 4 )) TOP_REGION_WIDTH= $(STRIP_OUTLINE) > $(TOP_BUILD)/logs/outline_full.log 2>&1
+	SLICE_COUNT=$$(grep -c '^ *xsp_slice ' $(TOP_BUILD)/1_synth.v) $(STRIP_OUTLINE) > $(TOP_BUILD)/logs/outline.log 2>&1
 	cd flow/top && python3 pin_order_derive.py $(ROOT)/doc/pin_order.rst $(TOP_BUILD)/logs/outline_full.log \
 	  $(TOP_BUILD)/logs/outline.log $(TOP_MODULE) $(ROOT)/$(TOP_PIN_PAGE)
 
@@ -202,6 +204,16 @@ signoff/$(TOP_MODULE).sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_
 	ODB_FILE=$< SOURCES=$@ $(PNR_CMD) flow/top/power_sources.tcl > $(TOP_BUILD)/logs/power_sources.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
 	@grep -E 'bumps' $(TOP_BUILD)/logs/power_sources.log
+
+# Static drop of each rail from the floorplan and bumps, before the first layout,
+# with the mesh scaled by what sign-off measured on a top of the same grid
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_BUILD)/2_floorplan.odb signoff/$(TOP_MODULE).sources.toml
+	python3 flow/power/ir_estimate.py $(TOP_BUILD)/2_floorplan.def signoff/$(TOP_MODULE).sources.toml \
+	  --cells-mw $(IR_CELLS_MW) --slice-mw $(IR_SLICE_MW) --macro-mw $(IR_MACRO_MW) \
+	  --reference $(IR_REFERENCE) --measured $(IR_REFERENCE_MEASURED) \
+	  --lef $(SLICE_VIEWS)/xsp_slice.lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef) \
+	  | tee $(TOP_BUILD)/reports/ir_estimate.txt
 
 # A faster grade shares the grid and bumps, so its sources must equal the file
 $(TOP_BUILD)/sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_sources.tcl signoff/$(TOP_MODULE).sources.toml
