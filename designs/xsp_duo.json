@@ -90,7 +90,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "flow/duo.mk",
     "sdc": [
       "flow/constraints/xsp_top/func.sdc"
     ]

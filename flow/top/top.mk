@@ -205,6 +205,14 @@ signoff/$(TOP_MODULE).sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/power_
 	  || { tail -20 $(TOP_BUILD)/logs/power_sources.log; exit 1; }
 	@grep -E 'bumps' $(TOP_BUILD)/logs/power_sources.log
 
+# Power intent for the slices of the netlist, which the committed file must equal
+.PHONY: top-upf
+top-upf: $(TOP_BUILD)/1_synth.odb
+	python3 flow/power/write_upf.py $(TOP_MODULE) $$(grep -c '^ *xsp_slice ' $(TOP_BUILD)/1_synth.v) $(TOP_BUILD)/$(TOP_MODULE).upf
+	@cmp -s $(TOP_BUILD)/$(TOP_MODULE).upf flow/power/$(TOP_MODULE).upf \
+	  || { echo "FAIL flow/power/$(TOP_MODULE).upf differs from the power intent written for the netlist's slices"; exit 1; }
+	@echo "PASS flow/power/$(TOP_MODULE).upf is the power intent of the netlist's slices"
+
 # Static drop of each rail from the floorplan and bumps, before the first layout,
 # with the mesh scaled by what sign-off measured on a top of the same grid
 .PHONY: top-ir-estimate
