@@ -4,7 +4,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/bench}
+# Design: the full size (top) unless BENCH_DESIGN=duo gives the two-slice derivative
+design=${BENCH_DESIGN:-top}
+case "$design" in
+  top)
+    bench=xsp_tb
+    build=${BENCH_BUILD:-build/bench}
+    ;;
+  duo)
+    bench=xsp_duo_tb
+    build=${BENCH_BUILD:-build/bench_duo}
+    ;;
+  *)
+    echo "BENCH_DESIGN=$design: no such design (top, duo)"
+    exit 1
+    ;;
+esac
 rtl=${BENCH_RTL:-rtl}
 mkdir -p "$build"
 
@@ -40,13 +55,13 @@ for file in "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv; do
     files+=("$file")
   fi
 done
-files+=(tb/models/*.v tb/xsp_bench_if.sv tb/xsp_tb.sv)
+files+=(tb/models/*.v tb/xsp_bench_if.sv "tb/$bench.sv")
 
 # Build
-echo "Building xsp_tb from $rtl in $build"
+echo "Building $bench from $rtl in $build"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -Itb +define+XSP_RTL_PROBES \
-    --top-module xsp_tb -Mdir "$build/obj" -o xsp_tb "${files[@]}" > "$build/build.log" 2>&1; then
+    --top-module "$bench" -Mdir "$build/obj" -o "$bench" "${files[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "Build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -64,7 +79,7 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/xsp_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/obj/$bench" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
