@@ -76,7 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=power_cycle",
+      "+test=power_on +seed=17 +verilator+rand+reset+1",
+      "+test=reset_reg",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=protocol",
+      "+test=host",
+      "+test=saturate",
+      "+test=pwr_loss",
+      "+test=cases",
+      "+test=constant",
+      "+test=dump_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,17 @@ class Case:
     sweeps: list
     saturation_allowed: bool = False
     notes: list = field(default_factory=list)
+    slices: int = model.SLICES
+    stimulus: str = None
+
+    def check_arguments(self, folder):
+        """Options of the model's check command that replay this case."""
+        arguments = [os.path.join(folder, self.name)]
+        if self.slices != model.SLICES:
+            arguments += ["--slices", str(self.slices)]
+        if self.stimulus:
+            arguments += ["--stimulus", os.path.join(folder, self.stimulus)]
+        return arguments
 
 
 # Signals
@@ -295,6 +306,62 @@ def case_phase():
                 config, sweeps)
 
 
+# Cases of the two-slice derivative
+
+def case_duo_frames(name, frames, seed):
+    """A short sweep whose frames differ in level, so a frame that overwrites a bank it should add to shows."""
+    rng = np.random.default_rng(seed)
+    amplitudes = (18000, 23000)
+    freqs = (0x1D89D89E, 0x1D800000)
+    blocks = []
+    starts = [int(value) for value in rng.integers(0, TURN, 2)]
+    for frame in range(frames):
+        level = 0.03 * (frame + 1)
+        signals = []
+        for receiver in (0, 1):
+            am = tone(512, (9.0 + 40.0 * (frame % 2)) / 512, level, 0.7 * receiver)
+            am = am + rng.normal(0.0, 0.002, 512)
+            pm = tone(512, (61.0 + 40.0 * (frame % 2)) / 512, 2.0 * level, 1.3 * receiver)
+            pm = pm + rng.normal(0.0, 0.004, 512)
+            signals += carrier(512, amplitudes[receiver], freqs[receiver], starts[receiver], am, pm)
+            starts[receiver] = (starts[receiver] + 512 * freqs[receiver]) % TURN
+        blocks.append(model.pack_beats(*signals))
+    config = model.Config(window=hann_window(), a_nom=tuple(nominal(a) for a in amplitudes), freq=freqs,
+                          phase0=(0, 0), prod_shift=2, snap_accum=False, frames=frames)
+    return Case(name, f"A sweep of {frames} frames on two slices. Frame f has AM and PM tones of "
+                f"0.03 (f + 1) and 0.06 (f + 1) at bins 9 and 61 for slice 0 and bins 49 and 101 for "
+                f"slice 1, so each frame adds its own level and a slice whose later frame overwrites "
+                f"its banks loses the earlier frames.", config, [np.concatenate(blocks)], slices=2)
+
+
+def case_duo_two_frames():
+    return case_duo_frames("duo_two_frames", 2, 909)
+
+
+def case_duo_six_frames():
+    return case_duo_frames("duo_six_frames", 6, 910)
+
+
+def duo_expectation(case, purpose):
+    """The derivative's snapshot and flags for a case of the full size's stimulus."""
+    return Case(f"duo_{case.name}", purpose, case.config, case.sweeps, case.saturation_allowed,
+                slices=2, stimulus=case.name)
+
+
+def case_duo_saturate():
+    return duo_expectation(case_saturate(), "The stimulus and configuration of ``saturate`` on two "
+                           "slices. Each slice takes six of the twelve frames, so every bank saturates "
+                           "and SNAP_FLAGS reads 0x03, and the saturated words are sums of two slice "
+                           "words instead of four.")
+
+
+def case_duo_saturate_imag():
+    return duo_expectation(case_saturate_imag(), "The stimulus and configuration of ``saturate_imag`` "
+                           "on two slices. Slice 0 takes the frames of products 0 and 2 and slice 1 "
+                           "those of products 1 and 3, each in its own bank word, so the snapshot "
+                           "equals the full size's and only SNAP_FLAGS differs, reading 0x03.")
+
+
 # Output
 
 def show_ramp_start(config, beats):
@@ -317,13 +384,13 @@ def show_ramp_start(config, beats):
 
 def write_case(case, folder):
     config = case.config
-    print(f"case {case.name}: {len(case.sweeps)} sweep(s) of {config.frames} frames")
+    print(f"case {case.name}: {len(case.sweeps)} sweep(s) of {config.frames} frames on {case.slices} slices")
     snapshot = model.Snapshot()
     expected = []
     flags = []
     counts = {}
     for index, beats in enumerate(case.sweeps):
-        sweep = model.Sweep(config).run(beats)
+        sweep = model.Sweep(config, slices=case.slices).run(beats)
         snapshot.dump(sweep)
         expected += snapshot.words()
         flags.append(snapshot.flags)
@@ -342,15 +409,19 @@ def write_case(case, folder):
     if saturated and not case.saturation_allowed:
         raise SystemExit(f"{case.name}: unexpected saturation {saturated}")
 
+    # A case that reuses another's samples has only its own expectation
     prefix = os.path.join(folder, case.name)
-    writes = [(address << 32) | data for address, data in config.register_writes()] + [SENTINEL]
-    beats = np.concatenate(case.sweeps)
+    suffixes = [".exp.hex", ".meta.hex"]
+    if not case.stimulus:
+        writes = [(address << 32) | data for address, data in config.register_writes()] + [SENTINEL]
+        beats = np.concatenate(case.sweeps)
+        model.write_hex(prefix + ".cfg.hex", writes, 12, HEADER)
+        model.write_hex(prefix + ".stim.hex", [int(b) for b in beats], 16, HEADER)
+        suffixes = [".cfg.hex", ".stim.hex"] + suffixes
     meta = [len(case.sweeps), config.frames, int(config.snap_accum)] + flags
-    model.write_hex(prefix + ".cfg.hex", writes, 12, HEADER)
-    model.write_hex(prefix + ".stim.hex", [int(b) for b in beats], 16, HEADER)
     model.write_hex(prefix + ".exp.hex", expected, 32, HEADER)
     model.write_hex(prefix + ".meta.hex", meta, 8, HEADER)
-    size = sum(os.path.getsize(prefix + suffix) for suffix in (".cfg.hex", ".stim.hex", ".exp.hex", ".meta.hex"))
+    size = sum(os.path.getsize(prefix + suffix) for suffix in suffixes)
     return dict(case=case, flags=flags, saturated=saturated, size=size)
 
 
@@ -391,6 +462,12 @@ def write_readme(results, folder):
         "file starts with one ``//`` comment line and holds one hexadecimal number per line",
         "without a prefix.",
         "",
+        "The cases named ``duo_*`` belong to the two-slice derivative, ``xsp_duo``, and are checked",
+        "with ``--slices 2``. Where the derivative's snapshot or flags differ from the full size's for",
+        "the same samples, its case holds only the ``exp`` and ``meta`` files and takes the",
+        "configuration and stimulus of the full size's case of the same name, which you give the",
+        "check command as ``--stimulus tests/cases/NAME``.",
+        "",
         "Files",
         "-----",
         "",
@@ -428,6 +505,7 @@ def write_readme(results, folder):
         "   :header-rows: 1",
         "",
         "   * - Case",
+        "     - Slices",
         "     - Sweeps x frames",
         "     - ``PROD_SHIFT``",
         "     - ``SNAP_ACCUM``",
@@ -439,6 +517,7 @@ def write_readme(results, folder):
         flags = ", ".join(f"0x{value:02x}" for value in result["flags"])
         lines += [
             f"   * - ``{case.name}``",
+            f"     - {case.slices}",
             f"     - {len(case.sweeps)} x {case.config.frames}",
             f"     - {case.config.prod_shift}",
             f"     - {int(case.config.snap_accum)}",
@@ -456,14 +535,17 @@ def write_readme(results, folder):
         handle.write("\n".join(lines).rstrip() + "\n")
 
 
+BUILDERS = (case_workload, case_power_cycle, case_distinct, case_fullscale, case_saturate, case_saturate_imag,
+            case_accum, case_phase, case_duo_saturate, case_duo_saturate_imag, case_duo_two_frames,
+            case_duo_six_frames)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases and their README.")
     parser.add_argument("--out", default=CASES, metavar="DIR", help="output folder (default tests/cases)")
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
-    builders = (case_workload, case_power_cycle, case_distinct, case_fullscale, case_saturate,
-                case_saturate_imag, case_accum, case_phase)
-    results = [write_case(builder(), args.out) for builder in builders]
+    results = [write_case(builder(), args.out) for builder in BUILDERS]
     write_readme(results, args.out)
     total = sum(result["size"] for result in results)
     print(f"wrote {len(results)} cases, {total} bytes, to {args.out}")

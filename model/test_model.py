@@ -513,12 +513,13 @@ def test_cases():
           f"{len(match)} files" if not (mismatch or errors) else f"differ: {mismatch + errors}")
     total = sum(os.path.getsize(os.path.join(cases, name)) for name in match)
     check("cases stay under 2.5 MB", total < 2_500_000, f"{total} bytes")
-    for name in sorted({name.split(".")[0] for name in names if name.endswith(".cfg.hex")}):
-        status = model.main(["check", os.path.join(cases, name)])
-        check(f"case {name} replays against the model", status == 0)
-        headers = [open(os.path.join(cases, f"{name}.{kind}.hex")).readline().strip()
-                   for kind in ("cfg", "stim", "exp", "meta")]
-        check(f"case {name} files carry the generated-file header",
+    for builder in make_cases.BUILDERS:
+        case = builder()
+        status = model.main(["check"] + case.check_arguments(cases))
+        check(f"case {case.name} replays against the model", status == 0)
+        kinds = ("exp", "meta") if case.stimulus else ("cfg", "stim", "exp", "meta")
+        headers = [open(os.path.join(cases, f"{case.name}.{kind}.hex")).readline().strip() for kind in kinds]
+        check(f"case {case.name} files carry the generated-file header",
               all(line == f"// {make_cases.HEADER}" for line in headers))
 
 

@@ -667,8 +667,11 @@
       bus = drive;
     endfunction
 
-    // Expected results of a case
+    // The derivative's snapshot or flags differ from the full size's only where a bank saturates.
+    // Those cases have expectations of its own, named duo_NAME, on the full size's samples.
     function string expectation_name(input string name);
+      if (SLICES == 2 && (name == "saturate" || name == "saturate_imag"))
+        return {"duo_", name};
       return name;
     endfunction
 
@@ -3346,6 +3349,16 @@
       apply_config();
       for (int s = 0; s < case_sweeps; s++)
         run_sweep(s, 4, 0, 32, $sformatf("phase sweep %0d", s));
+
+      // The shortest sweeps of two slices, where frames 0 and 1 alone overwrite the banks
+      if (SLICES == 2) begin
+        load_case("duo_two_frames");
+        apply_config();
+        run_sweep(0, 1, 0, SNAP_WORDS, "sweep of 2 frames");
+        load_case("duo_six_frames");
+        apply_config();
+        run_sweep(0, 1, 0, SNAP_WORDS, "sweep of 6 frames");
+      end
     endtask
 
     // Arithmetic of the data path for frames of one constant vector each, where the FFT leaves
