@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """First pin order page of a derivative, from the full size's page"""
 
+import math
 import re
 import sys
 
 from pin_order import NEIGHBOURS, write_page
 
-# Pins stand on M5 tracks, so every move is a whole number of tracks
-TRACK_PITCH_UM = 0.048
+# Every move is a whole number of the M5 straps' pitch, which is 45 M5 tracks,
+# so that each pin keeps its track and its place between the straps of the grid
+STRAP_PITCH_UM = 2.16
 CHAINS_PER_SLICE = 4
 TOP_CHAINS = 4
 ROW = re.compile(r"^\s+(north|south)\s+\d+\s+``([^`]+)``\s+(input|output)\s+(M\d+)\s+([0-9.]+)\s*$")
@@ -68,9 +70,11 @@ def main():
     print(f"full size: {full_slices} slices, top region {full_x0:.3f} to {full_x1:.3f} um, {len(rows)} pins")
     print(f"{design}: {slices} slices, top region {x0:.3f} to {x1:.3f} um")
 
-    # Move each pin with the nearest of the region's west edge, centre and east edge
+    # Move each pin with the nearest of the region's west edge, centre and east edge,
+    # the edges' pins rounded inwards
     anchors = [(full_x0, x0), ((full_x0 + full_x1) / 2, (x0 + x1) / 2), (full_x1, x1)]
-    shifts = [round((new - old) / TRACK_PITCH_UM) * TRACK_PITCH_UM for old, new in anchors]
+    rounding = [math.ceil, round, math.floor]
+    shifts = [step((new - old) / STRAP_PITCH_UM) * STRAP_PITCH_UM for (old, new), step in zip(anchors, rounding)]
 
     # Rename the scan chains, and leave out those of the slices that the derivative lacks
     renamed = {full: chain for chain, full in chain_map(full_slices, slices).items()}
@@ -106,8 +110,9 @@ def main():
         raise SystemExit(f"{len(failures)} faults, no page written")
 
     intro = (f"This page is derived by ``flow/top/pin_order_derive.py`` from the full size's pin order page and "
-             f"the outline of ``{design}``, and is not edited by hand. Each pin keeps its edge, its layer and its "
-             f"distance from the nearest of the top region's west edge, centre and east edge, and each slice takes "
+             f"the outline of ``{design}``, and is not edited by hand. Each pin keeps its edge and its layer, and "
+             f"its distance from the nearest of the top region's west edge, centre and east edge to within one "
+             f"pitch of the M5 straps (2.16 um), so that it keeps its place between the straps. Each slice takes "
              f"the scan chain pins of the full size's slice at the same place from the top region.")
     write_page(out_path, derived, design, intro)
     for edge, neighbour in NEIGHBOURS:
