@@ -668,7 +668,7 @@
     endfunction
 
     // The derivative's snapshot or flags differ from the full size's only where a bank saturates.
-    // Those cases have expectations of its own, named duo_NAME, on the full size's samples.
+    // For those cases it has expectations of its own, named duo_NAME, on the full size's samples.
     function string expectation_name(input string name);
       if (SLICES == 2 && (name == "saturate" || name == "saturate_imag"))
         return {"duo_", name};
