@@ -14,4 +14,5 @@ four cross-spectra, which you read over a register port.
    datapath
    integration
    pin_order
+   pin_order_duo
    design_review

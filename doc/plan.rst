@@ -1269,6 +1269,75 @@ workload run at the grade's clock, so every crossing sees the grade's ratio
 to ``clk_reg``. Each RAM's power estimate scales with its access rate by 1.1
 (0.99, 1.54 and 2.64 mW).
 
+The two-slice derivative
+------------------------
+
+``xsp_duo`` is the block with two slices, for receivers that deliver half the
+sample rate. Its slices are the 1.0 GHz grade's hardened ``xsp_slice``, with
+the same GDS, LEF, Liberty and sign-off run, and its top is a module of its
+own made from the units of ``xsp_top`` with ``SLICES`` set to 2. It runs at
+1.0 GHz and keeps every figure of the specification but the slice count and
+what follows from it (:doc:`interface`). Each slice still receives a frame
+every 2 x 2,048 = 4,096 cycles, so the cycle budget of a slice is unchanged,
+and ``frame_cycles`` keeps its limit of 4,096.
+
+The package and every file that the slice reads stay as released, because
+the derivative's sign-off reads the slice's own run on that RTL. The slice
+count and ``ID`` are parameters of the top's units (``SLICE_COUNT`` and
+``ID``), whose defaults give the full size, and the logic that only two
+slices need sits in generate blocks that vanish at four. The full size's
+synthesized top is the same netlist, byte for byte, as before the change, in
+both grades. ``xsp_top.sv`` is not edited, so every instance name of the full
+size stays.
+
+The outline keeps the strip's height of 137.970 um, the channels of 9.99 um,
+the gaps of 4.32 um, the bump grid and its rules, the layers and the grid's
+pattern. ``u_slice0`` sits west of the top region and ``u_slice1`` east of
+it, mirrored about the vertical axis. The top region is sized from its
+content at about 50% of the area between the channels, where the full
+size's region, set by the 6:1 aspect, is filled to 42%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Four snapshot RAMs of 16.72 x 84 um
+     - 5,617.9 um\ :sup:`2`
+   * - Window RAM of 8.36 x 42 um
+     - 351.1 um\ :sup:`2`
+   * - Cells with spares, estimate
+     - 3,200 um\ :sup:`2`
+   * - Top region width, 9,169.0 / (0.50 x 117.990), rounded up to 0.432 um
+     - 155.52 um
+   * - Die, 153.576 + 4.536 + 155.52 + 4.32 + 153.576
+     - 471.528 x 137.970 um, 65,057 um\ :sup:`2` (goal at most 69,000), 3.4:1
+   * - Largest top region within the area goal
+     - about 183 um
+
+The die is then just over 466 um wide and has ten bump columns, which give
+the slices five ``VDD_SW`` sites. Before the first layout, the static drop of
+each rail was estimated from the floorplan and its bumps
+(``flow/power/ir_estimate.py``), with each slice at its own run's 25.71 mW,
+the RAMs at the specification's estimates and the top's cells scaled from the
+full size by synthesized area, and the mesh calibrated on the full size's
+measured drop. It gave 0.72% on ``VDD``, 1.62% on ``VDD_SW`` and 1.21% on
+``VSS`` at peak, within the top's 2.0%, so the grid keeps the full size's
+pattern over each slice and the middle. A die of 456 um, with four
+``VDD_SW`` sites, estimated 1.46%. The IR limit stays 3% per rail at 1.25
+times the derivative's own peak, shared as 0.4% in a slice and 2.0% at the
+top, and the window RAM keeps its full-rate estimate, which is pessimistic at
+half the rate.
+
+The clocks, modes, port budgets, uncertainties, layers and SLVT cap are the
+full size's. The first synthesis of ``xsp_duo`` gave 15,054
+cells (3,872 registers), against the ceiling of 30,000 and the estimate of
+about 15,000. Its layout runs from the full size's scripts with the
+derivative's settings (``flow/duo.mk``), in a build folder of its own
+(``make duo-TARGET``), and every script that counts, places or names the
+slices takes the count from the design. Its pin order is
+:doc:`pin_order_duo`.
+
 Hand-off views
 --------------
 
