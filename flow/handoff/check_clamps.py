@@ -8,9 +8,8 @@ import itertools
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
-SLICES = [f"u_slice{index}" for index in range(4)]
 CLAMP_NAME = re.compile(r"u_clamp(\d+)\.u_and_(\d+)$")
 AND2_CELL = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER_CELL = re.compile(r"(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
@@ -95,7 +94,8 @@ class Module:
         self.aliases = {}
         self.connections = defaultdict(list)
         self.assigns = 0
-        self.seek_module(top)
+        self.name = top if top is not None else self.find_top()
+        self.seek_module(self.name)
         self.parse_body()
 
     def peek(self):
@@ -109,6 +109,16 @@ class Module:
             raise NetlistError(f"expected '{expected}', found '{value}' at token {self.position}")
         self.position += 1
         return kind, value
+
+    def find_top(self):
+        # The module that no other module of the netlist instantiates
+        names = [self.tokens[index + 1][1] for index in range(len(self.tokens) - 1)
+                 if self.tokens[index] == ("name", "module")]
+        uses = Counter(value for kind, value in self.tokens if kind == "name")
+        tops = [name for name in names if uses[name] == 1]
+        if len(tops) != 1:
+            raise NetlistError(f"{len(names)} modules in the netlist and no single top among them, give --top")
+        return tops[0]
 
     def seek_module(self, top):
         for index in range(len(self.tokens) - 1):
@@ -320,15 +330,21 @@ def is_repeater(cell):
     return bool(BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell))
 
 
-def find_enables(module):
+def slice_names(module, macro):
+    # Names that the slices must have, u_slice0 upwards, one for each instance of the macro
+    count = sum(1 for cell, pins in module.instances.values() if cell == macro)
+    return [f"u_slice{index}" for index in range(count)]
+
+
+def find_enables(module, count):
     # Root net of each slice's enable, or the shared one for every slice
     roots = {}
-    for index in range(len(SLICES)):
+    for index in range(count):
         present = [name for name in enable_names(index) if name in module.connections]
         if present:
             roots[index] = present[0]
     if not roots and SHARED_ENABLE in module.connections:
-        roots = {index: SHARED_ENABLE for index in range(len(SLICES))}
+        roots = {index: SHARED_ENABLE for index in range(count)}
     return roots
 
 
@@ -781,7 +797,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the slice output clamps of a routed top netlist")
     parser.add_argument("netlist")
     parser.add_argument("slice_lef")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     parser.add_argument("--enable-driver", help="prefix of the instance that must drive each enable net, "
                                                 "with {index} for the slice's number")
     parser.add_argument("--liberty-dir", default=LIBERTY_DIR, help="folder of the ASAP7 NLDM Liberty files")
@@ -790,7 +806,7 @@ def main():
     # Read the slice's outputs and the top netlist
     module, macro, outputs = read_top(arguments.netlist, arguments.slice_lef, arguments.top)
     print(f"{macro}: {len(outputs)} outputs in {arguments.slice_lef}")
-    print(f"{arguments.top}: {len(module.instances)} instances, {len(module.connections)} nets, "
+    print(f"{module.name}: {len(module.instances)} instances, {len(module.connections)} nets, "
           f"{module.assigns} assigns in {arguments.netlist}")
     pin_nets = driven_pins(module)
     counts = {"passed": 0, "failed": 0}
@@ -799,17 +815,22 @@ def main():
         counts["failed"] += 1
         print(f"FAIL {message}")
 
+    # The slices are the instances of the LEF's macro
+    slices = slice_names(module, macro)
+    if not slices:
+        fail(f"no instance of {macro} in {module.name}")
+
     # Each slice's enable and the nets that buffers and inverters drive from it. An inverter pair
     # counts as a buffer, since synthesis builds the enable's fanout from them, and a clamp whose
     # B pin sits behind an odd number of inverters fails.
-    roots = find_enables(module)
+    roots = find_enables(module, len(slices))
     if SHARED_ENABLE in roots.values():
         print(f"enable net {SHARED_ENABLE}: one net for all slices, as in release 1.1, "
               f"taken as the enable of every slice")
     enable_owner = defaultdict(dict)
-    for index, slice_name in enumerate(SLICES):
+    for index, slice_name in enumerate(slices):
         if index not in roots:
-            fail(f"{slice_name}: no enable net, none of {', '.join(enable_names(index))} is in {arguments.top}")
+            fail(f"{slice_name}: no enable net, none of {', '.join(enable_names(index))} is in {module.name}")
             continue
         root = roots[index]
         tree = enable_tree(module, pin_nets, root)
@@ -847,7 +868,7 @@ def main():
 
     # Test_mode may reach each enable in one polarity at most while pwr_ack is 0. With both, an edge
     # of test_mode can race through the two paths and open all of a slice's clamps while it is unpowered.
-    for index, slice_name in enumerate(SLICES):
+    for index, slice_name in enumerate(slices):
         if index not in roots:
             continue
         root = roots[index]
@@ -856,7 +877,7 @@ def main():
             continue
         if missing_ports:
             fail(f"{slice_name}: the enable rule cannot judge {display(root)}, "
-                 f"no input port {' or '.join(missing_ports)} in {arguments.top}")
+                 f"no input port {' or '.join(missing_ports)} in {module.name}")
             continue
         cone = EnableCone(module, pin_nets, cells, macro, outputs)
         try:
@@ -902,10 +923,10 @@ def main():
     slice_instances = sorted((name for name, (cell, pins) in module.instances.items() if cell == macro),
                              key=natural_key)
     for name in slice_instances:
-        if name not in SLICES:
+        if name not in slices:
             fail(f"unexpected {macro} instance {display(name)}")
     output_nets = {}
-    for slice_name in SLICES:
+    for slice_name in slices:
         if slice_name not in module.instances:
             continue
         for output in outputs:
@@ -917,13 +938,13 @@ def main():
     clamps = defaultdict(list)
     for name in module.instances:
         match = CLAMP_NAME.match(name)
-        if match and int(match.group(1)) < len(SLICES):
+        if match and int(match.group(1)) < len(slices):
             clamps[int(match.group(1))].append(name)
         elif match:
             fail(f"{display(name)} belongs to no slice")
     gate_summary = {}
     cells = defaultdict(int)
-    for index, slice_name in enumerate(SLICES):
+    for index, slice_name in enumerate(slices):
         good_cells = 0
         good_enables = 0
         reached_clamps = set()
@@ -954,7 +975,7 @@ def main():
                 if index in owner:
                     where = f"an inverted copy of the enable of {slice_name}"
                 elif owner:
-                    where = (f"the enable of {', '.join(SLICES[other] for other in sorted(owner))}, "
+                    where = (f"the enable of {', '.join(slices[other] for other in sorted(owner))}, "
                              f"not that of {slice_name}")
                 else:
                     where = f"not the enable of {slice_name} or a net that buffers or inverter pairs drive from it"
@@ -971,7 +992,7 @@ def main():
 
     # Check that every slice output drives one clamp's A pin and nothing else, and name what it
     # drives instead: buffers on the way to its clamp, or the gates that a missing clamp was merged into
-    for index, slice_name in enumerate(SLICES):
+    for index, slice_name in enumerate(slices):
         if slice_name not in module.instances:
             fail(f"no instance {slice_name} of {macro}")
             continue

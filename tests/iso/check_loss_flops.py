@@ -18,7 +18,8 @@ from compare_unknown import check_clamps  # noqa: E402
 RESET_FLOP = re.compile(r"\$_SDFFC?E?_[PN][PN][01]")
 REQUIRED = ["u_power.state_q", "u_power.iso_q", "u_power.slice_reset_q", "u_dump.dumping", "u_dump.issuing_q",
             "u_dump.host_pending_q", "u_reg_core.state_q", "u_reg_host.state_q", "u_regs.snap_valid",
-            "u_regs.pwr_lost_q", "u_port0.busy", "u_port3.busy"]
+            "u_regs.pwr_lost_q", "u_port0.busy"]
+SLICE_NAME = re.compile(r"u_slice\d+$")
 
 
 def register(instance):
@@ -30,7 +31,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("dump", help="dump of the top's nets while pwr_ack is low")
     parser.add_argument("--loss-ns", type=float, required=True, help="time of the loss, in the span to check")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     parser.add_argument("--scope", default="dut")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--settle-edges", type=int, default=16,
@@ -52,7 +53,8 @@ def main():
     print(f"control flops: {len(flops)} flops with a reset in {arguments.netlist}: "
           + ", ".join(f"{block} {count}" for block, count in sorted(blocks.items())))
     registers = {register(name) for name in flops}
-    absent = [name for name in REQUIRED if name not in registers]
+    slices = sum(1 for name in module.instances if SLICE_NAME.match(name))
+    absent = [name for name in REQUIRED + [f"u_port{slices - 1}.busy"] if name not in registers]
     if absent:
         print(f"FAIL no flop with a reset for {', '.join(absent)}: the set of control flops is not the one expected")
         print("0 passed, 1 failed")

@@ -332,7 +332,7 @@ def main():
     parser.add_argument("unknown_dump", help="dump of the run with the slice outputs unknown")
     parser.add_argument("zero_dump", help="dump of the run with the slice outputs at 0")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for pin directions")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     parser.add_argument("--scope", default="dut")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--show", type=int, default=0, help="print at most this many FAIL lines (0: all)")
@@ -344,7 +344,7 @@ def main():
     loads = input_loads(module, directions)
     slice_nets = slice_output_nets(module, macro, outputs)
     pin_count = sum(len(pins) for pins in loads.values())
-    print(f"{arguments.top}: {len(module.instances)} instances, {pin_count} cell input pins on {len(loads)} nets")
+    print(f"{module.name}: {len(module.instances)} instances, {pin_count} cell input pins on {len(loads)} nets")
     print(f"{macro}: {len(slice_nets)} output nets found at the pins of its instances")
 
     # Dumps of both runs

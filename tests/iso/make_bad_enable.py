@@ -83,23 +83,30 @@ def rtl_enable(power, test, scan, held):
     return old_enable & (power | (1 - test))
 
 
-def compare(label, results, powers):
+def release_13_enable(power, test, scan, held):
+    return (1 - held) | (test & scan & power)
+
+
+def compare(label, results, powers, expected=rtl_enable, name="the RTL's"):
     checked = {values: enable for values, enable in results.items() if values[0] in powers}
-    wrong = [values for values, enable in checked.items() if enable != rtl_enable(*values)]
+    wrong = [values for values, enable in checked.items() if enable != expected(*values)]
     if wrong:
         shown = ", ".join(f"pwr_ack={p} test_mode={t} scan_en={s} copy={h}" for p, t, s, h in wrong[:4])
-        raise EditError(f"{label}: the enable differs from the RTL at {shown}")
+        raise EditError(f"{label}: the enable differs from {name} at {shown}")
     power = f" with pwr_ack at {powers[0]}" if len(powers) == 1 else ""
-    print(f"{label}: enable equals the RTL's{power} on all {len(checked)} values of "
+    print(f"{label}: enable equals {name}{power} on all {len(checked)} values of "
           f"{'test_mode' if power else 'pwr_ack, test_mode'}, scan_en and the copy")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Rebuild one band's clamp enable so that test_mode reaches it "
-                                                 "in both polarities while pwr_ack is 0")
+                                                 "in both polarities while pwr_ack is 0, or as release 1.3 "
+                                                 "built it, open in test_mode with pwr_ack at 0")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--release-1.3", dest="release_13", action="store_true",
+                        help="rebuild the enable as ~copy | test_mode & scan_en & pwr_ack")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     parser.add_argument("--liberty-dir", default=check_clamps.LIBERTY_DIR)
     arguments = parser.parse_args()
 
@@ -109,12 +116,12 @@ def main():
     print(f"read {arguments.netlist}: {len(module.instances)} instances, {len(cells)} cell functions")
     for port in PORTS:
         if module.directions.get(port) != "input":
-            raise EditError(f"no input port {port} in {arguments.top}")
+            raise EditError(f"no input port {port} in {module.name}")
     if any(name.startswith(PREFIX) for name in list(module.instances) + list(module.connections)):
         raise EditError(f"{arguments.netlist} already holds names {PREFIX}*")
 
     # Find the band's enable, its driver and the isolation copy
-    roots = check_clamps.find_enables(module)
+    roots = check_clamps.find_enables(module, BAND + 1)
     if BAND not in roots or roots[BAND] == check_clamps.SHARED_ENABLE:
         raise EditError(f"no enable net of u_slice{BAND} alone, none of {', '.join(check_clamps.enable_names(BAND))}")
     root = roots[BAND]
@@ -132,26 +139,40 @@ def main():
     # the copy's polarity on QN. Release 1.3 and older differ from it while pwr_ack is 0.
     compare(f"{arguments.netlist} u_slice{BAND}", enable_values(module, cells, root, copy, copy_pin), (1,))
 
-    # Rebuild the driver as (pwr_ack | ~test_mode) & (~copy | test_mode & scan_en) under its own name,
-    # which keeps the RTL's function at every input but gives test_mode a path of each polarity
+    # Rebuild the driver under its own name
     match = statement(text, driver)
     output = pin_text(match.group(0), "Y")
     cell = module.instances[driver][0]
-    if not re.match(r"OA21x\d+_ASAP7_75t_(R|L|SL)$", cell):
-        cell = OA21
-    wires = [f"{PREFIX}test_mode_n", f"{PREFIX}scan", f"{PREFIX}old"]
     copy_text = token(copy_net)
-    new_cells = [f" {INVERTER} {PREFIX}0 (.A(test_mode),\n    .Y({PREFIX}test_mode_n));\n",
-                 f" {AND2} {PREFIX}1 (.A(test_mode),\n    .B(scan_en),\n    .Y({PREFIX}scan));\n"]
+    copy_cells = []
+    copy_wires = []
     if copy_pin == "Q":
-        wires.append(f"{PREFIX}copy_n")
-        new_cells.append(f" {INVERTER} {PREFIX}3 (.A({copy_text}),\n    .Y({PREFIX}copy_n));\n")
+        copy_wires.append(f"{PREFIX}copy_n")
+        copy_cells.append(f" {INVERTER} {PREFIX}3 (.A({copy_text}),\n    .Y({PREFIX}copy_n));\n")
         copy_text = f"{PREFIX}copy_n"
-    new_cells.append(f" {OR2} {PREFIX}2 (.A({PREFIX}scan),\n    .B({copy_text}),\n    .Y({PREFIX}old));\n")
-    rebuilt = (f" {cell} {token(driver).rstrip()} (.A1(pwr_ack),\n    .A2({PREFIX}test_mode_n),\n"
-               f"    .B({PREFIX}old),\n    .Y({output}));\n")
-    print(f"{check_clamps.display(driver)}: {cell} with A1 on pwr_ack, A2 on ~test_mode and B on "
-          f"~copy | test_mode & scan_en, through {', '.join(PREFIX + str(number) for number in range(len(new_cells)))}")
+    if arguments.release_13:
+        # As release 1.3: ~copy | test_mode & scan_en & pwr_ack, which opens the clamps in test_mode
+        # with pwr_ack at 0 wherever the copy holds 0
+        wires = [f"{PREFIX}scan", f"{PREFIX}open"] + copy_wires
+        new_cells = copy_cells + [f" {AND2} {PREFIX}1 (.A(test_mode),\n    .B(scan_en),\n    .Y({PREFIX}scan));\n",
+                      f" {AND2} {PREFIX}4 (.A({PREFIX}scan),\n    .B(pwr_ack),\n    .Y({PREFIX}open));\n"]
+        rebuilt = (f" {OR2} {token(driver).rstrip()} (.A({PREFIX}open),\n    .B({copy_text}),\n"
+                   f"    .Y({output}));\n")
+        print(f"{check_clamps.display(driver)}: {OR2} with A on test_mode & scan_en & pwr_ack and B on ~copy, "
+              f"through {', '.join(cell_text.split()[1] for cell_text in new_cells)}")
+    else:
+        # As (pwr_ack | ~test_mode) & (~copy | test_mode & scan_en), which keeps the RTL's function at
+        # every input but gives test_mode a path of each polarity
+        if not re.match(r"OA21x\d+_ASAP7_75t_(R|L|SL)$", cell):
+            cell = OA21
+        wires = [f"{PREFIX}test_mode_n", f"{PREFIX}scan", f"{PREFIX}old"] + copy_wires
+        new_cells = [f" {INVERTER} {PREFIX}0 (.A(test_mode),\n    .Y({PREFIX}test_mode_n));\n",
+                     f" {AND2} {PREFIX}1 (.A(test_mode),\n    .B(scan_en),\n    .Y({PREFIX}scan));\n"] + copy_cells
+        new_cells.append(f" {OR2} {PREFIX}2 (.A({PREFIX}scan),\n    .B({copy_text}),\n    .Y({PREFIX}old));\n")
+        rebuilt = (f" {cell} {token(driver).rstrip()} (.A1(pwr_ack),\n    .A2({PREFIX}test_mode_n),\n"
+                   f"    .B({PREFIX}old),\n    .Y({output}));\n")
+        print(f"{check_clamps.display(driver)}: {cell} with A1 on pwr_ack, A2 on ~test_mode and B on "
+              f"~copy | test_mode & scan_en, through {', '.join(PREFIX + str(number) for number in range(len(new_cells)))}")
 
     # Apply the edit, then add the wires and the cells
     text = text[:match.start()] + rebuilt + text[match.end():]
@@ -165,9 +186,13 @@ def main():
         handle.write(text)
     print(f"wrote {arguments.output}")
 
-    # Check the rewritten enable against the RTL
+    # Check the rewritten enable
     module = read_module(arguments.output, arguments.top)[1]
-    compare(f"{arguments.output} u_slice{BAND}", enable_values(module, cells, root, copy, copy_pin), (0, 1))
+    if arguments.release_13:
+        compare(f"{arguments.output} u_slice{BAND}", enable_values(module, cells, root, copy, copy_pin), (0, 1),
+                release_13_enable, "release 1.3's")
+    else:
+        compare(f"{arguments.output} u_slice{BAND}", enable_values(module, cells, root, copy, copy_pin), (0, 1))
     return 0
 
 

@@ -45,7 +45,7 @@ def pin_text(body, pin):
 
 def intact_clamps(module, pin_nets, macro, outputs, index):
     # Clamps of a slice that the clamp check passes, in name order
-    roots = check_clamps.find_enables(module)
+    roots = check_clamps.find_enables(module, len(check_clamps.slice_names(module, macro)))
     if index not in roots:
         raise EditError(f"no enable net for u_slice{index}")
     tree = check_clamps.enable_tree(module, pin_nets, roots[index])
@@ -80,7 +80,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("slice_lef")
     parser.add_argument("output")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     arguments = parser.parse_args()
 
     module, macro, outputs = check_clamps.read_top(arguments.netlist, arguments.slice_lef, arguments.top)
@@ -92,6 +92,12 @@ def main():
             raise EditError(f"{arguments.netlist} already holds {name}")
     edits = []
 
+    # Take the buffer to slice 1 and the merged clamp to the slice after it
+    slices = len(check_clamps.slice_names(module, macro))
+    if slices < 2:
+        raise EditError(f"{slices} instances of {macro}, the edits need two")
+    merged = f"u_slice{2 % slices}"
+
     # Put a buffer between the first intact clamp of u_slice1 and its slice pin
     clamp, output = intact_clamps(module, pin_nets, macro, outputs, 1)[0]
     match = statement(text, clamp)
@@ -101,9 +107,9 @@ def main():
     new_cells = [f" {BUFFER} bad_buffer (.A({data}),\n    .Y(bad_buffer_out));\n"]
     print(f"bad_buffer: {BUFFER} put between u_slice1 {output} (net {data.strip()}) and {check_clamps.display(clamp)} A")
 
-    # Merge a clamp of u_slice2 with the gate after it into one AO21. An OR2 after the clamp makes
+    # Merge a clamp of that slice with the gate after it into one AO21. An OR2 after the clamp makes
     # the AO21 exact with B on the OR2's other input. A lone buffer after it does so with B at 0.
-    candidates = intact_clamps(module, pin_nets, macro, outputs, 2)
+    candidates = intact_clamps(module, pin_nets, macro, outputs, 2 % slices)
     choice = None
     for clamp, output in candidates:
         load = single_load(module, pin_nets, clamp)
@@ -128,7 +134,7 @@ def main():
         other = "1'b0"
         result = pin_text(clamp_match.group(0), "Y")
         replaced = check_clamps.display(clamp)
-        reason = ("no intact clamp of u_slice2 drives an OR2 or a buffer alone, so the first intact clamp "
+        reason = (f"no intact clamp of {merged} drives an OR2 or a buffer alone, so the first intact clamp "
                   "is replaced alone, with B at 0, and the gate after it is kept")
     else:
         gate, gate_pin = load
@@ -139,12 +145,12 @@ def main():
             reason = "the clamp drives an OR2 alone, so the AO21 gives the OR2's output exactly"
         else:
             other = "1'b0"
-            reason = ("no intact clamp of u_slice2 drives an OR2 alone, so the first that drives a buffer alone "
+            reason = (f"no intact clamp of {merged} drives an OR2 alone, so the first that drives a buffer alone "
                       "is taken, with B at 0, and the AO21 gives the buffer's output exactly")
         edits.append((gate_match.start(), gate_match.end(), ""))
         replaced = f"{check_clamps.display(clamp)} and {check_clamps.display(gate)} ({module.instances[gate][0]})"
     new_cells.append(f" {MERGED} bad_merged (.A1({data}),\n    .A2({enable}),\n    .B({other}),\n    .Y({result}));\n")
-    print(f"bad_merged: {MERGED} in place of {replaced}, A1 on u_slice2 {output} (net {data.strip()}), "
+    print(f"bad_merged: {MERGED} in place of {replaced}, A1 on {merged} {output} (net {data.strip()}), "
           f"A2 on the enable {enable.strip()}, B on {other.strip()}, Y on {result.strip()}")
     print(f"bad_merged: {reason}")
 

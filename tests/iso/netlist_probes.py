@@ -7,10 +7,12 @@ import sys
 
 # One instance of a cell: its name and its pins
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-CLAMP = re.compile(r"u_clamp([0-3])\.u_and_(\d+)$")
-COPY = re.compile(r"u_iso([0-3])\.iso_q\$")
-PENDING = re.compile(r"u_frame_timer\.pending_q\[([0-3])\]\$")
-PIPELINE = re.compile(r"u_frame_timer\.(candidate_q\[([0-3])\]|pair_q\[([01])\]|largest_q)\[(\d+)\]\$")
+SLICE = re.compile(r"u_slice\d+$")
+CLAMP = re.compile(r"u_clamp(\d+)\.u_and_(\d+)$")
+COPY = re.compile(r"u_iso(\d+)\.iso_q\$")
+PENDING = re.compile(r"u_frame_timer\.pending_q\[(\d+)\]\$")
+PIPELINE = re.compile(r"u_frame_timer\.(candidate_q\[(\d+)\]|pair_q\[([01])\]|largest_q)\[(\d+)\]\$")
+CLAMPS_PER_SLICE = 72
 FRAME_CYCLES = re.compile(r"u_frame_timer\.frame_cycles\[(\d+)\]\$")
 SWEEP = re.compile(r"u_dealer\.sweep\$")
 ACK_STAGE = re.compile(r"u_power\.u_ack_sync\.stage1\$")
@@ -38,7 +40,9 @@ def flop_output(name, pins):
 def read(netlist, top):
     with open(netlist) as handle:
         text = handle.read()
-    start = re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.M)
+    # Without a name, the first module
+    name = re.escape(top) if top else r"\w+"
+    start = re.search(rf"^\s*module\s+{name}\b", text, re.M)
     if not start:
         raise ProbeError(f"{netlist}: no module {top}")
     end = text.find("endmodule", start.end())
@@ -62,7 +66,8 @@ def collect(instances, pattern, key):
 
 
 def pipeline_index(match):
-    # Bits in the order of the RTL's probe: candidates 3 to 0, pairs 1 and 0, then largest
+    # Bits in the order of the RTL's probe: candidates from the last slice's to 0, pairs 1 and 0,
+    # then largest
     register, candidate, pair, bit = match.groups()
     if candidate is not None:
         base = 48 + 16 * int(candidate)
@@ -77,11 +82,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench's probes of the copies, clamps and frame timer")
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--top", default="xsp_top")
+    parser.add_argument("--top", default="")
     arguments = parser.parse_args()
 
     instances = read(arguments.netlist, arguments.top)
-    clamps = collect(instances, CLAMP, lambda match: 72 * int(match.group(1)) + int(match.group(2)))
+    slices = sum(1 for name in instances if SLICE.match(name))
+    clamp_count = CLAMPS_PER_SLICE * slices
+    pipeline_bits = 16 * slices + 48
+    clamps = collect(instances, CLAMP, lambda match: CLAMPS_PER_SLICE * int(match.group(1)) + int(match.group(2)))
     copies = collect(instances, COPY, lambda match: int(match.group(1)))
     pending = collect(instances, PENDING, lambda match: int(match.group(1)))
     pipeline = collect(instances, PIPELINE, pipeline_index)
@@ -90,31 +98,33 @@ def main():
     stage = collect(instances, ACK_STAGE, lambda match: 0)
 
     # Every probe exactly once
-    for label, found, size in (("clamp", clamps, 288), ("copy", copies, 4), ("pending", pending, 4),
-                               ("pipeline", pipeline, 112), ("frame_cycles", frame_cycles, 16),
+    if not slices:
+        raise ProbeError(f"{arguments.netlist}: no slice instance u_slice<n>")
+    for label, found, size in (("clamp", clamps, clamp_count), ("copy", copies, slices), ("pending", pending, slices),
+                               ("pipeline", pipeline, pipeline_bits), ("frame_cycles", frame_cycles, 16),
                                ("sweep", sweep, 1), ("acknowledge stage", stage, 1)):
         if sorted(found) != list(range(size)):
             raise ProbeError(f"{arguments.netlist}: {len(found)} {label} instances, expected {size}")
 
     lines = [f"// Probes of {arguments.netlist}",
              "  localparam int ACK_HOLD_EDGES = 2;",
-             "  wire [3:0]   probe_copies;",
-             "  wire [287:0] probe_clamp_a;",
-             "  wire [287:0] probe_clamp_y;",
-             "  wire [3:0]   probe_pending;",
-             "  wire [111:0] probe_pipeline;",
+             f"  wire {f'[{slices - 1}:0]':<8}probe_copies;",
+             f"  wire {f'[{clamp_count - 1}:0]':<8}probe_clamp_a;",
+             f"  wire {f'[{clamp_count - 1}:0]':<8}probe_clamp_y;",
+             f"  wire {f'[{slices - 1}:0]':<8}probe_pending;",
+             f"  wire {f'[{pipeline_bits - 1}:0]':<8}probe_pipeline;",
              "  wire [15:0]  probe_frame_cycles;",
              "  wire         probe_sweep;",
              ""]
-    for index in range(4):
+    for index in range(slices):
         lines.append(f"  assign probe_copies[{index}] = {flop_output(*copies[index])};")
-    for index in range(288):
+    for index in range(clamp_count):
         name = clamps[index][0]
         lines.append(f"  assign probe_clamp_a[{index}] = {path(name, 'A')};")
         lines.append(f"  assign probe_clamp_y[{index}] = {path(name, 'Y')};")
-    for index in range(4):
+    for index in range(slices):
         lines.append(f"  assign probe_pending[{index}] = {flop_output(*pending[index])};")
-    for index in range(112):
+    for index in range(pipeline_bits):
         lines.append(f"  assign probe_pipeline[{index}] = {flop_output(*pipeline[index])};")
     for index in range(16):
         lines.append(f"  assign probe_frame_cycles[{index}] = {flop_output(*frame_cycles[index])};")
@@ -139,8 +149,8 @@ def main():
               ""]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"probes: 288 clamps, 4 copies, 136 frame timer flops, the sweep and the acknowledge stage of "
-          f"{arguments.netlist} in {arguments.out}")
+    print(f"probes: {clamp_count} clamps, {slices} copies, {slices + pipeline_bits + 16} frame timer flops, the sweep "
+          f"and the acknowledge stage of {arguments.netlist} in {arguments.out}")
     return 0
 
 
