@@ -12,7 +12,7 @@ import collections
 import re
 import sys
 
-SLICE_PREFIX = re.compile(r"^u_slice[0-3]/")
+SLICE_PREFIX = re.compile(r"^u_slice[0-9]+/")
 
 # Classes by endpoint, in order; the first match wins
 ENDPOINT_CLASSES = [

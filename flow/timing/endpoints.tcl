@@ -28,8 +28,8 @@ switch $level {
     read_verilog $::env(TOP_NETLIST)
     link_design xsp_top
     read_spef $::env(TOP_SPEF)
-    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-      read_spef -path $slice $::env(SLICE_SPEF)
+    foreach slice [get_cells -filter "ref_name == xsp_slice" *] {
+      read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
     }
     set sdc flow/constraints/xsp_top/$mode.sdc
   }

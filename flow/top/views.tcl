@@ -27,7 +27,8 @@ if {$drivers} {
 puts "no driving cell in the constraints of the $view_corner view"
 
 # Write this corner's timing view, each corner in a session of its own
-write_timing_model -library_name xsp_top_$view_corner $::env(VIEWS)/xsp_top_$view_corner.lib
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$view_corner $::env(VIEWS)/${design}_$view_corner.lib
 
 # Write the abstract once, with the slow view
 if {$view_corner ne "ss"} {
@@ -57,7 +58,7 @@ foreach supply {VDD VDD_SW VSS} {
   }
   puts "$supply: $straps M9 straps as pins"
 }
-set lef_file $::env(VIEWS)/xsp_top.lef
+set lef_file $::env(VIEWS)/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 # Drop the blockage over M9, which holds nothing but those pins
