@@ -3,21 +3,33 @@
 #
 # Usage: tb/run_pcycle.sh [NETLIST.v ...]
 # With no argument the RTL is simulated. Netlists replace the RTL and are read with the kit's
-# cell models, or those listed in CELL_MODELS. The simulator command comes from tools/tools.mk.
+# cell models, or those listed in CELL_MODELS. The design is the full size, or the one that
+# DESIGN_NAME names, whose bench settings are read from its bench. The simulator command comes
+# from tools/tools.mk.
 # PCYCLE_BUILD names the folder of the list and log (build/bench by default), and PCYCLE_ARGS
 # adds plusargs, such as +pcycle_case=frame_loss for another case on the RTL.
 
 set -u
 cd "$(dirname "$0")/.."
+. tests/design.sh
 
 build=${PCYCLE_BUILD:-build/bench}
 mkdir -p "$build"
 list="$build/pcycle.f"
 log="$build/pcycle.log"
 
+# Bench settings of the design, checked against the top netlist
+header="$build/bench_design.svh"
+if ! bench_header "$header" || { [ "$#" -gt 0 ] && ! bench_matches "$header" "$1"; }; then
+  echo "pcycle       FAIL  (no bench settings for $design)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # File list: the design, the cell and macro models and the bench
 {
   echo "+incdir+tb"
+  echo "$header"
   if [ "$#" -eq 0 ]; then
     echo "+define+XSP_RTL_PROBES"
     echo rtl/common/xsp_pkg.sv

@@ -10,59 +10,43 @@ module xsp_pcycle_tb;
   // and from each pwr_ack fall. +slice_off=0 forces them to 0 instead, for the comparison of
   // unknowns against a run at x.
   logic slice_off_value = 1'bx;
+  logic slices_unpowered = 1'b1;
+
+`define XSP_PCYCLE_SLICE(slice) \
+  initial forever begin \
+    if (slices_unpowered) begin \
+      force dut.slice.rb_valid = slice_off_value; \
+      force dut.slice.rb_data = {64{slice_off_value}}; \
+      force dut.slice.sts_busy = slice_off_value; \
+      force dut.slice.sts_overrun = slice_off_value; \
+      force dut.slice.sts_overflow = slice_off_value; \
+      force dut.slice.scan_out = {4{slice_off_value}}; \
+    end else begin \
+      release dut.slice.rb_valid; \
+      release dut.slice.rb_data; \
+      release dut.slice.sts_busy; \
+      release dut.slice.sts_overrun; \
+      release dut.slice.sts_overflow; \
+      release dut.slice.scan_out; \
+    end \
+    @(slices_unpowered or slice_off_value); \
+  end
+
+  // Force each slice's outputs while slices_unpowered is set. The slices are separate
+  // instances, so the full size's slices 2 and 3 have a block of their own.
+  `XSP_PCYCLE_SLICE(u_slice0)
+  `XSP_PCYCLE_SLICE(u_slice1)
+  if (SLICES == 4) begin : g_upper_slices
+    `XSP_PCYCLE_SLICE(u_slice2)
+    `XSP_PCYCLE_SLICE(u_slice3)
+  end
 
   task automatic slices_off();
-    force dut.u_slice0.rb_valid = slice_off_value;
-    force dut.u_slice0.rb_data = {64{slice_off_value}};
-    force dut.u_slice0.sts_busy = slice_off_value;
-    force dut.u_slice0.sts_overrun = slice_off_value;
-    force dut.u_slice0.sts_overflow = slice_off_value;
-    force dut.u_slice0.scan_out = {4{slice_off_value}};
-    force dut.u_slice1.rb_valid = slice_off_value;
-    force dut.u_slice1.rb_data = {64{slice_off_value}};
-    force dut.u_slice1.sts_busy = slice_off_value;
-    force dut.u_slice1.sts_overrun = slice_off_value;
-    force dut.u_slice1.sts_overflow = slice_off_value;
-    force dut.u_slice1.scan_out = {4{slice_off_value}};
-    force dut.u_slice2.rb_valid = slice_off_value;
-    force dut.u_slice2.rb_data = {64{slice_off_value}};
-    force dut.u_slice2.sts_busy = slice_off_value;
-    force dut.u_slice2.sts_overrun = slice_off_value;
-    force dut.u_slice2.sts_overflow = slice_off_value;
-    force dut.u_slice2.scan_out = {4{slice_off_value}};
-    force dut.u_slice3.rb_valid = slice_off_value;
-    force dut.u_slice3.rb_data = {64{slice_off_value}};
-    force dut.u_slice3.sts_busy = slice_off_value;
-    force dut.u_slice3.sts_overrun = slice_off_value;
-    force dut.u_slice3.sts_overflow = slice_off_value;
-    force dut.u_slice3.scan_out = {4{slice_off_value}};
+    slices_unpowered = 1'b1;
   endtask
 
   task automatic slices_powered();
-    release dut.u_slice0.rb_valid;
-    release dut.u_slice0.rb_data;
-    release dut.u_slice0.sts_busy;
-    release dut.u_slice0.sts_overrun;
-    release dut.u_slice0.sts_overflow;
-    release dut.u_slice0.scan_out;
-    release dut.u_slice1.rb_valid;
-    release dut.u_slice1.rb_data;
-    release dut.u_slice1.sts_busy;
-    release dut.u_slice1.sts_overrun;
-    release dut.u_slice1.sts_overflow;
-    release dut.u_slice1.scan_out;
-    release dut.u_slice2.rb_valid;
-    release dut.u_slice2.rb_data;
-    release dut.u_slice2.sts_busy;
-    release dut.u_slice2.sts_overrun;
-    release dut.u_slice2.sts_overflow;
-    release dut.u_slice2.scan_out;
-    release dut.u_slice3.rb_valid;
-    release dut.u_slice3.rb_data;
-    release dut.u_slice3.sts_busy;
-    release dut.u_slice3.sts_overrun;
-    release dut.u_slice3.sts_overflow;
-    release dut.u_slice3.scan_out;
+    slices_unpowered = 1'b0;
   endtask
 
   int forced_spans = 0;
@@ -107,7 +91,7 @@ module xsp_pcycle_tb;
   // change half a cycle from its clock edges
   logic        test_mode_request = 1'b0;
   logic        scan_en_request = 1'b0;
-  logic [19:0] scan_in_request = '0;
+  logic [SCAN_BITS-1:0] scan_in_request = '0;
 
   always @(negedge clk_core) begin
     drive.test_mode <= test_mode_request;
@@ -123,7 +107,7 @@ module xsp_pcycle_tb;
 
   always @(negedge clk_reg) begin
     if (x_checks) begin
-      if ($isunknown({reg_ack, slice_unclamped ? scan_out[19:16] : scan_out}))
+      if ($isunknown({reg_ack, slice_unclamped ? scan_out[SCAN_BITS-1:4*SLICES] : scan_out}))
         fail($sformatf("top output unknown: reg_ack %b scan_out %h", reg_ack, scan_out));
       if (rdata_known && $isunknown(reg_rdata))
         fail($sformatf("reg_rdata %h unknown", reg_rdata));
@@ -278,11 +262,11 @@ module xsp_pcycle_tb;
       scan_en_request = 1'b1;
       for (int i = 0; i < SHIFT_CYCLES; i++) begin
         @(posedge clk_core);
-        scan_in_request = {{4{value}}, {8{i[0], ~i[0]}}};
+        scan_in_request = {{4{value}}, {(2 * SLICES){i[0], ~i[0]}}};
       end
     endtask
 
-    task expect_copies(input logic [3:0] copies, input string where);
+    task expect_copies(input logic [SLICES-1:0] copies, input string where);
       @(negedge clk_core);
       if (probe_copies !== copies)
         fail($sformatf("clamp case: copies %b %s, not %b", probe_copies, where, copies));
@@ -310,10 +294,10 @@ module xsp_pcycle_tb;
       // pwr_ack high: capture with the copies as the power-up left them, then a shift and a
       // capture with the copies at 1 and at 0
       set_test_pins(1'b1, 1'b0, 4);
-      expect_copies(4'h0, "after the power-up");
+      expect_copies('0, "after the power-up");
       for (int value = 1; value >= 0; value--) begin
         shift(value[0]);
-        expect_copies({4{value[0]}}, "after a shift with pwr_ack high");
+        expect_copies({SLICES{value[0]}}, "after a shift with pwr_ack high");
         set_test_pins(1'b1, 1'b0, 4);
       end
 
@@ -323,7 +307,7 @@ module xsp_pcycle_tb;
       repeat (8) @(posedge clk_core);
       for (int value = 0; value < 2; value++) begin
         shift(value[0]);
-        expect_copies({4{value[0]}}, "after a shift with pwr_ack low");
+        expect_copies({SLICES{value[0]}}, "after a shift with pwr_ack low");
         set_test_pins(1'b1, 1'b0, 4);
         for (int edge_count = 0; edge_count < 8; edge_count++)
           set_test_pins(1'b1, edge_count[0], 2);
@@ -332,17 +316,17 @@ module xsp_pcycle_tb;
       // Edges of test_mode in a core reset, which holds the copies at 1 in capture and out of
       // test_mode, after a shift that leaves them at 1
       shift(1'b1);
-      expect_copies(4'hF, "before the edges of test_mode");
+      expect_copies('1, "before the edges of test_mode");
       bus.rst_core_n = 1'b0;
       for (int setting = 0; setting < 4; setting++)
         set_test_pins(setting[1], setting[0], 8);
       set_test_pins(1'b1, 1'b0, 4);
-      expect_copies(4'hF, "after the edges of test_mode");
+      expect_copies('1, "after the edges of test_mode");
       clamp_checks = 1'b0;
 
       // Every slice sampled in test_mode under each pwr_ack, scan_en and copy, and every clamp open
       // to both values of its slice output
-      for (int n = 0; n < 4; n++) begin
+      for (int n = 0; n < SLICES; n++) begin
         counts = "";
         for (int i = 0; i < 8; i++) begin
           counts = {counts, $sformatf(" %b:%0d", 3'(i), clamp_counts[n][i])};

@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
 # Netlist of one level for simulation
 
+# Usage: tests/netlist.sh top|slice placed|newest
 set -u
 cd "$(dirname "$0")/.."
+. tests/design.sh
 level=$1
 stage=$2
-placed_db=build/$level/3_place.odb
-final=build/$level/6_final.v
+case $level in
+  top) name=$design; folder=$top_build; final_folder=$top_final ;;
+  slice) name=xsp_slice; folder=$slice_dir; final_folder=$slice_dir ;;
+  *) echo "no level $level, give top or slice" >&2; exit 1 ;;
+esac
+placed_db=$folder/3_place.odb
+final=$final_folder/6_final.v
 
 # The top's final layout may lie in a folder of its own, as an ECO of an
 # earlier layout, and is then the newest netlist whatever the dates
-if [ "$level" = xsp_top ] && [ "${TOP_FINAL_DIR:-build/xsp_top}" != build/xsp_top ]; then
-  final=$TOP_FINAL_DIR/6_final.v
+if [ "$final_folder" != "$folder" ]; then
   if [ "$stage" = newest ]; then
     if [ ! -f "$final" ]; then
       echo "no final netlist $final" >&2
@@ -33,7 +39,7 @@ if [ ! -f "$placed_db" ]; then
 fi
 
 # Write the placed netlist once per database, without tap cells
-out=build/verif/netlist/${level}_place.v
+out=build/verif/netlist/${name}_place.v
 mkdir -p "$(dirname "$out")"
 if [ ! -f "$out" ] || [ "$placed_db" -nt "$out" ]; then
   echo "Writing $out from $placed_db" >&2

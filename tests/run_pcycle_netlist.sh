@@ -4,8 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-top=$(tests/netlist.sh xsp_top newest) || { echo "no top netlist"; echo "0 passed, 1 failed"; exit 1; }
-slice=$(tests/netlist.sh xsp_slice newest) || { echo "no slice netlist"; echo "0 passed, 1 failed"; exit 1; }
+top=$(tests/netlist.sh top newest) || { echo "no top netlist"; echo "0 passed, 1 failed"; exit 1; }
+slice=$(tests/netlist.sh slice newest) || { echo "no slice netlist"; echo "0 passed, 1 failed"; exit 1; }
 models=build/verif/pcycle/cells
 tests/cell_models.sh "$models" > /dev/null || { echo "no cell models"; echo "0 passed, 1 failed"; exit 1; }
 echo "Power-cycle bench on $top and $slice"

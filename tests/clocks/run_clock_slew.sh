@@ -8,6 +8,7 @@
 # sinks are held to 20 ps at TT, which must fail.
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 if [ -z "${PNR_CMD:-}" ]; then
   echo "PNR_CMD is not set: run this through make"
   exit 1
@@ -22,7 +23,6 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 mkdir -p "$out"
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-top_dir=${TOP_FINAL_DIR:-build/xsp_top}
 sink_corners=${SINK_CORNERS:-TT FF}
 passed=0
 failed=0
@@ -37,18 +37,19 @@ for corner in $corners; do
   if [[ " $sink_corners " == *" $corner "* ]] || [ "${1:-}" = "--bad" ]; then
     limit=$sink_limit
   fi
-  for job in "slice build/xsp_slice xsp_slice func" "slice build/xsp_slice xsp_slice scan_shift" \
-             "top $top_dir xsp_top func" "top $top_dir xsp_top slices_off" "top $top_dir xsp_top scan_shift"; do
-    read -r level folder constraints mode <<< "$job"
+  for job in "slice $slice_dir flow/constraints/xsp_slice func" "slice $slice_dir flow/constraints/xsp_slice scan_shift" \
+             "top $top_final $constraints func" "top $top_final $constraints slices_off" \
+             "top $top_final $constraints scan_shift"; do
+    read -r level folder sdc_dir mode <<< "$job"
     level_libs="$libs $lib_dir/fakeram7_256x32.lib"
     if [ "$level" = slice ]; then
       level_libs="$level_libs $lib_dir/fakeram_256x64.lib"
     else
-      level_libs="$level_libs $lib_dir/fakeram_256x128.lib build/xsp_slice/views/xsp_slice_$lower.lib"
+      level_libs="$level_libs $lib_dir/fakeram_256x128.lib $slice_views/xsp_slice_$lower.lib"
     fi
     log=$out/${level}_${mode}_$corner.log
     LEVEL=$level MODE=$mode CORNER=$corner SINK_LIMIT_PS=$limit TREE_LIMIT_PS=320 LIBS="$level_libs" \
-      ODB_FILE=$folder/6_final.odb SPEF_FILE=$folder/6_final.spef SDC_FILE=flow/constraints/$constraints/$mode.sdc \
+      ODB_FILE=$folder/6_final.odb SPEF_FILE=$folder/6_final.spef SDC_FILE=$sdc_dir/$mode.sdc \
       $PNR_CMD tests/clocks/clock_slew.tcl > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && grep -q "^clock slew .*, 0 over$" "$log"; then

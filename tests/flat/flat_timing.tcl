@@ -1,8 +1,9 @@
 # Flat timing across the hierarchy
 
 # Read the libraries of one corner, both netlists and every copy's parasitics,
-# then time one mode. The environment gives CORNER (SS or FF), MODE, LIBS and
-# the netlists and parasitics of both levels.
+# then time one mode. The environment gives CORNER (SS or FF), MODE, LIBS, the
+# netlists and parasitics of both levels, the top's name DESIGN and the folder
+# of its constraints CONSTRAINTS.
 set corner $::env(CORNER)
 set mode $::env(MODE)
 foreach lib $::env(LIBS) {
@@ -10,17 +11,23 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design xsp_top
+link_design $::env(DESIGN)
 
 # Annotate the top, then each slice copy with the slice's own parasitics
 read_spef $::env(TOP_SPEF)
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == xsp_slice"] { get_full_name $cell }]]
+if {[llength $slices] == 0} {
+  puts "FAIL flat $mode $corner: no xsp_slice instance in $::env(DESIGN)"
+  exit 1
+}
+puts "slices: $slices"
+foreach slice $slices {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
 # Read the mode's constraints as after the tree
 set ::clock_tree_built 1
-source flow/constraints/xsp_top/$mode.sdc
+source $::env(CONSTRAINTS)/$mode.sdc
 
 # Derate the slices' RAMs too, which have a typical view only, as the slice's
 # own constraints do

@@ -4,6 +4,7 @@
 # Run from the project root with PNR_CMD set by the Makefile.
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 if [ -z "${PNR_CMD:-}" ]; then
   echo "PNR_CMD is not set: run this through make"
   exit 1
@@ -22,17 +23,18 @@ if [ "${1:-}" = "--bad" ]; then
   awk '/^\*(CAP|RES)/ { section = 1; print; next }
        /^\*END/ { section = 0 }
        section && NF >= 3 { $NF = $NF * 40 }
-       { print }' "${TOP_FINAL_DIR:-build/xsp_top}/6_final.spef" > "$build/bad_top.spef"
+       { print }' "$top_final/6_final.spef" > "$build/bad_top.spef"
   export TOP_SPEF=$build/bad_top.spef
   corners=SS
   modes=func
 fi
 
 # Take the routed netlists and parasitics, or the ones given for a test
-export SLICE_NETLIST=${SLICE_NETLIST:-build/xsp_slice/6_final.v}
-export TOP_NETLIST=${TOP_NETLIST:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.v}
-export SLICE_SPEF=${SLICE_SPEF:-build/xsp_slice/6_final.spef}
-export TOP_SPEF=${TOP_SPEF:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.spef}
+export SLICE_NETLIST=${SLICE_NETLIST:-$slice_dir/6_final.v}
+export TOP_NETLIST=${TOP_NETLIST:-$top_final/6_final.v}
+export SLICE_SPEF=${SLICE_SPEF:-$slice_dir/6_final.spef}
+export TOP_SPEF=${TOP_SPEF:-$top_final/6_final.spef}
+export DESIGN=$design CONSTRAINTS=$constraints
 for file in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"

@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 
 mode=${1:-}
 bad=0
@@ -47,10 +48,10 @@ if [ -n "$other_top" ]; then
   [ -f "$other_top" ] || give_up "no top netlist $other_top"
   top=$other_top
 else
-  top=$(tests/netlist.sh xsp_top newest) || give_up "no top netlist"
+  top=$(tests/netlist.sh top newest) || give_up "no top netlist"
 fi
-slice=$(tests/netlist.sh xsp_slice newest) || give_up "no slice netlist"
-slice_lef=build/xsp_slice/views/xsp_slice.lef
+slice=$(tests/netlist.sh slice newest) || give_up "no slice netlist"
+slice_lef=$slice_views/xsp_slice.lef
 kit_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 lefs=()
 for file in "$kit_lef"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$kit_lef"/fakeram7_256x32.lef "$kit_lef"/fakeram_256x128.lef \
@@ -64,10 +65,14 @@ tests/cell_models.sh "$models" > /dev/null || give_up "no cell models"
 # Bad copy of the top: a buffer before one clamp, one clamp merged into an AO21
 if [ $bad -eq 1 ]; then
   echo "Bad copy of $top"
-  python3 tests/iso/make_bad_netlist.py "$top" "$slice_lef" "$out/xsp_top_bad.v" || give_up "no bad netlist"
-  top=$out/xsp_top_bad.v
+  python3 tests/iso/make_bad_netlist.py "$top" "$slice_lef" "$out/${design}_bad.v" || give_up "no bad netlist"
+  top=$out/${design}_bad.v
 fi
 echo "Power-cycle bench on $top and $slice"
+
+# Bench settings of the design, checked against the top netlist
+header=$out/bench_design.svh
+bench_header "$header" && bench_matches "$header" "$top" || give_up "no bench settings for $design"
 
 # Probes of the copies, clamps and frame timer, for the cases that read them
 probes=0
@@ -80,6 +85,7 @@ fi
 list=$out/pcycle.f
 {
   echo "+incdir+tb"
+  echo "$header"
   if [ $probes -eq 1 ]; then
     echo "+incdir+$out"
     echo "+define+XSP_NETLIST_PROBES"

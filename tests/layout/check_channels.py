@@ -21,8 +21,8 @@ def main():
     width, height = macro_sizes([args.slice_lef])[SLICE]
     slices = sorted((design.um(x), design.um(y), name)
                     for name, master, x, y, _ in design.components if master == SLICE and x is not None)
-    if len(slices) != 4 or design.die is None:
-        print(f"FAIL channels: {len(slices)} placed slices, expected 4")
+    if len(slices) < 2 or len(slices) % 2 or design.die is None:
+        print(f"FAIL channels: {len(slices)} placed slices, expected an even number")
         print("0 passed, 1 failed")
         return 1
     die_x0, die_y0, die_x1, die_y1 = (design.um(value) for value in design.die)
@@ -34,7 +34,7 @@ def main():
         channels.append((f"{name} north", die_y1 - (y + height)))
         channels.append((f"{name} south", y - die_y0))
 
-    # Gaps between the two slices of each side; the widest gap is the top region, not a channel
+    # Gaps between the slices of each side; the widest gap is the top region, not a channel
     gaps = []
     for (x_a, _, name_a), (x_b, _, name_b) in zip(slices, slices[1:]):
         gaps.append((f"{name_a} to {name_b}", x_b - (x_a + width)))

@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 
 build=${POWER_ON_BUILD:-build/verif/power_on}
 bad=0
@@ -22,17 +23,21 @@ setup_failed() {
 if [ -n "${TOP_NETLIST:-}" ]; then
   top=$TOP_NETLIST
 else
-  top=$(tests/netlist.sh xsp_top newest) || setup_failed "no top netlist"
+  top=$(tests/netlist.sh top newest) || setup_failed "no top netlist"
 fi
 if [ -n "${SLICE_NETLIST:-}" ]; then
   slice=$SLICE_NETLIST
 else
-  slice=$(tests/netlist.sh xsp_slice newest) || setup_failed "no slice netlist"
+  slice=$(tests/netlist.sh slice newest) || setup_failed "no slice netlist"
 fi
 for netlist in "$top" "$slice"; do
   [ -f "$netlist" ] || setup_failed "no netlist $netlist"
 done
 echo "Power-on case on $top and $slice"
+
+# Bench settings of the design, checked against the top netlist
+header="$build/bench_design.svh"
+bench_header "$header" && bench_matches "$header" "$top" || setup_failed "no bench settings for $design"
 
 # Find the request register and the acknowledge synchronizer flops, with their output pin
 find_cell() {
@@ -133,6 +138,7 @@ list="$build/power_on.f"
 {
   echo "+incdir+tb"
   echo "+incdir+$build"
+  echo "$header"
   echo "$top"
   echo "$slice"
   for file in "$models"/*.v tb/models/fakeram*.v; do

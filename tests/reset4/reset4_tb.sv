@@ -30,22 +30,25 @@ module reset4_tb;
   end
 
   // Slice control outputs: known once the slice's own reset has acted
-  logic [3:0] slice_reset_seen = '0;
-  logic [3:0] slice_rst;
-  logic [3:0] slice_control_unknown;
+  logic [SLICES-1:0] slice_reset_seen = '0;
+  logic [SLICES-1:0] slice_rst;
+  logic [SLICES-1:0] slice_control_unknown;
 
-  assign slice_rst = {dut.u_slice3.slice_rst, dut.u_slice2.slice_rst, dut.u_slice1.slice_rst, dut.u_slice0.slice_rst};
-  assign slice_control_unknown[0] = $isunknown({dut.u_slice0.rb_valid, dut.u_slice0.sts_busy,
-                                                dut.u_slice0.sts_overrun, dut.u_slice0.sts_overflow});
-  assign slice_control_unknown[1] = $isunknown({dut.u_slice1.rb_valid, dut.u_slice1.sts_busy,
-                                                dut.u_slice1.sts_overrun, dut.u_slice1.sts_overflow});
-  assign slice_control_unknown[2] = $isunknown({dut.u_slice2.rb_valid, dut.u_slice2.sts_busy,
-                                                dut.u_slice2.sts_overrun, dut.u_slice2.sts_overflow});
-  assign slice_control_unknown[3] = $isunknown({dut.u_slice3.rb_valid, dut.u_slice3.sts_busy,
-                                                dut.u_slice3.sts_overrun, dut.u_slice3.sts_overflow});
+`define XSP_RESET4_SLICE(index) \
+  assign slice_rst[index] = dut.u_slice``index.slice_rst; \
+  assign slice_control_unknown[index] = $isunknown({dut.u_slice``index.rb_valid, dut.u_slice``index.sts_busy, \
+                                                    dut.u_slice``index.sts_overrun, dut.u_slice``index.sts_overflow});
+
+  // The slices are separate instances, so the full size's slices 2 and 3 have a block of their own
+  `XSP_RESET4_SLICE(0)
+  `XSP_RESET4_SLICE(1)
+  if (SLICES == 4) begin : g_upper_slices
+    `XSP_RESET4_SLICE(2)
+    `XSP_RESET4_SLICE(3)
+  end
 
   always @(negedge clk_core) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       if (slice_rst[s] === 1'b1)
         slice_reset_seen[s] <= 1'b1;
       if (slice_reset_seen[s] && slice_rst[s] === 1'b0 && slice_control_unknown[s]) begin
@@ -53,7 +56,7 @@ module reset4_tb;
           fail($sformatf("slice %0d control output unknown after its reset", s));
       end
     end
-    if (slice_reset_seen == 4'hF)
+    if (slice_reset_seen === '1)
       checked_core++;
   end
 
@@ -67,7 +70,7 @@ module reset4_tb;
 
       note("power-up with the slice reset");
       power_up("power-up");
-      if (slice_reset_seen != 4'hF)
+      if (slice_reset_seen !== '1)
         fail($sformatf("slice reset seen only on slices %b", slice_reset_seen));
       expect_idle(1'b1, "after power-up");
 

@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 build=build/verif/reset4
 rtl=rtl
 
@@ -25,15 +26,24 @@ mkdir -p "$build"
 
 # Netlists of both levels with the kit's cell models, in place of the RTL
 if [ "$netlist" -eq 1 ]; then
-  top=$(tests/netlist.sh xsp_top newest) || { echo "no top netlist"; echo "0 passed, 1 failed"; exit 1; }
-  slice=$(tests/netlist.sh xsp_slice newest) || { echo "no slice netlist"; echo "0 passed, 1 failed"; exit 1; }
+  top=$(tests/netlist.sh top newest) || { echo "no top netlist"; echo "0 passed, 1 failed"; exit 1; }
+  slice=$(tests/netlist.sh slice newest) || { echo "no slice netlist"; echo "0 passed, 1 failed"; exit 1; }
   tests/cell_models.sh "$build/cells" > /dev/null || { echo "no cell models"; echo "0 passed, 1 failed"; exit 1; }
   echo "Netlists $top and $slice"
+fi
+
+# Bench settings of the design, checked against the top netlist
+header=$build/bench_design.svh
+if ! bench_header "$header" || { [ "$netlist" -eq 1 ] && ! bench_matches "$header" "$top"; }; then
+  echo "no bench settings for $design"
+  echo "0 passed, 1 failed"
+  exit 1
 fi
 
 # File list: the RTL or the netlists, the cell and macro models and the bench
 {
   echo "+incdir+tb"
+  echo "$header"
   if [ "$netlist" -eq 1 ]; then
     echo "$top"
     echo "$slice"
@@ -70,7 +80,7 @@ for start in $starts; do
     $SIM_CMD reset4_tb -f "$build/files.f" ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
   else
     echo "Simulating reset4_tb on the netlists from random start $start"
-    $SIM_CMD reset4_tb --netlist --random-start "$start" xsp_top -f "$build/files.f" ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
+    $SIM_CMD reset4_tb --netlist --random-start "$start" "$design" -f "$build/files.f" ${BENCH_PERIOD_NS:++period_ns=$BENCH_PERIOD_NS} > "$log" 2>&1
   fi
   status=$?
   grep -E "^\[.*\] (both|power-up|rst_|checked|ERROR)" "$log" | head -30

@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+. tests/design.sh
 build=build/verif/scan
 mkdir -p "$build"
 # Cut one chain, or leave one top flop unscanned, for the check's own tests
@@ -26,8 +27,8 @@ fail() {
 
 # Placed netlists, or the newest with SCAN_STAGE=newest, and cell models
 stage=${SCAN_STAGE:-placed}
-slice=$(tests/netlist.sh xsp_slice "$stage") || fail "no slice netlist"
-top=$(tests/netlist.sh xsp_top "$stage") || fail "no top netlist"
+slice=$(tests/netlist.sh slice "$stage") || fail "no slice netlist"
+top=$(tests/netlist.sh top "$stage") || fail "no top netlist"
 tests/cell_models.sh "$build/cells" > /dev/null || fail "no cell models"
 echo "Netlists: $top, $slice"
 
@@ -60,34 +61,42 @@ for netlist in "$slice" "$top"; do
   echo "PASS full scan: every flop of $netlist is a scan flop or a reset synchronizer stage"
 done
 
+# Chains of the top: four in each slice, then the top's own four, the last of them on clk_reg
+slices=$(slice_count "$top")
+chains=$(chain_count "$top")
+[ "$slices" -gt 0 ] || fail "no slice instance in $top"
+[ "${chains:-0}" -eq $((4 * slices + 4)) ] || fail "$top has ${chains:-no} scan inputs for $slices slices, not $((4 * slices + 4))"
+first_top=$((4 * slices))
+echo "$design: $slices slices, $chains chains"
+
 # Chain lengths as the stitching reported them, checked against the flops in each netlist
 lengths=()
 slice_sum=0
 for chain in 0 1 2 3; do
-  length=$(grep -h "^Scan chain $chain:" build/xsp_slice/logs/3_*.log | tail -1 | awk '{print $4}')
+  length=$(grep -h "^Scan chain $chain:" "$slice_dir"/logs/3_*.log | tail -1 | awk '{print $4}')
   [ -n "$length" ] || fail "no length of slice chain $chain in the placement logs"
   slice_sum=$((slice_sum + length))
-  for copy in 0 1 2 3; do
+  for copy in $(seq 0 $((slices - 1))); do
     lengths[$((4 * copy + chain))]=$length
   done
 done
 top_sum=0
-for chain in 16 17 18 19; do
-  length=$(grep -h "^Scan chain $chain:" "${TOP_SCAN_LOGS:-build/xsp_top/logs}"/3_*.log | tail -1 | awk '{print $4}')
+for chain in $(seq $first_top $((chains - 1))); do
+  length=$(grep -h "^Scan chain $chain:" "${TOP_SCAN_LOGS:-$top_build/logs}"/3_*.log | tail -1 | awk '{print $4}')
   [ -n "$length" ] || fail "no length of top chain $chain in the placement logs"
   top_sum=$((top_sum + length))
   lengths[$chain]=$length
 done
 slice_flops=$(grep -c '^ *SDFH' "$slice")
 top_flops=$(grep -c '^ *SDFH' "$top")
-echo "Slice chains: ${lengths[0]} ${lengths[1]} ${lengths[2]} ${lengths[3]} flops, $slice_flops scan flops in the netlist"
-echo "Top chains: ${lengths[16]} ${lengths[17]} ${lengths[18]} ${lengths[19]} flops, $top_flops scan flops in the netlist"
+echo "Slice chains: ${lengths[*]:0:4} flops, $slice_flops scan flops in the netlist"
+echo "Top chains: ${lengths[*]:$first_top:4} flops, $top_flops scan flops in the netlist"
 [ "$slice_sum" -eq "$slice_flops" ] || fail "slice chains hold $slice_sum flops of $slice_flops"
 [ "$top_sum" -eq "$top_flops" ] || fail "top chains hold $top_sum flops of $top_flops"
 
-plusargs=()
-for chain in $(seq 0 19); do
-  plusargs+=("+length$chain=${lengths[$chain]}")
+options=(-G CHAINS=$chains +define+SCAN_DESIGN=$design)
+for chain in $(seq 0 $((chains - 1))); do
+  options+=("+length$chain=${lengths[$chain]}")
 done
 
 # Simulate
@@ -100,7 +109,7 @@ done
   echo tests/scan/scan_shift_tb.sv
 } > "$build/files.f"
 echo "Simulating the shift in $build"
-$SIM_CMD scan_shift_tb --netlist --timescale 1ns/1ps -f "$build/files.f" "${plusargs[@]}" > "$build/shift.log" 2>&1
+$SIM_CMD scan_shift_tb --netlist --timescale 1ns/1ps -f "$build/files.f" "${options[@]}" > "$build/shift.log" 2>&1
 status=$?
 grep -E "^(Shifting|chain|pwr_req|ERROR|[0-9]+ of)" "$build/shift.log" | head -60
 if [ "$status" -ne 0 ] || ! grep -q "^SCAN PASS" "$build/shift.log"; then

@@ -2,9 +2,15 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+// The full size unless the run names another top
+`ifndef SCAN_DESIGN
+`define SCAN_DESIGN xsp_top
+`endif
 
-  localparam int  CHAINS = 20;
+module scan_shift_tb #(
+  parameter int CHAINS = 20
+);
+
   localparam real PERIOD = 10.0;
   localparam int  MARGIN = 64;
 
@@ -28,7 +34,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  xsp_top dut (
+  `SCAN_DESIGN dut (
     .clk_core   (clk_core),
     .smp_valid  (smp_valid),
     .smp_data   (smp_data),
