@@ -70,6 +70,15 @@ step grade-top-early bash -c "cd build/grade-1100 && signoff run signoff/xsp_top
   --early build/xsp_top/3_place.def --out build/signoff/ci_top_early | tee /dev/stderr | tail -1 \
   | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 
+# The two-slice derivative through placement in its own tree, on the 1.0 GHz
+# grade's slice, with its early checks and its floorplan's channels, top region,
+# die and SLVT share
+step duo-place make -s duo-ram-views duo-top-place
+step duo-early bash -c "cd build/duo && signoff run signoff/xsp_duo.toml \
+  --early build/xsp_duo/3_place.def --out build/signoff/ci_duo_early | tee /dev/stderr | tail -1 \
+  | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+step duo-layout make -s duo-check-channels duo-check-region duo-check-die duo-check-slvt
+
 echo
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"

@@ -2,9 +2,11 @@
 # Sign-off of every level and the project's own scripts
 
 # Runs the sign-off command on the slice, then on the top, then the project's
-# own scripts on the routed results. It passes only when both levels say
+# own scripts on the routed results. It passes only when every level says
 # SIGNOFF PASS and every own script passes. SIGNOFF_FLAGS=--release applies
-# the release bars.
+# the release bars. SIGNOFF_LEVELS names the levels of a design that places a
+# hardened slice signed off elsewhere, such as the derivative's xsp_duo alone,
+# whose levels check reads that slice's run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -12,7 +14,7 @@ passed=0
 failed=0
 
 # SIGNOFF_SUFFIX names the speed grade's configurations (_1100), empty for 1.0 GHz
-for level in xsp_slice xsp_top; do
+for level in ${SIGNOFF_LEVELS:-xsp_slice xsp_top}; do
   config=$level${SIGNOFF_SUFFIX:-}
   echo "== sign-off of $config"
   signoff run signoff/$config.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee build/signoff/$config.log
