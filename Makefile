@@ -87,6 +87,8 @@ slice:
 	@$(SLICE_REFUSED)
 slice-%:
 	@$(SLICE_REFUSED)
+$(SLICE)/%:
+	@echo "FAIL $@ is missing: make slice in the checkout builds the hardened slice"; exit 1
 else
 
 # Every step of the slice runs on eight threads, also when a top target needs
