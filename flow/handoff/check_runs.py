@@ -63,15 +63,18 @@ def check_level(build, level):
 
 
 def main():
+    # A level's run lies in BUILD/signoff, or in OTHER_BUILD/signoff where it
+    # is given as OTHER_BUILD:LEVEL, as a derivative gives its slice's
     if len(sys.argv) < 3:
-        raise SystemExit("usage: check_runs.py BUILD LEVEL...")
+        raise SystemExit("usage: check_runs.py BUILD [OTHER_BUILD:]LEVEL...")
     failures = []
-    for level in sys.argv[2:]:
-        failures += check_level(sys.argv[1], level)
+    for run in sys.argv[2:]:
+        build, level = run.rsplit(":", 1) if ":" in run else (sys.argv[1], run)
+        failures += check_level(build, level)
     for line in failures:
         print(line)
     if failures:
-        raise SystemExit(f"{len(failures)} problems with the sign-off runs: make signoff runs both levels whole")
+        raise SystemExit(f"{len(failures)} problems with the sign-off runs: make signoff runs every level whole")
     print("sign-off runs: every rail has its voltages, on the DEF that is handed off")
 
 

@@ -3,7 +3,8 @@
 
 # PNR_CMD runs a Tcl script in the layout tool, as tools/tools.mk defines it.
 # SLICE_VIEWS names another folder of views to compare, and COMPARE_OUT
-# another folder for the results.
+# another folder for the results. DESIGN names the top, xsp_top by default,
+# and CONSTRAINTS the folder of its modes' constraints.
 set -u
 cd "$(dirname "$0")/../.."
 if [ -z "${PNR_CMD:-}" ]; then
@@ -18,6 +19,8 @@ rm -f "$out"/*.csv "$out"/*.log "$out"/summary.txt "$out"/trace_failures.txt
 start=$(date +%s)
 
 # Check the routed databases and the views
+export DESIGN=${DESIGN:-xsp_top}
+export CONSTRAINTS=${CONSTRAINTS:-flow/constraints/xsp_top}
 export SLICE_NETLIST=${SLICE_NETLIST:-build/xsp_slice/6_final.v}
 export TOP_NETLIST=${TOP_NETLIST:-${TOP_FINAL_DIR:-build/xsp_top}/6_final.v}
 export SLICE_SPEF=${SLICE_SPEF:-build/xsp_slice/6_final.spef}

@@ -3,7 +3,7 @@
 set view $::env(VIEW)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set copies {u_slice0 u_slice1 u_slice2 u_slice3}
+set design $::env(DESIGN)
 puts "session: $view $mode $corner"
 
 # Read the kit's libraries of the corner
@@ -16,18 +16,26 @@ foreach lib $::env(LIBS) {
 if {$view eq "model"} {
   read_liberty $::env(SLICE_LIB)
   read_verilog $::env(TOP_NETLIST)
-  link_design xsp_top
+  link_design $design
   read_spef $::env(TOP_SPEF)
 } elseif {$view eq "flat"} {
   read_verilog $::env(SLICE_NETLIST)
   read_verilog $::env(TOP_NETLIST)
-  link_design xsp_top
+  link_design $design
   read_spef $::env(TOP_SPEF)
+} else {
+  error "VIEW must be model or flat, not $view"
+}
+
+# Find the slice copies, and annotate each of the flat netlist
+set copies [lsort -dictionary [lmap cell [get_cells -filter "ref_name == xsp_slice"] { get_full_name $cell }]]
+if {[llength $copies] == 0} {
+  error "no xsp_slice instance in $design"
+}
+if {$view eq "flat"} {
   foreach copy $copies {
     read_spef -path $copy $::env(SLICE_SPEF)
   }
-} else {
-  error "VIEW must be model or flat, not $view"
 }
 
 # Read the mode's constraints as after the tree
@@ -46,7 +54,7 @@ if {$view eq "flat"} {
     }
   }
 }
-source flow/constraints/xsp_top/$mode.sdc
+source $::env(CONSTRAINTS)/$mode.sdc
 if {$view eq "flat"} {
   rename all_registers ""
   rename all_registers_with_slices all_registers
@@ -190,8 +198,8 @@ if {[llength $ports] == 0} {
 # Write the worst slack and every port's slack
 set csv [open $::env(OUT) w]
 puts $csv "kind,instance,port,direction,setup_ps,hold_ps,setup_end,hold_end"
-puts $csv "worst,xsp_top,,,[number $setup],[number $hold],$setup_end,$hold_end"
-puts $csv "top,xsp_top,,,[number $top_setup],[number $top_hold],,"
+puts $csv "worst,$design,,,[number $setup],[number $hold],$setup_end,$hold_end"
+puts $csv "top,$design,,,[number $top_setup],[number $top_hold],,"
 foreach copy $copies {
   foreach entry $ports {
     lassign $entry port direction

@@ -4,14 +4,19 @@
 # functional constraints with the tree built, then report the clock arrival
 # at the clock pins of the registers that take an input port or drive an
 # output port, by clock. The environment gives LIBS, ODB_FILE, SPEF_FILE,
-# VIEW_CORNER and OUT.
+# VIEW_CORNER and OUT, and CONSTRAINTS where the top's constraints lie in
+# another folder than the full size's.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-source flow/constraints/xsp_top/func.sdc
+if {[info exists ::env(CONSTRAINTS)]} {
+  source $::env(CONSTRAINTS)/func.sdc
+} else {
+  source flow/constraints/xsp_top/func.sdc
+}
 
 # Find the port registers' clock pins
 set clock_pins [dict create]
