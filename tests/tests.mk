@@ -56,9 +56,15 @@ $(OWN_CHECKS) $(OWN_TESTS) check-spares-unused-test: export TOP_CONSTRAINTS_DIR 
 check-ir:
 	python3 tests/ir/combined_ir.py $(SLICE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
 
+# Its tests: drops over the limit together, and a slice judged at another
+# share than its 0.4% with the top's drops lowered so that the sum passes
 check-ir-test:
 	@mkdir -p $(VERIF)
 	$(call must_fail,check_ir_test,python3 tests/ir/combined_ir.py tests/cases/ir_over_slice.json tests/cases/ir_over_top.json)
+	sed 's/(at most 0.4)/(at most 0.5)/' tests/cases/ir_over_slice.json > $(VERIF)/ir_share_slice.json
+	sed 's/"fail", "text": "2.30 %/"pass", "text": "1.90 %/' tests/cases/ir_over_top.json > $(VERIF)/ir_share_top.json
+	$(call must_fail,check_ir_share_test,python3 tests/ir/combined_ir.py $(VERIF)/ir_share_slice.json $(VERIF)/ir_share_top.json \
+	  > $(VERIF)/ir_share.log || ! grep '^FAIL slice VDD: ' $(VERIF)/ir_share.log || grep '^FAIL [A-Z_]*:' $(VERIF)/ir_share.log)
 
 # Clock-path slew at every pin of both levels' trees, in every mode at SS, TT
 # and FF, and its test with the sinks held to 20 ps

@@ -8,12 +8,17 @@ import sys
 SCALE = 1.25
 LIMIT_PCT = 3.0
 
+# Each level's share of the limit at the measured peak, which its own sign-off
+# run judges
+SHARE_PCT = {"slice": 0.4, "top": 2.0}
+
 # The slice's own nets and the top's nets that feed them
 SLICE_TO_TOP = {"VDD": "VDD_SW", "VSS": "VSS"}
 
 
-def drops(path):
-    """Read the drop of each supply net from a sign-off report."""
+def drops(path, level):
+    """Read the drop of each supply net from a sign-off report, with the
+    items that its run did not pass at the level's share."""
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -23,20 +28,24 @@ def drops(path):
     if not check or not check.get("items"):
         raise SystemExit(f"FAIL no ir check in {path}")
     result = {}
+    faults = []
     for item in check["items"]:
         match = re.match(r"drop/(\S+)$", item["name"])
-        value = re.match(r"\s*([0-9.eE+-]+) %", item["text"])
+        value = re.match(r"\s*([0-9.eE+-]+) % \(at most ([0-9.]+)\)", item["text"])
         if not match or not value:
             raise SystemExit(f"FAIL unparsed ir item in {path}: {item}")
         result[match.group(1)] = float(value.group(1))
-    return result
+        if item.get("status") != "pass" or float(value.group(2)) != SHARE_PCT[level]:
+            faults.append(f"FAIL {level} {match.group(1)}: {item['text']}, {item.get('status')} in {path}, "
+                          f"where the {level}'s share is {SHARE_PCT[level]} %")
+    return result, faults
 
 
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: combined_ir.py SLICE_REPORT TOP_REPORT")
-    slice_drops = drops(sys.argv[1])
-    top_drops = drops(sys.argv[2])
+    slice_drops, slice_faults = drops(sys.argv[1], "slice")
+    top_drops, top_faults = drops(sys.argv[2], "top")
     print(f"slice: {slice_drops}")
     print(f"top: {top_drops}")
 
@@ -50,6 +59,9 @@ def main():
 
     passed = 0
     failed = 0
+    for fault in slice_faults + top_faults:
+        print(fault)
+        failed += 1
     for rail in sorted(combined):
         scaled = combined[rail] * SCALE
         verdict = "PASS" if scaled <= LIMIT_PCT else "FAIL"
