@@ -29,8 +29,8 @@ slice_libs = $(call kit_libs,$(1),$(SLICE_VT)) $(addprefix $(NLDM)/,fakeram7_256
 # Every hand-off session runs on four threads
 handoff handoff-%: PNR_THREADS := 4
 
-.PHONY: handoff handoff-grade handoff-inputs handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir \
-        handoff-upf handoff-upf-test handoff-clamps handoff-clamps-test pin-order ir-maps
+.PHONY: handoff handoff-grade handoff-inputs handoff-copy handoff-gds handoff-gds-test handoff-views handoff-sdc handoff-sdc-test \
+        handoff-pin-order-test handoff-ir handoff-upf handoff-upf-test handoff-clamps handoff-clamps-test pin-order ir-maps
 
 # Check the inputs and clear what an earlier hand-off wrote
 handoff-inputs:
@@ -53,6 +53,27 @@ handoff-copy: handoff-inputs
 	cp $(SLICE)/6_final.v $(HANDOFF)/xsp_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/xsp_slice.spef
 	cp $(SLICE_VIEWS)/xsp_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/xsp_slice_$(corner).lib) $(HANDOFF)/
+
+# The top's GDS with every slice merged: each slice instance placed as the
+# slice's cell with the shapes of the slice's own GDS. Its test: the slice's
+# cell emptied of its own shapes, as an unmerged abstract, must fail it.
+CHECK_GDS = python3 flow/handoff/check_gds.py
+HANDOFF_SLICES = $(shell grep -c '^ *xsp_slice ' $(TOP_FINAL)/6_final.v 2>/dev/null)
+
+handoff-gds: handoff-copy
+	@echo "== $(TOP_MODULE): slices merged into the GDS"
+	@$(CHECK_GDS) $(HANDOFF_TOP).gds $(HANDOFF)/xsp_slice.gds --slices $(HANDOFF_SLICES) > $(HANDOFF_LOGS)/gds.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/gds.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_LOGS)/gds.log
+
+handoff-gds-test: VERIF = $(HANDOFF_LOGS)
+handoff-gds-test: handoff-copy
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  [layout.cell("xsp_slice").shapes(layer).clear() for layer in layout.layer_indexes()]; layout.write(sys.argv[2])' \
+	  $(HANDOFF_TOP).gds $(HANDOFF_LOGS)/slice_empty.gds
+	$(call must_fail,gds_merge_test,$(CHECK_GDS) $(HANDOFF_LOGS)/slice_empty.gds $(HANDOFF)/xsp_slice.gds \
+	  --slices $(HANDOFF_SLICES))
+	rm -f $(HANDOFF_LOGS)/slice_empty.gds
 
 # The top's timing view of one corner, and with the slow one its LEF
 # $(call top_view,CORNER,corner)
@@ -241,8 +262,8 @@ else
 handoff: handoff-grade
 endif
 
-handoff-grade: handoff-copy handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test handoff-ir handoff-upf \
-               handoff-upf-test handoff-clamps-test
+handoff-grade: handoff-copy handoff-gds handoff-gds-test handoff-views handoff-sdc handoff-sdc-test handoff-pin-order-test \
+               handoff-ir handoff-upf handoff-upf-test handoff-clamps-test
 	@echo "== pin order"
 	$(PIN_ORDER) $(HANDOFF_TOP).lef $(HANDOFF_PIN_PAGE)
 	@echo "== the slice's views against flat timing"
