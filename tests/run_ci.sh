@@ -54,7 +54,7 @@ step top-place make -s top-place
 step check-scan make -s check-scan
 step check-scan-test make -s check-scan-test
 step check-reset4 make -s check-reset4
-step check-layout make -s check-util check-channels check-slvt check-die check-die-test
+step check-layout make -s check-util check-channels check-region check-slvt check-die check-die-test
 step check-spares make -s check-spares check-spares-test
 
 # Constraints and taps on each placed level
@@ -71,13 +71,13 @@ step grade-top-early bash -c "cd build/grade-1100 && signoff run signoff/xsp_top
   | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 
 # The two-slice derivative through placement in its own tree, on the 1.0 GHz
-# grade's slice, with its early checks and its floorplan's channels, top region,
-# die and SLVT share
+# grade's slice, with its early checks, its floorplan's channels, top region,
+# die and SLVT share, and the scan shift through its 12 chains
 step duo-place make -s duo-ram-views duo-top-place
 step duo-early bash -c "cd build/duo && signoff run signoff/xsp_duo.toml \
   --early build/xsp_duo/3_place.def --out build/signoff/ci_duo_early | tee /dev/stderr | tail -1 \
   | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
-step duo-layout make -s duo-check-channels duo-check-region duo-check-die duo-check-slvt
+step duo-layout make -s duo-check-channels duo-check-region duo-check-die duo-check-slvt duo-check-scan
 
 echo
 if [ $failed -ne 0 ]; then
