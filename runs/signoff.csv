@@ -2,19 +2,19 @@ name,figure,value
 xsp_duo,bench_busy_from_ns,11943
 xsp_duo,bench_busy_to_ns,48711
 xsp_duo,bench_frame_cycles,2893
-xsp_duo,cell_area_um2,3302.89
+xsp_duo,cell_area_um2,3265.35
 xsp_duo,core_area_um2,64802.1
 xsp_duo,die_area_um2,65056.7
 xsp_duo,excepted_endpoints,2016
 xsp_duo,exceptions,23
-xsp_duo,hold_slack_ns,0.01344
+xsp_duo,hold_slack_ns,0.009283
 xsp_duo,max_delays_ns,26
 xsp_duo,period_ns,1
-xsp_duo,power_mw,67.4433
-xsp_duo,setup_slack_ns,0.040106
+xsp_duo,power_mw,67.5015
+xsp_duo,setup_slack_ns,0.051676
 xsp_duo,synth_cells,15047
 xsp_duo,timed_endpoints,25872
-xsp_duo,wire_length_um,195037
+xsp_duo,wire_length_um,195267
 xsp_slice,bench_busy_from_ns,11943
 xsp_slice,bench_busy_to_ns,32327
 xsp_slice,bench_frame_cycles,2893
