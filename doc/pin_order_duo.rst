@@ -1,7 +1,7 @@
-Pin order
-=========
+Pin order of xsp_duo
+====================
 
-This page is derived by ``flow/top/pin_order_derive.py`` from the full size's pin order page and the outline of ``xsp_duo``, and is not edited by hand. Each pin keeps its edge and its layer, and its distance from the nearest of the top region's west edge, centre and east edge to within one pitch of the M5 straps (2.16 um), so that it keeps its place between the straps. Each slice takes the scan chain pins of the full size's slice at the same place from the top region.
+This page is written by ``flow/top/pin_order.py`` from the routed DEF of ``xsp_duo`` and is not edited by hand.
 
 .. table:: North edge, facing the receiver front end
 

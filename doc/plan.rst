@@ -1336,7 +1336,12 @@ about 15,000. Its layout runs from the full size's scripts with the
 derivative's settings (``flow/duo.mk``), in a build folder of its own
 (``make duo-TARGET``), and every script that counts, places or names the
 slices takes the count from the design. Its pin order is
-:doc:`pin_order_duo`.
+:doc:`pin_order_duo`. The first page was derived from the full size's by
+``flow/top/pin_order_derive.py``: each pin keeps its edge, its layer and its
+distance from the nearest of the top region's west edge, centre and east edge,
+to within one pitch of the M5 straps (2.16 um), and each slice takes the scan
+pins of the full size's slice at the same place. The page is now written from
+the routed DEF, like the full size's.
 
 Hand-off views
 --------------

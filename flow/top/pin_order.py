@@ -122,7 +122,7 @@ def edge_of(shapes, die):
 
 def write_page(path, rows, design, intro=None):
     """Write the page of (edge, x, name, direction, layer) rows, with the standard intro unless one is given."""
-    title = "Pin order"
+    title = "Pin order" if design == "xsp_top" else f"Pin order of {design}"
     if intro is None:
         intro = f"This page is written by ``flow/top/pin_order.py`` from the routed DEF of ``{design}`` " \
                 "and is not edited by hand."
