@@ -371,6 +371,16 @@ check-spares-unused-test:
 	  flow/spares/mix.txt $(SPARE_LEFS) $(CHECK_SLICE_LEF) --radius 60 --used $(TOP_SPARES_USED) > $(SPARES)/unused.log \
 	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log)
 
+# The survivors of the sign-off command's mutant draws, each killed by a test
+# or proved invisible at the pins of its level. They run on their own, since
+# their proofs take up to an hour, and are not part of signoff-own.
+.PHONY: check-mutants check-duo-mutants
+check-mutants:
+	tests/mutants/run_mutants.sh
+
+check-duo-mutants:
+	tests/mutants/run_duo_mutants.sh
+
 # All of them, each run whatever the others gave
 signoff-own:
 	@passed=0; failed=0; \
