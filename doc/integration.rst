@@ -10,6 +10,10 @@ edge, and the supplies come from the chip's bumps through an M8 and M9 mesh
 that covers the whole strip. The ports, registers and handshakes are
 specified in :doc:`interface`.
 
+A derivative with two slices, ``xsp_duo``, comes in an outline of its own
+for chips whose receivers deliver half the sample rate, and is described in
+`The two-slice derivative`_.
+
 Outline and pins
 ----------------
 
@@ -850,6 +854,75 @@ same pins, blockages and supplies. The port registers are the flops that
 take an input port or drive an output port (76 on ``clk_core`` and 90 on
 ``clk_reg`` in the 1.0 GHz grade, 77 and 89 in the 1.1 GHz grade), by their
 clock.
+
+The two-slice derivative
+------------------------
+
+Release 1.6 adds ``xsp_duo``, the block with two slices for receivers that
+deliver half the sample rate, in an outline of its own. Its slices are the
+1.0 GHz grade's ``xsp_slice``, with the same GDS, LEF and Liberty, and its
+top is a layout of its own at 1.0 GHz. Its ports, registers, latencies,
+clocks, modes and handshakes are the full size's, with the differences that
+:doc:`interface` lists under *The two-slice derivative*. In short, the
+receivers may deliver a beat every fourth cycle at most, ``FRAMES`` is a
+multiple of 2 from 2 to 65536, ``ID`` reads 0x58535002, ``SNAP_FLAGS`` has
+bits for slices 0 and 1 only, and there are 12 scan chains. Each slice's
+banks take half the frames of a sweep, so use ``PROD_SHIFT`` 16 for a
+65,536-frame sweep at full scale, where the full size needs 15.
+
+The block is 471.528 by 137.970 um (65,057 um\ :sup:`2`, 3.4:1), with
+``u_slice0`` at x = 0 (R0), the top region from 158.112 to 313.632 um and
+``u_slice1`` at x = 317.952 um (MY), 9.990 um above the south edge between
+channels of 9.99 um, as in the strip. The layers and the LEF's blockages
+follow the strip's rules. The pins keep the full size's edges and groups,
+over the top region, with ``scan_in`` and ``scan_out`` 12 bits wide (66 pins
+on the north edge and 114 on the south). :doc:`pin_order_duo` gives their
+order and places, taken from the routed DEF.
+
+The bumps lie on the same 50 um grid, in 10 columns and 3 rows centred on
+the die, so the site in column c and row r is at x = 10.764 + 50c um and
+y = 18.985 + 50r um, with the strip's rule: ``VSS`` where c + r is even,
+otherwise ``VDD`` between x = 153.576 and 317.952 um, and otherwise
+``VDD_SW`` where c + r leaves 1 when divided by 4 and ``VDD`` where it
+leaves 3. That gives 15 ``VSS``, 10 ``VDD`` and 5 ``VDD_SW`` sites: two over ``u_slice0``, in
+columns 0 and 1, and three over ``u_slice1``, in columns 7 to 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``xsp_duo``
+   * - GDS digest, dates zeroed (``flow/eco/gds_digest.py``), top with the
+       slices merged
+     - ``cf6091d01f4b6d2c...``
+   * - GDS digest of its slice
+     - ``6a98ace4a028f012...``, the 1.0 GHz grade's
+   * - Scan chains of each slice (bits 4s to 4s+3)
+     - 469, 469, 469, 469
+   * - Scan chains of the top (bits 8 to 11)
+     - 1,263, 1,264, 1,264, 90
+   * - ``clk_core`` insertion delay at the port registers, mean (least to
+       most), SS
+     - 404.6 ps (392.1 to 409.5)
+   * - The same at TT
+     - 293.6 ps (288.2 to 300.3)
+   * - The same at FF
+     - 229.4 ps (225.1 to 238.8)
+   * - ``clk_reg`` insertion delay at the port registers, mean, SS, TT, FF
+     - 114.2, 78.5, 58.6 ps
+   * - Power on the half-rate workload at TT (each slice)
+     - 67.5 mW (25.71 mW)
+   * - Static IR drop at the measured peak, ``VDD``, ``VDD_SW``, ``VSS``
+       (top), and the slice's ``VDD``, ``VSS``
+     - 0.53%, 1.47%, 1.17%; 0.31%, 0.26%
+
+The derivative shares its slice's masks with the 1.0 GHz grade, but its top
+has no mask layer, chain order or spare place in common with either grade of
+the full size. ``make handoff`` writes its views into
+``build/duo/build/handoff`` under the name ``xsp_duo``, with the same set as
+the full size's (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
+each mode, UPF, pin order page, IR maps and ``port_latency.txt``). Its port
+registers are 75 flops on ``clk_core`` and 89 on ``clk_reg``.
 
 Changes from release 1.3 to 1.4
 -------------------------------

@@ -447,6 +447,37 @@ a run reaches global and detailed routing.
      - 0
      - as release 1.4
 
+   * - :doc:`release_1_6` derivative, tree to 60 ps
+     - ``xsp_duo`` top
+     - ``5cbda42``
+     - GDS, sign-off with the release bars; clock pins up to 61.1 ps at SS
+     - +40.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 471.5 x 138.0 um, region 50.3%
+   * - :doc:`release_1_6` derivative, tree to 50 ps
+     - ``xsp_duo`` top
+     - ``6686f80``, ``e72777d``
+     - GDS, sign-off with the release bars; clock pins 52.3 ps at SS
+     - +51.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 471.5 x 138.0 um, region 50.3%
+   * - :doc:`release_1_6` release 1.6, both grades of the full size
+     - slice and top, each grade
+     - ``e72777d``
+     - GDS equal to release 1.5's, sign-off with the release bars
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - 0
+     - 0
+     - as release 1.5
+
 Records
 -------
 
@@ -470,3 +501,4 @@ Records
    release_1_3
    release_1_4
    release_1_5
+   release_1_6
