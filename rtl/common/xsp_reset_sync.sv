@@ -11,7 +11,11 @@ module xsp_reset_sync (
   logic stage1_qn;
   logic stage2_qn;
 
-  // Assert at once, release after two edges. These flops are kept off the scan chains.
+  // Catch the reset in the first flop and pass it on at the next edge. The
+  // second flop has no asynchronous reset, because the output feeds
+  // synchronous resets and state that outlives the reset, which must see it
+  // change only at an edge of this clock. Both flops are kept off the scan
+  // chains.
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK(clk),
     .D(1'b1),
@@ -25,7 +29,7 @@ module xsp_reset_sync (
   DFFASRHQNx1_ASAP7_75t_R u_stage2 (
     .CLK(clk),
     .D(stage1_n),
-    .RESETN(rst_in_n),
+    .RESETN(1'b1),
     .SETN(1'b1),
     .QN(stage2_qn)
   );
