@@ -63,11 +63,10 @@ module xsp_power_seq
   assign want = ~rst & ((state_q == REQUEST) | (state_q == SLICE_RESET) | (state_q == TWIDDLE_LOAD) |
                         (state_q == SLICES_ON) | (state_q == DOWN_STOP));
 
-  // Powered from the acknowledge of a power-up until the request is
-  // released. An acknowledge that falls in the cycle of the release is
-  // taken as the normal end of the handshake.
+  // Powered from the acknowledge of a power-up until the request register
+  // falls, which at a power-down is at the first edge in DOWN_RELEASE
   assign powered = (state_q == SLICE_RESET) | (state_q == TWIDDLE_LOAD) | (state_q == SLICES_ON) |
-                   (state_q == DOWN_STOP);
+                   (state_q == DOWN_STOP) | ((state_q == DOWN_RELEASE) & request_q);
   assign lost = ~rst & powered & ~ack_seen;
   assign released = ~request_q & ~ack_seen;
 
