@@ -21,6 +21,12 @@ ifdef DERIVATIVE
 include flow/$(DERIVATIVE).mk
 endif
 
+# Hold the clock pins to the sign-off slew bar at SS too, and build the top's
+# tree to 50 ps for it. A tree built to 60 ps left clock pins of port
+# registers at up to 64.4 ps at SS.
+export SINK_CORNERS ?= SS TT FF
+export TOP_TREE_SLEW_PS ?= 50
+
 # Create the build folder, also where build is a link to a missing folder
 BUILD_REAL := $(shell mkdir -p "$$(readlink -m build)" && readlink -m build)
 
@@ -30,8 +36,6 @@ TIMED := /usr/bin/time -f 'Elapsed %e s'
 .PHONY: all slice top FORCE
 ifdef DERIVATIVE
 all: top
-else ifeq ($(GRADE),1000)
-all: slice top eco
 else
 all: slice top
 endif
@@ -308,20 +312,10 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 
 # The top's final layout, which sign-off, the project's own scripts and the
-# hand-off read. In the 1.0 GHz grade, release 1.4, it is the metal-only ECO
-# of the routed 1.3 top, which keeps the 1.3 top's scan chains, whose lengths
-# its placement logged, and whose new gate of each band must drive that
-# slice's clamp enable. The 1.1 GHz grade's top and a derivative's top are
-# their own full layouts.
-ifeq ($(GRADE)$(DERIVATIVE),1000)
-TOP_FINAL := $(ECO)
-export TOP_SCAN_LOGS := $(patsubst $(ROOT)/%,%,$(R13_TOP))/logs
-export TOP_ENABLE_DRIVER := spare_band{index}_
-else
+# hand-off read: the top's own full layout in every grade and derivative
 TOP_FINAL := $(TOP_BUILD)
 export TOP_SCAN_LOGS :=
 export TOP_ENABLE_DRIVER :=
-endif
 export TOP_FINAL_DIR := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))
 
 # The top's synthesis and floorplan read the slice's views. The views are built
@@ -384,7 +378,7 @@ timing-classes:
 timing-classes-base:
 	OUT=$(BUILD)/verif/classes_base PNR_CMD="$(PNR_CMD)" SLICE_VIEWS=$(RELEASE_BUILD)/xsp_slice/views \
 	  SLICE_NETLIST=$(RELEASE_BUILD)/xsp_slice/6_final.v SLICE_SPEF=$(RELEASE_BUILD)/xsp_slice/6_final.spef \
-	  TOP_NETLIST=$(RELEASE_BUILD)/xsp_top_eco/6_final.v TOP_SPEF=$(RELEASE_BUILD)/xsp_top_eco/6_final.spef \
+	  TOP_NETLIST=$(RELEASE_BUILD)/xsp_top/6_final.v TOP_SPEF=$(RELEASE_BUILD)/xsp_top/6_final.spef \
 	  flow/timing/run_endpoints.sh
 
 # ---------------------------------------------------------------------------
@@ -411,8 +405,10 @@ include flow/handoff/handoff.mk
 ifdef DERIVATIVE
 signoff-grade: top ram-views
 	SIGNOFF_SUFFIX= SIGNOFF_LEVELS=$(TOP_MODULE) tests/run_signoff.sh
+# The 1.0 GHz grade also rebuilds the released 1.3 top, whose pins its top is
+# held to and whose netlist the loss and clamp tests must fail on.
 else ifeq ($(GRADE),1000)
-signoff-grade: slice top eco eco-slice-check ram-views
+signoff-grade: slice top $(R13_TOP)/6_final.gds ram-views
 	SIGNOFF_SUFFIX= tests/run_signoff.sh
 else
 signoff-grade: slice top ram-views

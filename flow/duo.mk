@@ -13,12 +13,6 @@ RELEASE_BUILD := $(BUILD)/grade-1000
 # Run every step of the top on eight threads
 TOP_THREADS := 8
 
-# Hold the clock pins to the sign-off slew bar at SS too, and build the top's
-# tree to 50 ps for it, as the 1.1 GHz grade does. A tree built to 60 ps left
-# port register clock pins at up to 61.1 ps at SS.
-export SINK_CORNERS := SS TT FF
-export TOP_TREE_SLEW_PS := 50
-
 # Size the top region from its content at about 50% of the area between the
 # channels, which are as high as the slice (117.990 um):
 #   four snapshot RAMs of 16.72 x 84 um      5,617.9 um2

@@ -24,7 +24,3 @@ export BENCH_PERIOD_NS := 0.909
 # tests read, from the 1.0 GHz grade's build
 RELEASE_BUILD := $(BUILD)/grade-1000
 
-# Hold the grade's clock pins to the sign-off slew bar at SS too, and build
-# the top's tree to 50 ps for it
-export SINK_CORNERS := SS TT FF
-export TOP_TREE_SLEW_PS := 50

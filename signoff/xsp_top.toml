@@ -2,21 +2,18 @@ include = ["signoff/xsp_top.limits.toml", "signoff/xsp_top.crossings.toml", "sig
 design = "designs/xsp_top.json"
 patience = 3
 
-# Release 1.4: a metal-only ECO of the routed 1.3 top, compared with the
-# synthesis of the 1.4 RTL
 [files]
 synth = "build/xsp_top/1_synth.v"
-def = "build/xsp_top_eco/6_final.def"
-gds = "build/xsp_top_eco/6_final.gds"
+def = "build/xsp_top/6_final.def"
+gds = "build/xsp_top/6_final.gds"
 
-# The ECO clears the frame timer on a loss and closes the clamps in test mode
-# without pwr_ack, with spare cells of the 1.3 clusters and new wiring alone.
-# Every cell, fill and tap cell stays as in the routed 1.3 top, rebuilt from
-# its commit, and so do the pins, the outline and the clock tree.
+# A new layout in the released top's outline, with its pins in the same places
+# and order. The released pins are those of the 1.3 top, rebuilt from its
+# commit, which the metal-only ECO of release 1.4 kept.
 [frozen]
 start = "build/release-1.3/build/xsp_top/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.4 changes only wiring and vias, so that the chip needs new metal masks alone"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top is a drop-in for the released top's place in the chip"
 
 # Modes
 [[mode]]

@@ -11,7 +11,7 @@ def = "build/xsp_top/6_final.def"
 gds = "build/xsp_top/6_final.gds"
 
 [frozen]
-start = "build/grade-1000/xsp_top_eco/6_final.def"
+start = "build/grade-1000/xsp_top/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1.1 GHz grade is a drop-in for the 1.0 GHz grade's place in the chip"
 

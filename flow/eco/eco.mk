@@ -148,9 +148,6 @@ release-1.3: $(R13_TOP)/6_final.gds
 	  echo "FAIL the rebuilt release 1.3 differs from the released GDS"; exit 1; \
 	fi
 
-# Release 1.4: the metal-only ECO of the routed 1.3 top
-include flow/eco/metal/metal.mk
-
 # Release 1.4 is rebuilt by its own commit's make, in a folder of its own whose
 # release-1.3 is the one above, so that 1.3 is built once, and both GDS must
 # equal the released ones. It is the 1.0 GHz grade of release 1.5.
@@ -183,26 +180,6 @@ release-1.4: $(R14)/commit.txt $(R13_TOP)/6_final.gds
 	  echo "PASS release 1.4 rebuilt: both GDS equal the released ones"; \
 	else \
 	  echo "FAIL the rebuilt release 1.4 differs from the released GDS"; exit 1; \
-	fi
-
-# Release 1.4: the derivation of its patch, with proofs, controls and timing
-include flow/eco/metal/derive.mk
-
-# The slice of this checkout must be release 1.3's, whose top the ECO edits,
-# and the ECO's top must be release 1.4's
-.PHONY: eco-slice-check
-eco-slice-check: $(SLICE)/6_final.gds $(ECO)/6_final.gds
-	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_slice/6_final.gds > $(SLICE)/digest.txt
-	@if grep -qxF "$$(cat $(SLICE)/digest.txt)" $(R13_DIGESTS); then \
-	  echo "PASS the slice's GDS equals release 1.3's"; \
-	else \
-	  echo "FAIL the slice's GDS differs from release 1.3's, so the ECO of the 1.3 top cannot use it"; exit 1; \
-	fi
-	@cd $(BUILD) && python3 $(ROOT)/flow/eco/gds_digest.py xsp_top_eco/6_final.gds > $(ECO)/digest.txt
-	@if grep -qxF "$$(cat $(ECO)/digest.txt)" $(R14_DIGESTS); then \
-	  echo "PASS the ECO's GDS equals release 1.4's"; \
-	else \
-	  echo "FAIL the ECO's GDS differs from release 1.4's"; exit 1; \
 	fi
 
 # Release 1.5 holds two grades. Its 1.0 GHz grade is release 1.4, rebuilt

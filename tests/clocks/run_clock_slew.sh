@@ -3,8 +3,8 @@
 
 # Run from the project root with PNR_CMD set by the Makefile. The clock pins
 # of the sinks are held to 60 ps, the sign-off bar for ASAP7, at the corners
-# in SINK_CORNERS (TT and FF unless the grade's tree is built to meet it at SS
-# too), and every pin of the trees to the library's 320 ps. With --bad the
+# in SINK_CORNERS (all three unless it names fewer), and every pin of the
+# trees to the library's 320 ps. With --bad the
 # sinks are held to 20 ps at TT, which must fail.
 set -u
 cd "$(dirname "$0")/../.."
@@ -23,7 +23,7 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 mkdir -p "$out"
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-sink_corners=${SINK_CORNERS:-TT FF}
+sink_corners=${SINK_CORNERS:-SS TT FF}
 passed=0
 failed=0
 
