@@ -56,6 +56,7 @@ step check-scan-test make -s check-scan-test
 step check-reset4 make -s check-reset4
 step check-layout make -s check-util check-channels check-region check-slvt check-die check-die-test
 step check-spares make -s check-spares check-spares-test
+step check-reset-edges make -s check-reset-edges check-reset-edges-test RESET_EDGES_STAGE=synth
 
 # Constraints and taps on each placed level
 step slice-early signoff_step signoff/xsp_slice.toml --early build/xsp_slice/3_place.def --out build/signoff/ci_slice_early

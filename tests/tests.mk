@@ -37,10 +37,11 @@ define must_fail
 endef
 
 OWN_CHECKS := check-ir check-clock-slew check-scan check-reset4 check-reset4-netlist check-pcycle-netlist check-power-on check-slvt check-util check-channels check-die check-flat \
-              check-clamps check-xprop check-dump-loss check-frame-loss check-test-clamps check-spares check-region
+              check-clamps check-xprop check-dump-loss check-frame-loss check-test-clamps check-spares check-region \
+              check-reset-edges
 OWN_TESTS := check-ir-test check-clock-slew-test check-scan-test check-reset4-test check-power-on-test check-slvt-test check-util-test check-channels-test check-die-test \
              check-flat-test check-clamps-test check-xprop-test check-dump-loss-test check-frame-loss-test check-test-clamps-test \
-             check-iso-mutants check-spares-test check-region-test
+             check-iso-mutants check-spares-test check-region-test check-reset-edges-test
 
 .PHONY: signoff-own $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -370,6 +371,31 @@ check-spares-unused-test:
 	$(call must_fail,check_spares_unused,$(CHECK_SPARES) $(TOP_ECO_RECORD)/6_final.def $(TOP_ECO_RECORD) \
 	  flow/spares/mix.txt $(SPARE_LEFS) $(CHECK_SLICE_LEF) --radius 60 --used $(TOP_SPARES_USED) > $(SPARES)/unused.log \
 	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log)
+
+# Reset pins of the top in functional mode: each may reach the first stage of
+# its own synchronizers only, and through it their second stage's D pin, and
+# every synchronizer may feed state on its own clock only. Both run on the
+# final netlist, or with RESET_EDGES_STAGE=synth on the synthesized one.
+RESETS = $(VERIF)/resets
+CHECK_RESET_EDGES = python3 tests/resets/check_reset_edges.py
+RESET_EDGES_NETLIST = $(if $(filter synth,$(RESET_EDGES_STAGE)),$(CHECK_TOP)/1_synth.v,$(TOP_FINAL_DIR)/6_final.v)
+
+check-reset-edges:
+	$(CHECK_RESET_EDGES) $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) --top $(CHECK_DESIGN)
+
+# Its tests: a copy whose second stage of u_rst_core_sync takes the reset pin
+# again, as before the mend, must fail on that pin, and a copy with one flop
+# behind u_rst_core_reg_sync moved onto clk_core must fail on that flop
+check-reset-edges-test:
+	@mkdir -p $(RESETS)
+	python3 tests/resets/make_bad_resets.py $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) \
+	  $(RESETS)/$(CHECK_DESIGN)_async.v $(RESETS)/$(CHECK_DESIGN)_clock.v --top $(CHECK_DESIGN)
+	$(call must_fail,check_reset_edges_async,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_async.v $(CHECK_SLICE_LEF) \
+	  --top $(CHECK_DESIGN) > $(RESETS)/async.log \
+	  || ! grep '^FAIL rst_core_n: reaches flop asynchronous pin .u_rst_core_sync.u_stage2 RESETN' $(RESETS)/async.log)
+	$(call must_fail,check_reset_edges_clock,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_clock.v $(CHECK_SLICE_LEF) \
+	  --top $(CHECK_DESIGN) > $(RESETS)/clock.log \
+	  || ! grep '^FAIL u_rst_core_reg_sync: end .* is on clk_core. not clk_reg' $(RESETS)/clock.log)
 
 # The survivors of the sign-off command's mutant draws, each killed by a test
 # or proved invisible at the pins of its level. They run on their own, since

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# Bad copies of a top netlist for the reset edge check's tests
+
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_reset_edges as check  # noqa: E402
+from check_clamps import PLAIN_NAME, NetlistError, LibertyError, display, natural_key  # noqa: E402
+
+ASYNC_SYNCHRONIZER = "u_rst_core_sync"
+CLOCK_SYNCHRONIZER = "u_rst_core_reg_sync"
+
+
+class EditError(Exception):
+    pass
+
+
+def token(name):
+    # Instance or net name as the netlist writes it
+    return name if PLAIN_NAME.match(name) else "\\" + name + " "
+
+
+def statement(text, instance):
+    pattern = re.compile(r"^[ \t]*[A-Za-z_][A-Za-z0-9_]*[ \t]+" + re.escape(token(instance).rstrip())
+                         + r"[ \t]*\(.*?\);[ \t]*\n", re.M | re.S)
+    matches = list(pattern.finditer(text))
+    if len(matches) != 1:
+        raise EditError(f"{len(matches)} statements of {display(instance)} in the netlist")
+    return matches[0]
+
+
+def pin_text(body, pin):
+    # An escaped name keeps the space that ends it
+    match = re.search(r"\." + pin + r"\(([^()]*)\)", body)
+    if match is None:
+        raise EditError(f"no pin {pin} in: {body.strip()[:80]}")
+    value = match.group(1).strip()
+    return value + " " if value.startswith("\\") else value
+
+
+def reconnect(text, instance, pin, value):
+    match = statement(text, instance)
+    body = re.sub(r"\." + pin + r"\([^()]*\)", lambda found: f".{pin}({value})", match.group(0), count=1)
+    return text[:match.start()] + body + text[match.end():]
+
+
+def clocks(design, name):
+    return {pin: design.clock_root(design.pin_nets.get((f"{name}.{check.SECOND_STAGE}", pin)))[0]
+            for pin in design.view(f"{name}.{check.SECOND_STAGE}").clocks}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write two bad copies of a top netlist: a second synchronizer "
+                                                 "stage reset from the pin, and a synchronizer's end on the other clock")
+    parser.add_argument("netlist")
+    parser.add_argument("slice_lef")
+    parser.add_argument("async_output")
+    parser.add_argument("clock_output")
+    parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
+    arguments = parser.parse_args()
+
+    design = check.Design(arguments.netlist, arguments.slice_lef, arguments.top, check.LIBERTY_DIR,
+                          check.SLICE_CLOCK)
+    design.propagate()
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    synchronizers = {name: (reset, clock) for name, reset, clock in check.SYNCHRONIZERS}
+
+    # Put the second stage's reset back on the reset pin's net, as before the mend
+    first = f"{ASYNC_SYNCHRONIZER}.{check.FIRST_STAGE}"
+    second = f"{ASYNC_SYNCHRONIZER}.{check.SECOND_STAGE}"
+    reset_net = pin_text(statement(text, first).group(0), check.RESET_PIN)
+    tied = pin_text(statement(text, second).group(0), check.RESET_PIN)
+    bad = reconnect(text, second, check.RESET_PIN, reset_net)
+    with open(arguments.async_output, "w") as handle:
+        handle.write(bad)
+    print(f"bad async: {display(second)} {check.RESET_PIN} moved from {tied.strip()} to {reset_net.strip()}, "
+          f"the net on {display(first)} {check.RESET_PIN}")
+    print(f"wrote {arguments.async_output}")
+
+    # Move the first flop behind the other synchronizer onto the clock of its counterpart
+    own_clock = synchronizers[CLOCK_SYNCHRONIZER][1]
+    other = next(name for name, (reset, clock) in synchronizers.items() if clock != own_clock)
+    other_clock = synchronizers[other][1]
+    if set(clocks(design, CLOCK_SYNCHRONIZER).values()) != {own_clock} \
+            or set(clocks(design, other).values()) != {other_clock}:
+        raise EditError(f"{CLOCK_SYNCHRONIZER} is not on {own_clock} or {other} not on {other_clock}")
+    second = f"{CLOCK_SYNCHRONIZER}.{check.SECOND_STAGE}"
+    parents, ends, blocked, gates = check.walk(design, [net for pin, net in design.output_nets(second)])
+    flops = sorted({instance for instance, pin, kind, state in ends if kind == "flop data"}, key=natural_key)
+    if not flops:
+        raise EditError(f"no flop behind {CLOCK_SYNCHRONIZER}")
+    flop = flops[0]
+    clock_pin = sorted(design.view(flop).clocks)[0]
+    other_pin = sorted(design.view(f"{other}.{check.SECOND_STAGE}").clocks)[0]
+    old_net = pin_text(statement(text, flop).group(0), clock_pin)
+    new_net = pin_text(statement(text, f"{other}.{check.SECOND_STAGE}").group(0), other_pin)
+    bad = reconnect(text, flop, clock_pin, new_net)
+    with open(arguments.clock_output, "w") as handle:
+        handle.write(bad)
+    print(f"bad clock: {display(flop)} {clock_pin}, behind {CLOCK_SYNCHRONIZER}, moved from {old_net.strip()} "
+          f"({own_clock}) to {new_net.strip()} ({other_clock}), the clock net of {display(other)}")
+    print(f"wrote {arguments.clock_output}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (EditError, check.CheckError, NetlistError, LibertyError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
