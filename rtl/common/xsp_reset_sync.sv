@@ -1,10 +1,13 @@
 // Reset synchronizer
 
-module xsp_reset_sync (
+module xsp_reset_sync #(
+  parameter bit HOLD = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out
+  output logic rst_out,
+  output logic rst_hold
 );
 
   logic stage1_n;
@@ -58,5 +61,31 @@ module xsp_reset_sync (
     .B2(stage2_qn),
     .Y(rst_out)
   );
+
+  // Hold output for a lone register that keeps its value through the reset.
+  // It rises with the first stage, at once and also at power-on before the
+  // first edge, and falls with the output. Only a single flop may take it,
+  // because different paths to several flops could split them at an edge.
+  generate
+    if (HOLD) begin : g_hold
+      logic caught;
+
+      OR2x2_ASAP7_75t_R u_hold_catch (
+        .A(stage1_qn),
+        .B(stage2_qn),
+        .Y(caught)
+      );
+
+      AO22x1_ASAP7_75t_R u_hold_select (
+        .A1(test_mode),
+        .A2(rst_raw),
+        .B1(functional),
+        .B2(caught),
+        .Y(rst_hold)
+      );
+    end else begin : g_no_hold
+      assign rst_hold = rst_out;
+    end
+  endgenerate
 
 endmodule

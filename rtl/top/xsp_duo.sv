@@ -31,6 +31,7 @@ module xsp_duo
   localparam logic [31:0] DUO_ID = 32'h5853_5002;
 
   logic rst_core;
+  logic rst_core_hold;
   logic rst_core_reg;
   logic rst_reg;
   logic rst_reg_core;
@@ -188,18 +189,22 @@ module xsp_duo
   logic [3:0]  slice1_scan_out_clamped;
 
   // Resets, each released in its own domain
-  xsp_reset_sync u_rst_core_sync (
+  xsp_reset_sync #(
+    .HOLD(1'b1)
+  ) u_rst_core_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out(rst_core)
+    .rst_out(rst_core),
+    .rst_hold(rst_core_hold)
   );
 
   xsp_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .test_mode(test_mode),
-    .rst_out(rst_reg)
+    .rst_out(rst_reg),
+    .rst_hold()
   );
 
   // Hold back reg_ack while the core is in reset
@@ -207,7 +212,8 @@ module xsp_duo
     .clk(clk_reg),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out(rst_core_reg)
+    .rst_out(rst_core_reg),
+    .rst_hold()
   );
 
   // Clear the core half of the register port with the host half
@@ -215,7 +221,8 @@ module xsp_duo
     .clk(clk_core),
     .rst_in_n(rst_reg_n),
     .test_mode(test_mode),
-    .rst_out(rst_reg_core)
+    .rst_out(rst_reg_core),
+    .rst_hold()
   );
 
   assign port_rst = rst_core | rst_reg_core;
@@ -464,6 +471,7 @@ module xsp_duo
   xsp_power_seq u_power (
     .clk(clk_core),
     .rst(rst_core),
+    .rst_hold(rst_core_hold),
     .pwr_ack(pwr_ack),
     .request(power_request),
     .power_up(power_up),

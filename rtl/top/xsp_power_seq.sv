@@ -5,6 +5,7 @@ module xsp_power_seq
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_hold,
 
   input  logic pwr_ack,
   output logic request,
@@ -74,9 +75,11 @@ module xsp_power_seq
   // core reset is asserted, because the acknowledge synchronizer is not reset
   // either and comes up with any value at power-on. The register then acts
   // only on an acknowledge synchronized after the reset began, and a
-  // handshake in progress at a reset completes after it.
+  // handshake in progress at a reset completes after it. The hold comes from
+  // the synchronizer's first stage, so that at power-on it holds from the
+  // first edge, before the reset has reached the rest of the core.
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (~rst_hold) begin
       if (request_q) begin
         if (lost | (ack_seen & ~want)) begin
           request_q <= 1'b0;

@@ -27,6 +27,7 @@ module xsp_top
 );
 
   logic rst_core;
+  logic rst_core_hold;
   logic rst_core_reg;
   logic rst_reg;
   logic rst_reg_core;
@@ -232,18 +233,22 @@ module xsp_top
   logic [3:0]  slice3_scan_out_clamped;
 
   // Resets, each released in its own domain
-  xsp_reset_sync u_rst_core_sync (
+  xsp_reset_sync #(
+    .HOLD(1'b1)
+  ) u_rst_core_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out(rst_core)
+    .rst_out(rst_core),
+    .rst_hold(rst_core_hold)
   );
 
   xsp_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .test_mode(test_mode),
-    .rst_out(rst_reg)
+    .rst_out(rst_reg),
+    .rst_hold()
   );
 
   // Hold back reg_ack while the core is in reset
@@ -251,7 +256,8 @@ module xsp_top
     .clk(clk_reg),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out(rst_core_reg)
+    .rst_out(rst_core_reg),
+    .rst_hold()
   );
 
   // Clear the core half of the register port with the host half
@@ -259,7 +265,8 @@ module xsp_top
     .clk(clk_core),
     .rst_in_n(rst_reg_n),
     .test_mode(test_mode),
-    .rst_out(rst_reg_core)
+    .rst_out(rst_reg_core),
+    .rst_hold()
   );
 
   assign port_rst = rst_core | rst_reg_core;
@@ -497,6 +504,7 @@ module xsp_top
   xsp_power_seq u_power (
     .clk(clk_core),
     .rst(rst_core),
+    .rst_hold(rst_core_hold),
     .pwr_ack(pwr_ack),
     .request(power_request),
     .power_up(power_up),
