@@ -32,8 +32,8 @@ reason = "No input leads to the three unused state codes."
 
 [[coverage.exclude]]
 module = "xsp_slice_butterfly"
-text = ["end else if (value[34]) begin"]
-reason = "In saturate32 neither arm can be reached from a frame, only from the unknown state at power-on. A butterfly value shifted by 16 always fits, and a product part is A.re B.re + A.im B.im or A.im B.re - A.re B.im of 16-bit X_AM and X_PM parts, which lies between -(2^31 - 2^15) and 2^31. Only the real part reaches 2^31, at PROD_SHIFT 0 and with all four parts at -32768, so one spectrum would have to be -32768 - j32768 in some bin. X_PM.im is rne(Z[m].re - Z[k].re, 1) with m from 257 to 511, which the last stage forms with the twiddle 0x7FFF, so it is at least -32767. X_AM = -32768 - j32768 needs Z[k] = -32768 - j32768 for k from 1 to 255, since bin 0 has X_AM.im = 0. No twiddle part exceeds 32767, so a rotated difference has re + im >= -65534, and an output with re + im <= -65535 is a sum of two outputs of the stage before, one of them with re + im <= -65535. Both inputs of a sum are sums or both are rotated differences, so the chain is a sum in all nine stages, which is index 0 and bin 0. The same text names the branch in saturate16, which the FFT reaches and which is left out with it."
+text = ["end else if (value[34]) begin : wide_negative"]
+reason = "In saturate32 neither arm can be reached from a frame, only from the unknown state at power-on. A butterfly value shifted by 16 always fits, and a product part is A.re B.re + A.im B.im or A.im B.re - A.re B.im of 16-bit X_AM and X_PM parts, which lies between -(2^31 - 2^15) and 2^31. Only the real part reaches 2^31, at PROD_SHIFT 0 and with all four parts at -32768, so one spectrum would have to be -32768 - j32768 in some bin. X_PM.im is rne(Z[m].re - Z[k].re, 1) with m from 257 to 511, which the last stage forms with the twiddle 0x7FFF, so it is at least -32767. X_AM = -32768 - j32768 needs Z[k] = -32768 - j32768 for k from 1 to 255, since bin 0 has X_AM.im = 0. No twiddle part exceeds 32767, so a rotated difference has re + im >= -65534, and an output with re + im <= -65535 is a sum of two outputs of the stage before, one of them with re + im <= -65535. Both inputs of a sum are sums or both are rotated differences, so the chain is a sum in all nine stages, which is index 0 and bin 0."
 
 [[coverage.exclude]]
 module = "xsp_reg_host"

@@ -81,7 +81,7 @@ module xsp_slice_butterfly (
   function automatic logic [31:0] saturate32(input logic signed [34:0] value);
     if (fits(value, 32)) begin
       saturate32 = value[31:0];
-    end else if (value[34]) begin
+    end else if (value[34]) begin : wide_negative
       saturate32 = 32'h8000_0000;
     end else begin
       saturate32 = 32'h7fff_ffff;
