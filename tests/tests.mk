@@ -373,9 +373,10 @@ check-spares-unused-test:
 	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log)
 
 # Reset pins of the top in functional mode: each may reach the first stage of
-# its own synchronizers only, and through it their second stage's D pin, and
-# every synchronizer may feed state on its own clock only. Both run on the
-# final netlist, or with RESET_EDGES_STAGE=synth on the synthesized one.
+# its own synchronizers only, and through it their second stage's D pin and
+# the D pin of one flop on the synchronizer's clock through its hold cells,
+# and every synchronizer may feed state on its own clock only. Both run on
+# the final netlist, or with RESET_EDGES_STAGE=synth on the synthesized one.
 RESETS = $(VERIF)/resets
 CHECK_RESET_EDGES = python3 tests/resets/check_reset_edges.py
 RESET_EDGES_NETLIST = $(if $(filter synth,$(RESET_EDGES_STAGE)),$(CHECK_TOP)/1_synth.v,$(TOP_FINAL_DIR)/6_final.v)
@@ -384,18 +385,25 @@ check-reset-edges:
 	$(CHECK_RESET_EDGES) $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) --top $(CHECK_DESIGN)
 
 # Its tests: a copy whose second stage of u_rst_core_sync takes the reset pin
-# again, as before the mend, must fail on that pin, and a copy with one flop
-# behind u_rst_core_reg_sync moved onto clk_core must fail on that flop
+# again, as before the mend, must fail on that pin, a copy with one flop
+# behind u_rst_core_reg_sync moved onto clk_core must fail on that flop, and
+# a copy with a second clk_core flop on the hold output of u_rst_core_sync
+# must fail on the hold output, naming both flops
 check-reset-edges-test:
 	@mkdir -p $(RESETS)
 	python3 tests/resets/make_bad_resets.py $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) \
-	  $(RESETS)/$(CHECK_DESIGN)_async.v $(RESETS)/$(CHECK_DESIGN)_clock.v --top $(CHECK_DESIGN)
+	  $(RESETS)/$(CHECK_DESIGN)_async.v $(RESETS)/$(CHECK_DESIGN)_clock.v $(RESETS)/$(CHECK_DESIGN)_hold.v \
+	  --top $(CHECK_DESIGN)
 	$(call must_fail,check_reset_edges_async,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_async.v $(CHECK_SLICE_LEF) \
 	  --top $(CHECK_DESIGN) > $(RESETS)/async.log \
 	  || ! grep '^FAIL rst_core_n: reaches flop asynchronous pin .u_rst_core_sync.u_stage2 RESETN' $(RESETS)/async.log)
 	$(call must_fail,check_reset_edges_clock,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_clock.v $(CHECK_SLICE_LEF) \
 	  --top $(CHECK_DESIGN) > $(RESETS)/clock.log \
 	  || ! grep '^FAIL u_rst_core_reg_sync: end .* is on clk_core. not clk_reg' $(RESETS)/clock.log)
+	$(call must_fail,check_reset_edges_hold,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_hold.v $(CHECK_SLICE_LEF) \
+	  --top $(CHECK_DESIGN) > $(RESETS)/hold.log \
+	  || ! grep '^FAIL rst_core_n: hold output of u_rst_core_sync reaches 2 flops. [^:]*: [^ ]* D .[^ ]*. on clk_core. [^ ]* D .[^ ]*. on clk_core$$' $(RESETS)/hold.log \
+	  || ! grep '^FAIL rst_core_n: hold output of u_rst_core_sync reaches 2 flops. .*u_power\.request_q' $(RESETS)/hold.log)
 
 # The survivors of the sign-off command's mutant draws, each killed by a test
 # or proved invisible at the pins of its level. They run on their own, since

@@ -25,6 +25,8 @@ SYNCHRONIZERS = [
 ]
 FIRST_STAGE = "u_stage1"
 SECOND_STAGE = "u_stage2"
+HOLD_CATCH = "u_hold_catch"
+HOLD_SELECT = "u_hold_select"
 RESET_PIN = "RESETN"
 DATA_PIN = "D"
 FUNCTIONAL = {"test_mode": 0, "scan_en": 0}
@@ -435,20 +437,40 @@ class Design:
         return f"{display(instance)} {pin}>{output} ({cell})"
 
 
-def walk(design, starts):
-    # Breadth-first through the logic from the start nets. A state is a net and the last
-    # asynchronous arc on its way. Returns each state's parent, the ends met and the pins blocked.
+def hold_cells(module, name):
+    # Catch and select cells of a synchronizer, under whatever scope synthesis kept
+    return {role: sorted((instance for instance in module.instances
+                          if instance.startswith(f"{name}.") and instance.split(".")[-1] == leaf), key=natural_key)
+            for role, leaf in (("catch", HOLD_CATCH), ("select", HOLD_SELECT))}
+
+
+def hold_mark(holds, instance, via, mark):
+    # Mark of a path after a gate: caught past a synchronizer's catch cell behind its own first
+    # stage's arc, held past its select cell after that, kept through any other gate once held
+    role, name, first = holds.get(instance, (None, None, None))
+    if role == "catch":
+        return ("caught", name) if via == first and mark is None else None
+    if role == "select":
+        return ("held", name) if mark == ("caught", name) else None
+    return mark
+
+
+def walk(design, starts, holds=None):
+    # Breadth-first through the logic from the start nets. A state is a net, the last
+    # asynchronous arc on its way and the mark of a synchronizer's hold cells passed since.
+    # Returns each state's parent, the ends met and the pins blocked.
+    holds = holds or {}
     parents = {}
     queue = deque()
     for net in starts:
-        parents[(net, None)] = None
-        queue.append((net, None))
+        parents[(net, None, None)] = None
+        queue.append((net, None, None))
     ends = []
     blocked = {}
     gates = set()
     while queue:
         state = queue.popleft()
-        net, via = state
+        net, via, mark = state
         following = [(copy, "assign") for copy in design.copies.get(net, [])]
         for instance, pin in design.loads(net):
             kind = design.pin_class(instance, pin)
@@ -470,7 +492,12 @@ def walk(design, starts):
                     following.append((output_net, (instance, pin, output, "arc")))
         for output_net, step in following:
             arc = step != "assign" and len(step) == 4
-            target = (output_net, step[0] if arc else via)
+            if step == "assign":
+                target = (output_net, via, mark)
+            elif arc:
+                target = (output_net, step[0], None)
+            else:
+                target = (output_net, via, hold_mark(holds, step[0], via, mark))
             if target not in parents:
                 parents[target] = (state, step)
                 queue.append(target)
@@ -585,18 +612,45 @@ def main():
         found.append((name, reset, clock, stages))
     print(f"synchronizers: {len(found)} of {len(SYNCHRONIZERS)} found")
 
+    # Find the hold cells of each synchronizer built with a hold output
+    holds = {}
+    for name, reset, clock, stages in found:
+        cells = hold_cells(module, name)
+        if not cells["catch"] and not cells["select"]:
+            print(f"{name}: no hold cells")
+            continue
+        listed = ", ".join(f"{display(instance)} ({design.cell_of(instance)})"
+                           for role in ("catch", "select") for instance in cells[role])
+        if len(cells["catch"]) != 1 or len(cells["select"]) != 1:
+            fail(f"{name}: {plural(len(cells['catch']), HOLD_CATCH)} and {plural(len(cells['select']), HOLD_SELECT)}, "
+                 f"not one of each: {listed}")
+            continue
+        catch, select = cells["catch"][0], cells["select"][0]
+        if any(design.view(instance) is None or design.view(instance).kind != "logic" for instance in (catch, select)):
+            fail(f"{name}: its hold cells are not both logic gates: {listed}")
+            continue
+        holds[catch] = ("catch", name, stages[0])
+        holds[select] = ("select", name, stages[0])
+        print(f"{name}: hold cells {listed}")
+
     # Walk forward from each reset pin. It may reach the first stage's reset pin of its own
-    # synchronizers, and through that flop's asynchronous arc only their second stage's D pin.
+    # synchronizers, and through that flop's asynchronous arc only their second stage's D pin
+    # and, through the hold cells, the D pin of one flop on the synchronizer's clock.
     for reset in sorted({reset for name, reset, clock, stages in found}):
         own = [(name, stages) for name, port, clock, stages in found if port == reset]
         allowed = {(stages[0], RESET_PIN, None): name for name, stages in own}
         allowed.update({(stages[1], DATA_PIN, stages[0]): name for name, stages in own})
-        parents, ends, blocked, gates = walk(design, [reset])
+        parents, ends, blocked, gates = walk(design, [reset], holds)
         failed_before = counts["failed"]
         met = set()
         stray = defaultdict(list)
+        held_ends = defaultdict(list)
+        own_names = {name for name, stages in own}
         for instance, pin, kind, state in ends:
-            via = state[1]
+            via, mark = state[1], state[2]
+            if mark is not None and mark[0] == "held" and mark[1] in own_names:
+                held_ends[mark[1]].append((instance, pin, kind, state))
+                continue
             key = (instance, base_pin(pin), via)
             if key in allowed:
                 met.add(key)
@@ -616,6 +670,55 @@ def main():
                 rest = pins[SHOWN_PER_ARC:]
                 fail(f"{reset}: reaches {len(rest)} more pins through the asynchronous arc of {display(via)}, "
                      f"by unit: {by_unit(instance for instance, pin, kind, state in rest)}")
+
+        # A hold output may reach the D pin of one flop on its synchronizer's clock, and nothing else
+        clocks = {name: clock for name, port, clock, stages in found}
+        hold_names = sorted({name for role, name, first in holds.values() if name in own_names})
+        for name in hold_names:
+            pins = held_ends.get(name, [])
+            flops = {}
+            others = []
+            for instance, pin, kind, state in pins:
+                if kind == "flop data" and base_pin(pin) == DATA_PIN:
+                    flops.setdefault(instance, (pin, state))
+                else:
+                    others.append((instance, pin, kind, state))
+            for instance, pin, kind, state in others[:SHOWN_PER_ARC]:
+                where = f"the output port {pin}" if instance == "port" else f"{kind} pin {display(instance)} {pin}"
+                fail(f"{reset}: hold output of {name} reaches {where}, where only a flop's {DATA_PIN} may take it, "
+                     "path " + path_text(design, parents, state, {reset: reset}, (instance, pin)))
+            if len(others) > SHOWN_PER_ARC:
+                rest = others[SHOWN_PER_ARC:]
+                fail(f"{reset}: hold output of {name} reaches {len(rest)} more pins, by unit: "
+                     f"{by_unit(instance for instance, pin, kind, state in rest)}")
+            roots = {}
+            elsewhere = set()
+            for instance in flops:
+                found_roots = [design.clock_root(design.pin_nets.get((instance, clock_pin)))
+                               for clock_pin in design.end_clocks(instance)]
+                roots[instance] = ", ".join(f"on {root}" if root else f"on a clock from {problem}"
+                                            for root, problem in found_roots)
+                if any(root != clocks[name] for root, problem in found_roots):
+                    elsewhere.add(instance)
+                    roots[instance] += f", not {clocks[name]}"
+            ordered = sorted(flops, key=natural_key)
+            listed = ", ".join(f"{display(instance)} {flops[instance][0]} ({design.cell_of(instance)}) "
+                               f"{roots[instance]}" for instance in ordered[:SHOWN_PER_ARC])
+            if len(ordered) > SHOWN_PER_ARC:
+                listed += (f", and {len(ordered) - SHOWN_PER_ARC} more by unit: "
+                           f"{by_unit(ordered[SHOWN_PER_ARC:])}")
+            if not flops:
+                print(f"{reset}: hold output of {name} reaches no flop")
+            elif len(flops) > 1:
+                fail(f"{reset}: hold output of {name} reaches {len(flops)} flops, where only one may take it: {listed}")
+            elif elsewhere:
+                instance = ordered[0]
+                pin, state = flops[instance]
+                fail(f"{reset}: hold output of {name} reaches one flop: {listed}, path "
+                     + path_text(design, parents, state, {reset: reset}, (instance, pin)))
+            elif not others:
+                passed(f"{reset}: hold output of {name} reaches one flop: {listed}")
+
         for key, name in sorted(allowed.items()):
             if key not in met:
                 instance, pin, via = key
@@ -631,7 +734,8 @@ def main():
                 f"{display(instance)} {pin}" for instance, pin, via in sorted(allowed) if via is None)
                 + " directly, and " + ", ".join(
                 f"{display(instance)} {pin}" for instance, pin, via in sorted(allowed) if via is not None)
-                + " through their asynchronous arcs")
+                + " through their asynchronous arcs"
+                + "".join(f", besides the hold output of {name}" for name in hold_names))
 
     # Walk forward from each synchronizer's output to the ends of the logic behind it, and hold
     # each end's clock against the synchronizer's own

@@ -13,6 +13,7 @@ from check_clamps import PLAIN_NAME, NetlistError, LibertyError, display, natura
 
 ASYNC_SYNCHRONIZER = "u_rst_core_sync"
 CLOCK_SYNCHRONIZER = "u_rst_core_reg_sync"
+HOLD_SYNCHRONIZER = "u_rst_core_sync"
 
 
 class EditError(Exception):
@@ -54,12 +55,14 @@ def clocks(design, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write two bad copies of a top netlist: a second synchronizer "
-                                                 "stage reset from the pin, and a synchronizer's end on the other clock")
+    parser = argparse.ArgumentParser(description="Write three bad copies of a top netlist: a second synchronizer "
+                                                 "stage reset from the pin, a synchronizer's end on the other clock, "
+                                                 "and a second flop on a hold output")
     parser.add_argument("netlist")
     parser.add_argument("slice_lef")
     parser.add_argument("async_output")
     parser.add_argument("clock_output")
+    parser.add_argument("hold_output")
     parser.add_argument("--top", help="top module, by default the one that nothing instantiates")
     arguments = parser.parse_args()
 
@@ -105,6 +108,42 @@ def main():
     print(f"bad clock: {display(flop)} {clock_pin}, behind {CLOCK_SYNCHRONIZER}, moved from {old_net.strip()} "
           f"({own_clock}) to {new_net.strip()} ({other_clock}), the clock net of {display(other)}")
     print(f"wrote {arguments.clock_output}")
+
+    # Find the hold output and the cells that it reaches
+    cells = check.hold_cells(design.module, HOLD_SYNCHRONIZER)
+    if len(cells["catch"]) != 1 or len(cells["select"]) != 1:
+        raise EditError(f"{len(cells['catch'])} {check.HOLD_CATCH} and {len(cells['select'])} {check.HOLD_SELECT} "
+                        f"cells in {HOLD_SYNCHRONIZER}, not one of each")
+    select = cells["select"][0]
+    outputs = design.output_nets(select)
+    if len(outputs) != 1:
+        raise EditError(f"{display(select)} drives {len(outputs)} nets")
+    hold_pin, hold_net = outputs[0]
+    parents, ends, blocked, gates = check.walk(design, [hold_net])
+    taken = {instance for instance, pin, kind, state in ends}
+    if not taken:
+        raise EditError(f"the hold output of {HOLD_SYNCHRONIZER} on {display(hold_net)} reaches nothing")
+
+    # Put the D pin of another flop behind the synchronizer onto the hold output
+    hold_clock = synchronizers[HOLD_SYNCHRONIZER][1]
+    second = f"{HOLD_SYNCHRONIZER}.{check.SECOND_STAGE}"
+    parents, ends, blocked, gates = check.walk(design, [net for pin, net in design.output_nets(second)])
+    candidates = sorted({instance for instance, pin, kind, state in ends
+                         if kind == "flop data" and check.base_pin(pin) == check.DATA_PIN and instance not in taken
+                         and {design.clock_root(design.pin_nets.get((instance, clock_pin)))[0]
+                              for clock_pin in design.end_clocks(instance)} == {hold_clock}}, key=natural_key)
+    if not candidates:
+        raise EditError(f"no other flop on {hold_clock} behind {HOLD_SYNCHRONIZER}")
+    flop = candidates[0]
+    old_net = pin_text(statement(text, flop).group(0), check.DATA_PIN)
+    new_net = pin_text(statement(text, select).group(0), hold_pin)
+    bad = reconnect(text, flop, check.DATA_PIN, new_net)
+    with open(arguments.hold_output, "w") as handle:
+        handle.write(bad)
+    print(f"bad hold: {display(flop)} {check.DATA_PIN} ({hold_clock}) moved from {old_net.strip()} to "
+          f"{new_net.strip()}, the hold output of {HOLD_SYNCHRONIZER}, which reaches "
+          + ", ".join(display(instance) for instance in sorted(taken, key=natural_key)))
+    print(f"wrote {arguments.hold_output}")
     return 0
 
 
