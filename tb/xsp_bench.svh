@@ -306,6 +306,8 @@
   logic        reg_reset_at_edge = 1'b0;
   logic        core_reset_at_edge = 1'b0;
   int          reg_reset_edges = 0;
+  int          core_reset_edges = 0;
+  realtime     core_reset_first_edge = 0;
   logic        mon_reg_valid = 1'b0;
   logic        mon_ack = 1'b0;
   logic [31:0] mon_rdata = '0;
@@ -324,6 +326,9 @@
     reg_reset_at_edge <= (rst_reg_n !== 1'b1);
     core_reset_at_edge <= (rst_core_n !== 1'b1);
     reg_reset_edges <= (rst_reg_n !== 1'b1) ? reg_reset_edges + 1 : 0;
+    core_reset_edges <= (rst_core_n !== 1'b1) ? core_reset_edges + 1 : 0;
+    if (rst_core_n !== 1'b1 && core_reset_edges == 0)
+      core_reset_first_edge = $realtime;
   end
 
   always @(negedge clk_reg) begin
@@ -334,7 +339,9 @@
     end else if (port_checks && mon_reg_valid) begin
       if (mon_ack === 1'b0 && reg_ack === 1'b1 && reg_req !== 1'b1)
         fail("reg_ack rose without reg_req");
-      if (mon_ack === 1'b0 && reg_ack === 1'b1 && core_reset_at_edge)
+      // The host half is in reset from the second clk_reg edge after rst_core_n falls, so the
+      // acknowledge of an access that the core executed before its reset may rise at the first
+      if (mon_ack === 1'b0 && reg_ack === 1'b1 && core_reset_at_edge && core_reset_edges > 1)
         fail("reg_ack rose while rst_core_n was low");
       if (mon_ack === 1'b1 && reg_req === 1'b0 && reg_ack !== 1'b0)
         fail("reg_ack did not fall in the cycle after reg_req was seen low");
@@ -456,6 +463,7 @@
   // its synchronizer starts with any value. Its rules hold from its first known value there on,
   // so a request that comes up high must stay high until pwr_ack rises.
   logic mon_pwr_req = 1'bx;
+  logic mon_pwr_ack = 1'b0;
   logic pwr_req_known = 1'b0;
   logic pwr_req_first = 1'bx;
   logic test_mode_seen = 1'b0;
@@ -472,7 +480,9 @@
         fail("pwr_req unknown after it was known");
       if (mon_pwr_req === 1'b0 && pwr_req === 1'b1 && pwr_ack !== 1'b0)
         fail("pwr_req rose while pwr_ack was high");
-      if (mon_pwr_req === 1'b1 && pwr_req === 1'b0 && pwr_ack !== 1'b1 && !pwr_loss_wait)
+      // A loss since the last sample has not reached pwr_loss_wait yet, so pwr_ack high at that
+      // sample allows the fall as well
+      if (mon_pwr_req === 1'b1 && pwr_req === 1'b0 && pwr_ack !== 1'b1 && mon_pwr_ack !== 1'b1 && !pwr_loss_wait)
         fail("pwr_req fell before pwr_ack rose");
     end
     if (!pwr_req_known && reg_cycles >= 2 && !$isunknown(pwr_req)) begin
@@ -480,7 +490,19 @@
       pwr_req_first <= pwr_req;
     end
     mon_pwr_req <= pwr_req;
+    mon_pwr_ack <= pwr_ack;
   end
+
+  // Time of the last fall of pwr_req and of the last rising edge of clk_core
+  realtime pwr_req_fall_time = -1.0;
+  realtime core_rise_time = 0;
+
+  always @(negedge pwr_req)
+    if (pwr_req === 1'b0)
+      pwr_req_fall_time = $realtime;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
 
   // Start state and first clock edges, for the power-on case. The probe has no initial value, so
   // it starts as the simulator starts every register: zeros by default, ones or random under its
@@ -1604,6 +1626,8 @@
 
     // Outcome of a CONFIG write that a core reset met. Acknowledged before the reset, it was undone
     // by it. Held through the reset, it must be executed after it. The case is returned in outcome.
+    // An acknowledge at the first clk_reg edge of the reset still comes before the host half is in
+    // reset, so it counts as before the reset.
     task check_write_through_core_reset(input logic [31:0] written, input string where, output int outcome);
       logic [31:0] data;
       logic [31:0] value;
@@ -1611,7 +1635,8 @@
       value = written & CONFIG_MASK;
       acked = host_ack_time - 2.0;
       reg_read(ADDR_CONFIG, data);
-      if (acked < core_reset_start) begin
+      if (acked < core_reset_start
+          || (core_reset_first_edge > core_reset_start && acked < core_reset_first_edge + 1.0)) begin
         outcome = 0;
         if (data !== 32'h0)
           fail($sformatf("%s: CONFIG %h after a reset that followed the write", where, data));
@@ -3234,6 +3259,231 @@
       expect_status(ST_STATE | ST_PWR_LOST, 32'h0, {where, ", after the power-down"});
     endtask
 
+    // Losses of pwr_ack around a power-down. The core takes POWER_DOWN at the edge at which
+    // isolation rises, and the request register falls two edges later. A fall of pwr_ack taken at
+    // that edge or earlier is a loss, and a later one is the normal end of the handshake.
+    int down_falls = 0;
+    int down_losses = 0;
+    int down_open = 0;
+    int down_failed = 0;
+    realtime down_phase = -1.0;
+
+    // Drop pwr_ack offset clk_core edges after a falling edge of clk_reg, at which POWER_DOWN is
+    // written. The write raises reg_req at the next falling edge of clk_reg. after_request
+    // returns whether pwr_req had fallen before pwr_ack, and loss whether PWR_LOST was set.
+    task down_loss_at(input int offset, output logic after_request, output logic loss);
+      string where;
+      string outcome;
+      logic [31:0] held;
+      logic [31:0] status;
+      realtime start_time;
+      realtime phase;
+      realtime request_time;
+      realtime fall_time;
+      longint capture_edge;
+      longint taken_edge;
+      longint iso_edge;
+      logic certain_loss;
+      logic decided;
+      logic expect_loss;
+      int polls;
+      int errors_before;
+      where = $sformatf("power-down with pwr_ack dropped at edge %0d", offset);
+      errors_before = errors;
+
+      // Bring the slices up idle, with a snapshot and a frame time for the loss to clear
+      read_status(status, {where, ", before"});
+      if (status[0] !== 1'b1)
+        power_up({where, ", power-up"});
+      if (!snap_valid_expect)
+        run_sweep(0, 0, 0, 16, {where, ", sweep"});
+      reg_read(ADDR_FRAME_CYCLES, held);
+      if ($isunknown(held) || held == 0)
+        fail($sformatf("%s: FRAME_CYCLES %h before the power-down, so nothing to keep or clear", where, held));
+
+      // Start every fall at the same phase of clk_core against clk_reg. Unless the two periods
+      // divide, the edge at which POWER_DOWN is taken would move by one against the start, and the
+      // sweep could step over the edge that decides a loss.
+      repeat (4) @(negedge clk_reg);
+      if (down_phase < 0.0)
+        down_phase = $realtime - core_rise_time;
+      polls = 0;
+      phase = $realtime - core_rise_time;
+      while ((phase - down_phase > 0.002 || down_phase - phase > 0.002) && polls < 4000) begin
+        @(negedge clk_reg);
+        phase = $realtime - core_rise_time;
+        polls++;
+      end
+      if (polls == 4000) begin
+        fail($sformatf("%s: clk_core never came back to phase %0.3f ns against clk_reg", where, down_phase));
+        finish_run();
+      end
+
+      // Write POWER_DOWN and drop pwr_ack, watching the request and the isolation copies
+      start_time = $realtime;
+      request_time = -1.0;
+      fall_time = -1.0;
+      capture_edge = -1;
+      taken_edge = -1;
+      iso_edge = -1;
+      fork
+        command(CMD_POWER_DOWN);
+        begin
+          repeat (offset + 1) @(negedge clk_core);
+          cut_armed = 1'b1;
+          @(posedge clk_core);
+          #(cut_delay);
+          fall_time = $realtime;
+          #(0.01);
+          if (pwr_ack !== 1'b0 || cut_edge < 0)
+            fail($sformatf("%s: pwr_ack not dropped", where));
+          taken_edge = cut_edge + 3;
+
+          // Expect pwr_req low within 4 clk_reg cycles of the fall, for a loss and a normal end alike
+          repeat (4) @(posedge clk_reg);
+          #(0.01);
+          if (pwr_req !== 1'b0)
+            fail($sformatf("%s: pwr_req %b 4 clk_reg cycles after pwr_ack fell", where, pwr_req));
+        end
+        begin
+          wait (reg_req === 1'b1);
+          request_time = $realtime;
+          @(posedge clk_reg);
+          capture_edge = core_cycles;
+        end
+`ifdef XSP_PROBES
+        begin
+          if (probe_copies !== '0)
+            fail($sformatf("%s: isolation copies %b before the power-down", where, probe_copies));
+          for (int cycle = 0; cycle < 64 && iso_edge < 0; cycle++) begin
+            @(negedge clk_core);
+            if (probe_copies === '1)
+              iso_edge = core_cycles;
+          end
+        end
+`endif
+      join
+      if (offset == 0 && fall_time >= request_time)
+        fail($sformatf("%s: the first fall at %0.3f ns is not ahead of reg_req at %0.3f ns", where, fall_time,
+                       request_time));
+
+      // Wait for the sequencer to leave the power-down
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[1] !== 1'b0 && polls < 32);
+      if (status[1] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h, PWR_BUSY still set %0d reads after the fall, pwr_req %b, pwr_ack %b", where,
+                       status, polls, pwr_req, pwr_ack));
+
+        // Let the controller answer the held request, so that the sweep can go on
+        polls = 0;
+        while ((status[1] !== 1'b0 || pwr_req !== 1'b0 || pwr_ack !== 1'b0) && polls < 400) begin
+          reg_read(ADDR_STATUS, status);
+          polls++;
+        end
+        if (status[1] !== 1'b0 || pwr_req !== 1'b0 || pwr_ack !== 1'b0) begin
+          fail($sformatf("%s: the handshake never ended, STATUS %h, pwr_req %b, pwr_ack %b", where, status, pwr_req,
+                         pwr_ack));
+          finish_run();
+        end
+        note($sformatf("%s: handshake ended after the controller answered, STATUS %h", where, status));
+      end
+
+      // Decide between a loss and a normal end. Without the probes the pins decide two kinds of
+      // fall only. One taken by the third clk_core edge after the capture edge is a loss, because
+      // POWER_DOWN is taken after the capture edge and the request register falls two edges
+      // later. One after pwr_req fell is a normal end.
+      loss = status[8];
+      certain_loss = capture_edge >= 0 && taken_edge >= 0 && taken_edge <= capture_edge + 3;
+      after_request = pwr_req_fall_time > start_time && pwr_req_fall_time < fall_time;
+`ifdef XSP_PROBES
+      decided = iso_edge >= 0;
+      expect_loss = taken_edge <= iso_edge + 2;
+      if (iso_edge < 0)
+        fail($sformatf("%s: isolation copies %b, never all set", where, probe_copies));
+      else if ((certain_loss && !expect_loss) || (after_request && expect_loss))
+        fail($sformatf("%s: isolation at clk_core edge %0d disagrees with the pins", where, iso_edge));
+`else
+      decided = certain_loss || after_request;
+      expect_loss = certain_loss;
+`endif
+      if (decided && loss !== expect_loss) begin
+        if (expect_loss)
+          fail($sformatf("%s: pwr_ack fell before the request register, but STATUS %h has no PWR_LOST", where,
+                         status));
+        else
+          fail($sformatf("%s: pwr_ack fell after the request register, but STATUS %h has PWR_LOST", where, status));
+      end
+      if (!decided)
+        down_open++;
+      if (loss)
+        outcome = "PWR_LOST";
+      else
+        outcome = "no PWR_LOST";
+      if (!decided)
+        outcome = {outcome, ", either outcome allowed"};
+`ifdef XSP_PROBES
+      note($sformatf("%s: pwr_ack fell at %0.3f ns, taken %0d edges after isolation rose and %0d after the capture edge, %s",
+                     where, fall_time, taken_edge - iso_edge, taken_edge - capture_edge, outcome));
+`else
+      note($sformatf("%s: pwr_ack fell at %0.3f ns, taken %0d edges after the capture edge, %s", where, fall_time,
+                     taken_edge - capture_edge, outcome));
+`endif
+
+      // Check the outcome found, so that a wrong one is reported once
+      if (loss) begin
+        set_sticky(STICKY_PWR_LOST);
+        snap_valid_expect = 1'b0;
+        flags_free = 1'b1;
+        expect_idle(1'b0, {where, ", after the loss"});
+        reg_expect(ADDR_FRAME_CYCLES, 32'h0, {where, ", FRAME_CYCLES after the loss"});
+        clear_sticky();
+      end else begin
+        expect_idle(1'b0, {where, ", after the power-down"});
+        reg_expect(ADDR_FRAME_CYCLES, held, {where, ", FRAME_CYCLES after the power-down"});
+      end
+      if (pwr_req !== 1'b0 || pwr_ack !== 1'b0)
+        fail($sformatf("%s: slices off with pwr_req %b and pwr_ack %b", where, pwr_req, pwr_ack));
+
+      // Count the fall
+      down_falls++;
+      if (decided ? expect_loss : loss)
+        down_losses++;
+      if (errors > errors_before)
+        down_failed++;
+    endtask
+
+    // Falls from before the write of POWER_DOWN until two have come after pwr_req fell, each from a
+    // fresh power-up. Every fall starts at the same phase, so the losses must come first and the
+    // normal ends after them, which the pins check without the probes as well.
+    task down_loss_sweep();
+      logic after_request;
+      logic loss;
+      int after_count;
+      int first_normal;
+      int offset;
+      after_count = 0;
+      first_normal = -1;
+      offset = 0;
+      while (after_count < 2 && offset < 48) begin
+        down_loss_at(offset, after_request, loss);
+        if (loss && first_normal >= 0)
+          fail($sformatf("power-down with pwr_ack dropped at edge %0d: PWR_LOST after a normal end at edge %0d",
+                         offset, first_normal));
+        if (!loss && first_normal < 0)
+          first_normal = offset;
+        if (after_request)
+          after_count++;
+        offset++;
+      end
+      if (after_count < 2)
+        fail($sformatf("power-down losses: pwr_ack never fell after pwr_req in %0d offsets", offset));
+      note($sformatf("power-down losses: %0d falls, %0d losses, %0d decided by the outcome alone, %0d with errors",
+                     down_falls, down_losses, down_open, down_failed));
+    endtask
+
     // pwr_ack falls in a sweep, in a dump, in power-up, while idle and inside core resets
     task test_pwr_loss();
       logic [127:0] word;
@@ -3330,6 +3580,9 @@
       apply_config();
       power_up("power-up after the losses in core resets");
       run_sweep(0, 2, 0, 16, "sweep after the losses in core resets");
+
+      // Lose pwr_ack around a power-down, with the slices on and idle
+      down_loss_sweep();
     endtask
 
     // Slice-distinct frames, accumulation and carrier phase
