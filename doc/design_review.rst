@@ -718,3 +718,52 @@ below. The fixes are part of :doc:`plan`, :doc:`interface` and
      - Sweeps of two and six frames on the derivative with each snapshot
        checked, its coverage run, sign-off ``ir`` and the combined IR
        check.
+
+After release 1.6
+-----------------
+
+The cases below concern the edges at which the resets and a power-down act,
+in both the full size and the derivative. The fixes are part of the RTL,
+:doc:`plan`, :doc:`interface` and :doc:`integration`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - At a power-down, a fall of ``pwr_ack`` whose synchronized value
+       arrived at the edge that releases the request was taken as the end
+       of the handshake. The request register stayed high, so ``pwr_req``
+       stayed high with ``VDD_SW`` gone, and the loss was not reported.
+     - serious
+     - A fall counts as a loss from the acknowledge of a power-up until
+       the request register falls, which at a power-down is the first edge
+       in ``DOWN_RELEASE``.
+     - The power-down loss case of ``pwr_loss``, which fails on the
+       sequencer before the fix.
+   * - M2
+     - A core reset asserted near a ``clk_reg`` edge reached the host
+       half's flops by paths of different delay, so one edge could leave a
+       torn state: ``ACK`` without ``reg_ack``, an answer during the reset,
+       or torn read data.
+     - serious
+     - The second flop of every reset synchronizer has no asynchronous
+       reset, so each synchronizer passes the reset on only at edges of its
+       own clock. The power request register alone takes a hold output that
+       rises with the first flop, so that it still holds from power-on.
+     - The netlist check of the reset paths (``make check-reset-edges``),
+       which fails on a netlist whose second stage takes the pin
+       asynchronously or whose hold output reaches a second flop.
+       ``power_on`` from random power-on states.
+   * - M3
+     - A core reset asserted as the window port issued a host write could
+       clear the macro's address at an edge that still took the write, so
+       the host's data went into word 0.
+     - moderate
+     - As M2.
+     - As M2.

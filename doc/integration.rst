@@ -542,13 +542,15 @@ Special cases
        way down, and takes a request still high 16 cycles after a loss as
        a new one.
    * - ``rst_core_n`` while the slices are on
-     - At the first edge of the reset the sequencer raises isolation and
-       ``slice_rst`` and stops the slice clocks. The request register
-       keeps its value while the reset is asserted and falls at the third
-       edge after ``rst_core_n`` rises, since ``pwr_ack`` is high. A core
-       reset thus powers the slices down. ``PWR_LOST`` is not set, and the
-       host must write ``POWER_UP`` after the reset.
-   * - ``pwr_ack`` falls during ``rst_core_n`` while the request is high
+     - At the first edge at which the reset is active the sequencer
+       raises isolation and ``slice_rst`` and stops the slice clocks. The
+       request register keeps its value while the reset is asserted and
+       falls at the third edge after ``rst_core_n`` rises, since
+       ``pwr_ack`` is high. A core reset thus powers the slices down.
+       ``PWR_LOST`` is not set, and the host must write ``POWER_UP`` after
+       the reset.
+   * - ``pwr_ack`` falls during ``rst_core_n``, or before the first
+       ``clk_core`` edge after it rises, while the request is high
      - The slices are already isolated and in reset. The request register
        is held, ``PWR_LOST`` is not set, and ``pwr_req`` stays high after
        the reset as a new request, until your controller raises
@@ -595,7 +597,7 @@ Clocks and port budgets
        slices through one clock gate each
    * - ``clk_reg``
      - south, M5
-     - 4.0 ns (250 MHz)
+     - 4.0 ns (250 MHz), or any period up to 6.9 ns
      - the host half of the register port, the ``pwr_req`` synchronizer and
        scan chain 19
    * - both, in scan shift
@@ -668,15 +670,15 @@ every output with 5 fF. The timing views leave the driver out, so your own
 driver's delay counts once. ``pwr_ack`` also has a bound of 2.0 ns plus one
 ``clk_core`` period from its ``clk_reg`` edge to its synchronizer, and keeps
 its hold check. The resets have no input delay. Each is held to one
-``clk_core`` period from the pin to the flops of its synchronizers, and
-through the test bypass, without a hold check, because both are asynchronous
-to every clock. ``test_mode`` and ``scan_en`` are 0 in ``func`` and
-``slices_off`` and 1 in ``scan_shift``, where ``pwr_ack`` is also held at 1.
-Note that ``test_mode`` reaches ``pwr_req``, ``scan_en`` reaches
-``scan_out``, and all three reach the clamp enables, through gates with no
-flop between. No mode times these paths from ``test_mode`` and ``scan_en``,
-because both are constant in every mode, and ``pwr_ack`` passes the clamp
-enables only in ``scan_shift``, where it is constant too.
+``clk_core`` period from the pin to the first flop of each of its
+synchronizers, and through the test bypass, without a hold check, because
+both are asynchronous to every clock. ``test_mode`` and ``scan_en`` are 0 in
+``func`` and ``slices_off`` and 1 in ``scan_shift``, where ``pwr_ack`` is
+also held at 1. Note that ``test_mode`` reaches ``pwr_req``, ``scan_en``
+reaches ``scan_out``, and all three reach the clamp enables, through gates
+with no flop between. No mode times these paths from ``test_mode`` and
+``scan_en``, because both are constant in every mode, and ``pwr_ack`` passes
+the clamp enables only in ``scan_shift``, where it is constant too.
 
 Inside the strip each slice assumes that its inputs arrive 600 ps after
 ``clk_core`` and that its outputs are due 600 ps before the next edge, in
@@ -685,10 +687,13 @@ both of its modes.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each clock domain that it reaches. The logic behind a
-synchronizer is reset synchronously, so both clocks must run while either
-reset is low.
+Each reset passes a two-flop synchronizer in each clock domain that it
+reaches. The first flop takes the fall of the pin at once, and the output
+changes only at edges of that domain's clock. The logic behind a
+synchronizer is reset synchronously, at the edges that the table gives, so
+both clocks must run while either reset is low. A transfer at the first edge
+after the fall is taken as if the reset had not begun, and is then cleared
+with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -696,15 +701,21 @@ reset is low.
    * - Reset
      - Minimum length
      - Synchronized into
+     - Active
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
      - ``clk_core``, and ``clk_reg`` for the register port
+     - in each domain, at every edge from the second after the fall (the
+       third when the fall comes less than a setup time before the first)
+       to the second after the rise
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - ``clk_reg`` and ``clk_core``
+     - as ``rst_core_n``
    * - ``slice_rst`` (inside the strip)
      - 16 ``clk_core`` cycles
      - driven by the power sequencer in every power-up
+     - from the second slice clock edge after it rises
 
 The two resets are independent and need no order. At power-on, hold both
 low from the moment ``VDD`` is good, before the first clock edge, and for at

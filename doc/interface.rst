@@ -14,11 +14,18 @@ Clocks and resets
 ``clk_core`` (1.0 ns) runs the sample input, the data path, every register
 and memory, and the slices. ``clk_reg`` (4.0 ns) runs only the host side of
 the register port and the last stages of the power request. The two clocks
-are asynchronous.
+are asynchronous. ``clk_reg`` may run at any period from 4.0 to 6.9 ns.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock domain. The logic behind it is reset
-synchronously, so the clock of that domain must run while the reset is low.
+Each reset reaches the logic of a clock domain through a two-flop
+synchronizer in that domain. The first flop takes the fall of the pin at once
+and its rise at the next edge, and the second flop follows the first one edge
+later, so the output changes only at edges of its own clock. The logic behind
+it is reset synchronously, and the reset is active at every edge from the
+second edge after the pin falls (the third when the fall comes less than a
+setup time before the first) to the second edge after the pin rises. The
+clock of that domain must run while the reset is low. A transfer at the first
+edge after the fall is taken as if the reset had not begun, and is then
+cleared with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +180,8 @@ There is no back-pressure.
    * - ``smp_valid`` high in the cycle after a cycle with ``smp_valid`` high
      - Protocol error: the beat is dropped, ``PROTO_COUNT`` counts it and
        ``STATUS.PROTO_ERR`` is set. This holds whether or not the previous
-       beat was itself dropped, and whether or not a sweep runs.
+       beat was itself dropped, and whether or not a sweep runs. A beat
+       dropped by ``rst_core_n`` does not count as the previous beat.
    * - A beat while no sweep runs
      - Dropped without error.
    * - A beat in a sweep
@@ -192,10 +200,9 @@ Register port
 The port is a four-phase handshake in ``clk_reg``. You raise ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` already valid, and hold all
 four until ``reg_ack`` rises. The block then drives ``reg_rdata`` (0 for a
-write) and raises ``reg_ack``, which stays high until ``reg_req`` is low at
-a ``clk_reg`` edge and falls in the cycle after. You must not raise
-``reg_req`` again while ``reg_ack`` is high. Addresses are word addresses
-of 32-bit registers.
+write) and raises ``reg_ack``, and ``reg_ack`` falls at the first ``clk_reg``
+edge at which ``reg_req`` is low. You must not raise ``reg_req`` again while
+``reg_ack`` is high. Addresses are word addresses of 32-bit registers.
 
 The port captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` once per
 access, at the capture edge. This is the first rising edge of ``clk_reg``
@@ -209,8 +216,8 @@ the edge at which ``reg_ack`` rises, and at ``rst_reg_n``, which clears it.
 
 Inside, the access is handed to ``clk_core`` as held data behind a two-flop
 synchronizer, executed there, and its done flag and read data come back the
-same way. An access therefore takes about six ``clk_reg`` cycles, longer
-when it waits for a dump or for the window macro.
+same way. ``reg_ack`` rises at most 8 ``clk_reg`` cycles after the capture
+edge, unless a snapshot read waits for a dump.
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +231,20 @@ when it waits for a dump or for the window macro.
        taken for a new access. An access that the core had already
        executed stays executed.
    * - ``rst_core_n`` while an access waits or runs
-     - The core half returns to idle with its done flag low, and the
-       host half withdraws the access and starts no new one until the
-       core has left reset, so nothing is executed while the core is in
-       reset. If ``reg_req`` is still high once the core has left reset,
-       the port takes it as a new access, with a new capture edge, and
-       acknowledges it after executing it on the reset state. If
-       ``reg_req`` falls during the reset, the access is never executed
-       and never acknowledged. An access that the core had executed just
-       before the reset may be executed twice. Every register write is
-       idempotent, and a repeated ``START`` or ``POWER_UP`` is refused or
-       ignored as the register table says.
+     - The core half returns to idle with its done flag low and keeps its
+       read data. An access whose done flag the host half sees before it
+       sees the core reset is acknowledged with the read data of that
+       access. Otherwise the host half withdraws the access and starts no
+       new one until the core has left reset, so nothing is executed while
+       the core is in reset. If ``reg_req`` is still high once the core has
+       left reset, the port takes it as a new access, with a new capture
+       edge, and acknowledges it after executing it on the reset state. If
+       ``reg_req`` falls during the reset, the access is never acknowledged,
+       and it is executed only if the core took it before its reset became
+       active. An access that the core had executed just before the reset
+       may thus be executed twice. Every register write is idempotent, and a repeated
+       ``START`` or ``POWER_UP`` is refused or ignored as the register table
+       says.
    * - ``rst_core_n`` while ``reg_ack`` is high
      - ``reg_ack`` stays high until ``reg_req`` falls, since the access
        was completed before the reset.
@@ -284,7 +294,8 @@ Bits not listed read as 0 and ignore writes.
      - RW
      - 4
      - Bits 16:0: frames in a sweep. ``START`` is refused unless the value
-       is a multiple of 4 from 4 to 65536.
+       is a multiple of 4 from 4 to 65536. Sampled at ``START`` and held for
+       that sweep.
    * - 0x0004
      - ``STATUS``
      - RO
@@ -305,7 +316,9 @@ Bits not listed read as 0 and ignore writes.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - Frames dealt in the running or last sweep, bits 16:0.
+     - Frames dealt in the running or last sweep, bits 16:0. A frame
+       counts once its last beat has been dealt. A loss of ``pwr_ack``
+       leaves the frames dealt before it.
    * - 0x0008
      - ``SNAP_FLAGS``
      - RO
@@ -345,8 +358,8 @@ Bits not listed read as 0 and ignore writes.
      - RW
      - none
      - Word j holds window coefficients w[2j] in bits 15:0 and w[2j+1] in
-       bits 31:16, unsigned Q1.15. The table lies in a macro and holds no
-       defined value until written.
+       bits 31:16, unsigned Q1.15. The table lies in a macro, holds no
+       defined value until written and keeps its words through both resets.
    * - 0x1000 to 0x1FFF
      - ``SNAPSHOT``
      - RO
@@ -437,8 +450,8 @@ Commands
      - Ignored.
    * - ``POWER_DOWN``
      - ``ON`` is 1 and no sweep or dump runs.
-     - Refused: ``PDOWN_REFUSED`` is set. While the slices are already off
-       or powering up it is ignored.
+     - Refused: ``PDOWN_REFUSED`` is set. While the slices are off,
+       powering up or powering down it is ignored.
    * - ``CLEAR``
      - Always.
      - Clears bits 5 to 8 of ``STATUS`` and ``PROTO_COUNT``.
@@ -522,11 +535,13 @@ reset is asserted.
      - high
      - falls at the third ``clk_core`` edge after ``rst_core_n`` rises, so
        the core reset powers the slices down. They are isolated and in
-       reset from the reset's first edge.
+       reset from the first edge at which the reset is active.
    * - Power-down: request low, ``pwr_ack`` high
      - low
      - low. ``pwr_ack`` falls when ``VDD_SW`` is off.
-   * - ``pwr_ack`` falls during the reset while the request is high
+   * - ``pwr_ack`` falls during the reset, or before the first
+       ``clk_core`` edge after ``rst_core_n`` rises, while the request is
+       high
      - high
      - high as a new request, until ``pwr_ack`` rises again, then falls.
        ``PWR_LOST`` is not set.
@@ -553,16 +568,17 @@ Power-down, after ``POWER_DOWN``: raise isolation, stop the slice clocks,
 assert ``slice_rst``, drop ``pwr_req`` and wait for ``pwr_ack`` low.
 ``PWR_BUSY`` is set from the command to the last step.
 
-A loss of ``pwr_ack`` (a fall while the slices are powered, outside a
-power-down) acts at the third or fourth ``clk_core`` edge after the fall at
-the pin, as the first stage of its synchronizer takes the fall or misses it.
-Until that edge the slice outputs are not clamped, and the top's port
-registers may take unknown values from them. At that edge the isolation
-copies close the clamps, the dealer and the dump are aborted and the frame
-timer is cleared, so nothing taken in those edges reaches a register that you
-can read. ``FRAME_CYCLES`` then reads 0 until the next sweep, and ``SWEEP``
-is low. A power-down after ``POWER_DOWN``, in which ``pwr_ack`` falls after
-``pwr_req``, is not a loss: the sweep's ``FRAME_CYCLES`` stays for your read.
+A loss of ``pwr_ack`` (a fall while the slices are powered, from the
+acknowledge of a power-up until the request register falls) acts at the third
+or fourth ``clk_core`` edge after the fall at the pin, as the first stage of
+its synchronizer takes the fall or misses it. Until that edge the slice
+outputs are not clamped, and the top's port registers may take unknown values
+from them. At that edge the isolation copies close the clamps, the dealer and
+the dump are aborted and the frame timer is cleared, so nothing taken in those
+edges reaches a register that you can read. ``FRAME_CYCLES`` then reads 0
+until the next sweep, and ``SWEEP`` is low. A power-down after ``POWER_DOWN``,
+in which ``pwr_ack`` falls after ``pwr_req``, is not a loss: the sweep's
+``FRAME_CYCLES`` stays for your read.
 
 Slice ports
 -----------

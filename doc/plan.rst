@@ -146,10 +146,11 @@ macro gets one new word every fourth cycle and has the cycles between for the
 read of the previous snapshot when the dump accumulates. The four 64-bit
 readback words return ``SLICE_RB_LATENCY`` cycles after the request at the
 slice pins, pass the registers of the top and are summed in a pipelined
-adder. The
-1,024 reads at one a cycle and the pipeline take about 1,100 cycles. At the
-end the dump increments ``SWEEP_COUNT``, latches ``SNAP_FLAGS`` from the
-slices and sets ``SNAP_VALID``.
+adder. The dump issues the 1,024 reads in as many cycles from the edge at
+which the sweep ends, and writes the last sum 9 cycles after the cycle of its
+read, so the dump ends at most 1,024 + 9 = 1,033 ``clk_core`` cycles after the
+sweep. At that edge ``DUMP`` falls, ``SWEEP_COUNT`` is incremented,
+``SNAP_FLAGS`` is latched from the slices and ``SNAP_VALID`` is set.
 
 Slice
 -----
@@ -318,19 +319,31 @@ the synchronous reset acts on the registers behind it.
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer (``xsp_reset_sync``) in its own clock domain. Behind the
+Each reset passes a two-flop synchronizer (``xsp_reset_sync``) in each clock
+domain that it reaches. The first flop takes the fall of the pin at once on
+its asynchronous reset, and the second flop, which has none, follows it at the
+next edge, so the output changes only at edges of its own clock, in both
+directions. The output reaches state that outlives the reset, such as the
+host half of the register port and the pins of the window macro, by paths of
+different delay, so every flop must see it change at the same edge. The
+core's synchronizer also has a hold output, which rises with the first flop,
+at once, and falls with the output. Only the power request register takes
+it, so that the register holds its value from the fall of the pin, also at
+power-on before the first edge, and a lone flop cannot be split at an edge.
+Behind the
 synchronizer the registers use a synchronous reset, because the kit's scan
 flops have no reset pin. Only control registers are reset. The valid bits of a
 pipeline are all reset directly, so no pipeline needs cycles to flush, and
 data registers without a reset are ignored until a valid bit marks them. The
 minimum lengths are given in :doc:`interface`. The reasons are as follows.
 
-``rst_core_n`` alone (8 ``clk_core`` cycles). The synchronizer asserts its
-output at once, so the core registers are cleared at the next edge of
-``clk_core``. A register behind a clock gate needs one more edge, because the
-gate's latch takes the forced enable in the low phase of the clock. Clearing
-thus takes two edges at most, and 8 cycles leave a factor of four.
+``rst_core_n`` alone (8 ``clk_core`` cycles). The synchronizer passes the
+fall on at the first edge of ``clk_core``, so the core registers are cleared
+from the second edge, or from the third when the fall comes less than a setup
+time before the first. A register behind a clock gate is cleared at the same
+edge, because the gate's latch takes the forced enable in the low phase
+before it. Clearing thus takes three edges at most, and 8 cycles leave a
+factor of 2.7.
 
 The sweep, the dump and the power sequencer return to their idle states. The
 sequencer raises isolation, stops the slice clocks and asserts ``slice_rst``
@@ -347,18 +360,19 @@ for two more edges, which is why beats are dropped in the two cycles after
 ``rst_core_n`` rises.
 
 ``rst_reg_n`` alone (4 ``clk_reg`` cycles). It is synchronized into both
-domains, and both synchronizers assert at once. The host half clears at the
-first edge of ``clk_reg``, within 4 ns, and drops its request flag. The core
-half clears at the first edge of ``clk_core`` and drops its done flag and a
-waiting access. Two conditions set the length:
+domains, and each synchronizer passes the fall on at the first edge of its
+clock. The host half clears at the second edge of ``clk_reg`` (the third when
+the fall misses the first edge's setup), within 8 ns, and drops its request
+flag. The core half clears at the second or third edge of ``clk_core`` and
+drops its done flag and a waiting access. Two conditions set the length:
 
 - The core half must see the request flag low before its own reset ends, or
-  it would execute the dropped access again. The flag is low after the first
-  ``clk_reg`` edge and passes the core synchronizer within three ``clk_core``
-  edges, 7 ns after assertion at most.
+  it would execute the dropped access again. The flag is low 8 ns after
+  assertion at most and passes the core synchronizer within three
+  ``clk_core`` edges, 11 ns after assertion at most.
 - The host half must see the done flag low before it takes a new access. Done
-  is low after the first ``clk_core`` edge and passes the host synchronizer
-  within three ``clk_reg`` edges, 13 ns after assertion at most.
+  is low 2 ns after assertion at most and passes the host synchronizer
+  within three ``clk_reg`` edges, 14 ns after assertion at most.
 
 Four ``clk_reg`` cycles (16 ns) cover both, so an access that you start in the
 first cycle after the reset is served without delay. The host half still
@@ -439,6 +453,38 @@ a ``clk_reg`` flop first would remove them, but a loss of ``VDD_SW`` would
 then be seen only at a ``clk_reg`` edge, and the chip may stop ``clk_reg``
 while the register port is idle, which would leave the slices unisolated
 after their supply has gone.
+
+``reg_ack`` rises at most 8 ``clk_reg`` cycles after the capture edge, unless
+a snapshot read waits for a dump:
+
+- The host half raises its request flag at the next edge, 4 ns after the
+  capture edge.
+- The core sees the flag at its second or third edge, and raises its done
+  flag three edges later for a register, seven for the window (nine when the
+  data path holds the macro for two cycles) and eight for the snapshot. Done
+  thus rises at most 12 ns after the flag. The core takes no access in the
+  15 cycles (``HOLDOFF_CYCLES``) after its reset ends, which can delay done
+  to 19 ns after the capture edge, because the host half captures nothing
+  before the third ``clk_reg`` edge after the reset pin rises.
+- The first ``clk_reg`` edge after done is therefore the fifth after the
+  capture edge at the latest. ``reg_ack`` rises two edges after it, or three
+  when the first flop of the done synchronizer misses done.
+
+``clk_reg`` may be slower than 4.0 ns, up to 6.9 ns. The bound comes from a
+core reset during an access. The host half sees the reset at the second
+``clk_reg`` edge after the fall, or the third when the fall misses the first
+edge's setup, and a request that it raised just before is withdrawn one edge
+later, at most three periods and a setup time after the fall. At the
+shortest reset, 8 ``clk_core`` cycles, the core leaves reset at the second
+edge after the rise and waits ``HOLDOFF_CYCLES`` more, so it first takes a
+request at the 18th edge after the rise, from its synchronizer's first flop
+two edges earlier: 23 ``clk_core`` cycles after the fall, or 20.9 ns in the
+1.1 GHz grade. Three ``clk_reg`` periods must fit in that, less two setup
+times, which holds up to 6.9 ns. The same margin keeps the read data of an
+access from before the reset stable while the host half may still capture
+it. The other figures in ``clk_reg`` cycles scale with the period, and the
+power-up's release wait of 32 ``clk_core`` cycles covers the three
+``clk_reg`` cycles of the ``pwr_req`` synchronizer up to 9.7 ns.
 
 Power states
 ------------
@@ -727,8 +773,9 @@ becomes 8,192. With two butterflies, legal traffic cannot make a slice
 overrun.
 
 A sweep of F frames takes F x 1,024 cycles of input, then the processing of
-the last frame and the dump (about 1,100 cycles). An eight-frame sweep thus
-takes about 12,300 cycles, and the longest sweep (65,536 frames) about 67 ms.
+the last frame, and the dump ends at most 1,033 ``clk_core`` cycles after the
+sweep (see `Top level`_). An eight-frame sweep thus takes about 12,200 cycles,
+and the longest sweep (65,536 frames) about 67 ms.
 
 Number range and headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~~
