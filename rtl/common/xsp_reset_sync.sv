@@ -13,12 +13,9 @@ module xsp_reset_sync #(
   logic stage1_n;
   logic stage1_qn;
   logic stage2_qn;
+  logic edge_q;
 
-  // Catch the reset in the first flop and pass it on at the next edge. The
-  // second flop has no asynchronous reset, because the output feeds
-  // synchronous resets and state that outlives the reset, which must see it
-  // change only at an edge of this clock. Both flops are kept off the scan
-  // chains.
+  // Assert at once, release after two edges. These flops are kept off the scan chains.
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK(clk),
     .D(1'b1),
@@ -32,10 +29,17 @@ module xsp_reset_sync #(
   DFFASRHQNx1_ASAP7_75t_R u_stage2 (
     .CLK(clk),
     .D(stage1_n),
-    .RESETN(1'b1),
+    .RESETN(rst_in_n),
     .SETN(1'b1),
     .QN(stage2_qn)
   );
+
+  // Pass the reset on at the next edge. The output feeds synchronous resets
+  // and state that outlives the reset by paths of different delay, so it must
+  // change only at an edge of this clock, in both directions.
+  always_ff @(posedge clk) begin
+    edge_q <= stage2_qn;
+  end
 
   // Bypass in test mode so that the reset pin controls the flops directly.
   // The bypass is built from kit cells that synthesis keeps, so that no
@@ -58,29 +62,22 @@ module xsp_reset_sync #(
     .A1(test_mode),
     .A2(rst_raw),
     .B1(functional),
-    .B2(stage2_qn),
+    .B2(edge_q),
     .Y(rst_out)
   );
 
   // Hold output for a lone register that keeps its value through the reset.
-  // It rises with the first stage, at once and also at power-on before the
-  // first edge, and falls with the output. Only a single flop may take it,
-  // because different paths to several flops could split them at an edge.
+  // It is the second stage itself, which rises at once, also at power-on
+  // before the first edge, and falls one edge before the output. Only a
+  // single flop may take it, since paths of different delay could split
+  // several flops at an edge.
   generate
     if (HOLD) begin : g_hold
-      logic caught;
-
-      OR2x2_ASAP7_75t_R u_hold_catch (
-        .A(stage1_qn),
-        .B(stage2_qn),
-        .Y(caught)
-      );
-
       AO22x1_ASAP7_75t_R u_hold_select (
         .A1(test_mode),
         .A2(rst_raw),
         .B1(functional),
-        .B2(caught),
+        .B2(stage2_qn),
         .Y(rst_hold)
       );
     end else begin : g_no_hold

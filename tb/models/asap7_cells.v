@@ -46,16 +46,6 @@ module AND2x2_ASAP7_75t_R (
 
 endmodule
 
-module OR2x2_ASAP7_75t_R (
-  output Y,
-  input  A,
-  input  B
-);
-
-  assign Y = A | B;
-
-endmodule
-
 module INVx1_ASAP7_75t_R (
   output Y,
   input  A

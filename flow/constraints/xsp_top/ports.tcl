@@ -46,7 +46,7 @@ set_output_delay {*}$reg_clock -min 0 [get_ports "scan_out\[$reg_chain\]"]
 # no input delay. Their paths to the synchronizer flops are held to one clk_core period
 # and have no hold check, since the resets are asynchronous to every clock.
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set reset_flops [get_pins {u_rst_*_sync.u_stage1/RESETN}]
+set reset_flops [get_pins {u_rst_*_sync.u_stage*/RESETN}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_flops
 set_false_path -hold -from $reset_ports -to $reset_flops
 
