@@ -752,13 +752,13 @@ in both the full size and the derivative. The fixes are part of the RTL,
        torn state: ``ACK`` without ``reg_ack``, an answer during the reset,
        or torn read data.
      - serious
-     - The second flop of every reset synchronizer has no asynchronous
-       reset, so each synchronizer passes the reset on only at edges of its
-       own clock. The power request register alone takes a hold output that
-       rises with the first flop, so that it still holds from power-on.
+     - A third flop without a reset passes each synchronizer's state on,
+       so the reset reaches the logic only at edges of its own clock. The
+       power request register alone takes the synchronizer's own state, so
+       that it still holds from power-on.
      - The netlist check of the reset paths (``make check-reset-edges``),
-       which fails on a netlist whose second stage takes the pin
-       asynchronously or whose hold output reaches a second flop.
+       which fails on a netlist whose output takes the pin asynchronously or
+       whose hold output reaches a second flop.
        ``power_on`` from random power-on states.
    * - M3
      - A core reset asserted as the window port issued a host write could

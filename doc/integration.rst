@@ -597,7 +597,7 @@ Clocks and port budgets
        slices through one clock gate each
    * - ``clk_reg``
      - south, M5
-     - 4.0 ns (250 MHz), or any period up to 6.9 ns
+     - 4.0 ns (250 MHz), or any period up to 7.0 ns
      - the host half of the register port, the ``pwr_req`` synchronizer and
        scan chain 19
    * - both, in scan shift
@@ -687,9 +687,9 @@ both of its modes.
 Resets
 ------
 
-Each reset passes a two-flop synchronizer in each clock domain that it
-reaches. The first flop takes the fall of the pin at once, and the output
-changes only at edges of that domain's clock. The logic behind a
+Each reset passes a two-flop reset synchronizer and one more flop in each
+clock domain that it reaches. The synchronizer takes the fall of the pin at
+once, and the output changes only at edges of that domain's clock. The logic behind a
 synchronizer is reset synchronously, at the edges that the table gives, so
 both clocks must run while either reset is low. A transfer at the first edge
 after the fall is taken as if the reset had not begun, and is then cleared
@@ -707,7 +707,7 @@ with the rest.
      - ``clk_core``, and ``clk_reg`` for the register port
      - in each domain, at every edge from the second after the fall (the
        third when the fall comes less than a setup time before the first)
-       to the second after the rise
+       to the third after the rise
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - ``clk_reg`` and ``clk_core``

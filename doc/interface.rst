@@ -14,16 +14,16 @@ Clocks and resets
 ``clk_core`` (1.0 ns) runs the sample input, the data path, every register
 and memory, and the slices. ``clk_reg`` (4.0 ns) runs only the host side of
 the register port and the last stages of the power request. The two clocks
-are asynchronous. ``clk_reg`` may run at any period from 4.0 to 6.9 ns.
+are asynchronous. ``clk_reg`` may run at any period from 4.0 to 7.0 ns.
 
-Each reset reaches the logic of a clock domain through a two-flop
-synchronizer in that domain. The first flop takes the fall of the pin at once
-and its rise at the next edge, and the second flop follows the first one edge
-later, so the output changes only at edges of its own clock. The logic behind
-it is reset synchronously, and the reset is active at every edge from the
-second edge after the pin falls (the third when the fall comes less than a
-setup time before the first) to the second edge after the pin rises. The
-clock of that domain must run while the reset is low. A transfer at the first
+Each reset reaches the logic of a clock domain through a two-flop reset
+synchronizer in that domain, which takes the fall of the pin at once and its
+rise after two edges, and a third flop that passes the synchronizer's state
+on at the next edge, so the output changes only at edges of its own clock.
+The logic behind it is reset synchronously, and the reset is active at every
+edge from the second edge after the pin falls (the third when the fall comes
+less than a setup time before the first) to the third edge after the pin
+rises. The clock of that domain must run while the reset is low. A transfer at the first
 edge after the fall is taken as if the reset had not begun, and is then
 cleared with the rest.
 
@@ -53,8 +53,8 @@ cleared with the rest.
        slice clock running, during every power-up.
 
 No port accepts a transfer while the logic behind it is in reset. Sample
-beats are dropped while ``rst_core_n`` is low and in the two cycles after
-it rises. ``reg_req`` is not answered while either reset is active, and an
+beats are dropped while ``rst_core_n`` is low and in the three cycles
+after it rises. ``reg_req`` is not answered while either reset is active, and an
 access that is held through a reset is answered as described under
 `Register port`_.
 

@@ -319,25 +319,25 @@ the synchronous reset acts on the registers behind it.
 Resets
 ~~~~~~
 
-Each reset passes a two-flop synchronizer (``xsp_reset_sync``) in each clock
-domain that it reaches. The first flop takes the fall of the pin at once on
-its asynchronous reset, and the second flop, which has none, follows it at the
-next edge, so the output changes only at edges of its own clock, in both
-directions. The output reaches state that outlives the reset, such as the
-host half of the register port and the pins of the window macro, by paths of
-different delay, so every flop must see it change at the same edge. The
-core's synchronizer also has a hold output, which rises with the first flop,
-at once, and falls with the output. Only the power request register takes
-it, so that the register holds its value from the fall of the pin, also at
-power-on before the first edge, and a lone flop cannot be split at an edge.
-Behind the
-synchronizer the registers use a synchronous reset, because the kit's scan
+Each reset passes a two-flop reset synchronizer (``xsp_reset_sync``) in
+each clock domain that it reaches. Both flops take the fall of the pin at
+once on their asynchronous reset, and the rise reaches the second after two
+edges. A third flop, which has no reset, passes the second flop's state on
+at the next edge, so the output changes only at edges of its own clock, in
+both directions. The output reaches state that outlives the reset, such as
+the host half of the register port and the pins of the window macro, by paths
+of different delay, so every flop must see it change at the same edge. The
+core's synchronizer also has a hold output, the second flop's own state,
+which rises at once and falls one edge before the output. Only the power
+request register takes it, so that the register holds its value from the
+fall of the pin, also at power-on before the first edge, and a lone flop
+cannot be split at an edge. Behind the synchronizer the registers use a synchronous reset, because the kit's scan
 flops have no reset pin. Only control registers are reset. The valid bits of a
 pipeline are all reset directly, so no pipeline needs cycles to flush, and
 data registers without a reset are ignored until a valid bit marks them. The
 minimum lengths are given in :doc:`interface`. The reasons are as follows.
 
-``rst_core_n`` alone (8 ``clk_core`` cycles). The synchronizer passes the
+``rst_core_n`` alone (8 ``clk_core`` cycles). The third flop passes the
 fall on at the first edge of ``clk_core``, so the core registers are cleared
 from the second edge, or from the third when the fall comes less than a setup
 time before the first. A register behind a clock gate is cleared at the same
@@ -355,9 +355,10 @@ of the register port drops its done flag and any access in progress. The
 synchronizers that bring the request flag and ``pwr_ack`` into the core have
 no reset and keep following their inputs, so the core sees their present
 values when the reset ends. The host half of the register port and the power
-request register keep their values. On release the synchronizer holds the reset
-for two more edges, which is why beats are dropped in the two cycles after
-``rst_core_n`` rises.
+request register keep their values. On release the synchronizer and its
+third flop hold the reset for three more edges, which is why beats are
+dropped in the three cycles after ``rst_core_n`` rises. The request register
+is released one edge earlier, with the second flop.
 
 ``rst_reg_n`` alone (4 ``clk_reg`` cycles). It is synchronized into both
 domains, and each synchronizer passes the fall on at the first edge of its
@@ -465,22 +466,22 @@ a snapshot read waits for a dump:
   thus rises at most 12 ns after the flag. The core takes no access in the
   15 cycles (``HOLDOFF_CYCLES``) after its reset ends, which can delay done
   to 19 ns after the capture edge, because the host half captures nothing
-  before the third ``clk_reg`` edge after the reset pin rises.
+  before the fourth ``clk_reg`` edge after the reset pin rises.
 - The first ``clk_reg`` edge after done is therefore the fifth after the
   capture edge at the latest. ``reg_ack`` rises two edges after it, or three
   when the first flop of the done synchronizer misses done.
 
-``clk_reg`` may be slower than 4.0 ns, up to 6.9 ns. The bound comes from a
+``clk_reg`` may be slower than 4.0 ns, up to 7.0 ns. The bound comes from a
 core reset during an access. The host half sees the reset at the second
 ``clk_reg`` edge after the fall, or the third when the fall misses the first
 edge's setup, and a request that it raised just before is withdrawn one edge
 later, at most three periods and a setup time after the fall. At the
-shortest reset, 8 ``clk_core`` cycles, the core leaves reset at the second
+shortest reset, 8 ``clk_core`` cycles, the core leaves reset at the third
 edge after the rise and waits ``HOLDOFF_CYCLES`` more, so it first takes a
-request at the 18th edge after the rise, from its synchronizer's first flop
-two edges earlier: 23 ``clk_core`` cycles after the fall, or 20.9 ns in the
+request at the 19th edge after the rise, from its synchronizer's first flop
+two edges earlier: 24 ``clk_core`` cycles after the fall, or 21.8 ns in the
 1.1 GHz grade. Three ``clk_reg`` periods must fit in that, less two setup
-times, which holds up to 6.9 ns. The same margin keeps the read data of an
+times, which holds up to 7.2 ns. The same margin keeps the read data of an
 access from before the reset stable while the host half may still capture
 it. The other figures in ``clk_reg`` cycles scale with the period, and the
 power-up's release wait of 32 ``clk_core`` cycles covers the three
