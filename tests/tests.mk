@@ -372,11 +372,12 @@ check-spares-unused-test:
 	  flow/spares/mix.txt $(SPARE_LEFS) $(CHECK_SLICE_LEF) --radius 60 --used $(TOP_SPARES_USED) > $(SPARES)/unused.log \
 	  || ! grep '^FAIL .* used: .* drives nothing' $(SPARES)/unused.log)
 
-# Reset pins of the top in functional mode: each may reach the first stage of
-# its own synchronizers only, and through it their second stage's D pin and
-# the D pin of one flop on the synchronizer's clock through its hold cells,
-# and every synchronizer may feed state on its own clock only. Both run on
-# the final netlist, or with RESET_EDGES_STAGE=synth on the synthesized one.
+# Reset pins of the top in functional mode: each may reach both stages of its
+# own synchronizers only, through the first stage the second stage's D pin,
+# and through the second stage the D pin of the edge flop and, past the hold
+# select, of one flop on the synchronizer's clock. Everything behind each
+# synchronizer's output must be on its own clock. Both run on the final
+# netlist, or with RESET_EDGES_STAGE=synth on the synthesized one.
 RESETS = $(VERIF)/resets
 CHECK_RESET_EDGES = python3 tests/resets/check_reset_edges.py
 RESET_EDGES_NETLIST = $(if $(filter synth,$(RESET_EDGES_STAGE)),$(CHECK_TOP)/1_synth.v,$(TOP_FINAL_DIR)/6_final.v)
@@ -384,11 +385,11 @@ RESET_EDGES_NETLIST = $(if $(filter synth,$(RESET_EDGES_STAGE)),$(CHECK_TOP)/1_s
 check-reset-edges:
 	$(CHECK_RESET_EDGES) $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) --top $(CHECK_DESIGN)
 
-# Its tests: a copy whose second stage of u_rst_core_sync takes the reset pin
-# again, as before the mend, must fail on that pin, a copy with one flop
-# behind u_rst_core_reg_sync moved onto clk_core must fail on that flop, and
-# a copy with a second clk_core flop on the hold output of u_rst_core_sync
-# must fail on the hold output, naming both flops
+# Its tests: a copy in which the reset pin reaches the output of
+# u_rst_core_sync past its edge flop must fail on the state behind that
+# output, a copy with one flop behind u_rst_core_reg_sync moved onto clk_core
+# must fail on that flop, and a copy with a second clk_core flop on the hold
+# output of u_rst_core_sync must fail on the hold output, naming both flops
 check-reset-edges-test:
 	@mkdir -p $(RESETS)
 	python3 tests/resets/make_bad_resets.py $(RESET_EDGES_NETLIST) $(CHECK_SLICE_LEF) \
@@ -396,7 +397,7 @@ check-reset-edges-test:
 	  --top $(CHECK_DESIGN)
 	$(call must_fail,check_reset_edges_async,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_async.v $(CHECK_SLICE_LEF) \
 	  --top $(CHECK_DESIGN) > $(RESETS)/async.log \
-	  || ! grep '^FAIL rst_core_n: reaches flop asynchronous pin .u_rst_core_sync.u_stage2 RESETN' $(RESETS)/async.log)
+	  || ! grep '^FAIL rst_core_n: reaches [a-z ]* pin .* the asynchronous arc of .u_rst_core_sync\.[^ ]*. path .* .u_rst_core_sync\.u_bypass_select B2>Y ' $(RESETS)/async.log)
 	$(call must_fail,check_reset_edges_clock,$(CHECK_RESET_EDGES) $(RESETS)/$(CHECK_DESIGN)_clock.v $(CHECK_SLICE_LEF) \
 	  --top $(CHECK_DESIGN) > $(RESETS)/clock.log \
 	  || ! grep '^FAIL u_rst_core_reg_sync: end .* is on clk_core. not clk_reg' $(RESETS)/clock.log)

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 import time
-from collections import Counter, defaultdict, deque
+from collections import Counter, defaultdict, deque, namedtuple
 
 # Keep the imported script's folder free of byte code
 sys.dont_write_bytecode = True
@@ -25,7 +25,7 @@ SYNCHRONIZERS = [
 ]
 FIRST_STAGE = "u_stage1"
 SECOND_STAGE = "u_stage2"
-HOLD_CATCH = "u_hold_catch"
+OUTPUT_SELECT = "u_bypass_select"
 HOLD_SELECT = "u_hold_select"
 RESET_PIN = "RESETN"
 DATA_PIN = "D"
@@ -48,6 +48,9 @@ NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
 
 class CheckError(Exception):
     pass
+
+
+Synchronizer = namedtuple("Synchronizer", "name reset clock first second edge select output_pin output_net")
 
 
 class CellView:
@@ -425,6 +428,31 @@ class Design:
             return f"{kind} asynchronous"
         return f"{kind} data"
 
+    def is_repeater(self, instance):
+        # A buffer or an inverter: a logic cell with one output of one input
+        view = self.view(instance)
+        return view is not None and view.kind == "logic" and len(view.functions) == 1 \
+            and len(next(iter(view.functions.values())).inputs) == 1
+
+    def source(self, net):
+        # Driver of a net behind buffers, inverters and assigns, with the repeaters passed
+        through = []
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, through
+            instance, pin = drivers[0]
+            if instance == "assign":
+                net = pin
+            elif instance != "port" and self.is_repeater(instance):
+                through.append(instance)
+                net = self.pin_nets.get((instance, next(iter(self.view(instance).functions.values())).inputs[0]))
+            else:
+                return (instance, pin), through
+        return None, through
+
     def end_clocks(self, instance):
         # Clock pins of an end's cell
         cell = self.cell_of(instance)
@@ -437,21 +465,43 @@ class Design:
         return f"{display(instance)} {pin}>{output} ({cell})"
 
 
-def hold_cells(module, name):
-    # Catch and select cells of a synchronizer, under whatever scope synthesis kept
-    return {role: sorted((instance for instance in module.instances
-                          if instance.startswith(f"{name}.") and instance.split(".")[-1] == leaf), key=natural_key)
-            for role, leaf in (("catch", HOLD_CATCH), ("select", HOLD_SELECT))}
+def cells_named(module, name, leaf):
+    # Cells of a synchronizer with the given leaf name, under whatever scope synthesis kept
+    return sorted((instance for instance in module.instances
+                   if instance.startswith(f"{name}.") and instance.split(".")[-1] == leaf), key=natural_key)
+
+
+def edge_flops(design, stage):
+    # Flops whose D pin a stage's output drives through buffers and inverters alone, each
+    # with the repeaters on its way
+    queue = deque((net, ()) for pin, net in design.output_nets(stage))
+    seen = {net for net, through in queue}
+    found = {}
+    while queue:
+        net, through = queue.popleft()
+        following = [(copy, through) for copy in design.copies.get(net, [])]
+        for instance, pin in design.loads(net):
+            view = None if instance == "port" else design.view(instance)
+            if view is None:
+                continue
+            if view.kind == "flop" and base_pin(pin) == DATA_PIN:
+                found.setdefault(instance, through)
+            elif design.is_repeater(instance):
+                following += [(output_net, through + (instance,))
+                              for output, output_net in design.output_nets(instance)]
+        for output_net, steps in following:
+            if output_net not in seen:
+                seen.add(output_net)
+                queue.append((output_net, steps))
+    return sorted(found.items(), key=lambda item: natural_key(item[0]))
 
 
 def hold_mark(holds, instance, via, mark):
-    # Mark of a path after a gate: caught past a synchronizer's catch cell behind its own first
-    # stage's arc, held past its select cell after that, kept through any other gate once held
-    role, name, first = holds.get(instance, (None, None, None))
-    if role == "catch":
-        return ("caught", name) if via == first and mark is None else None
-    if role == "select":
-        return ("held", name) if mark == ("caught", name) else None
+    # Mark of a path after a gate: held past a synchronizer's hold select behind its own second
+    # stage's arc, and kept through any other gate once held
+    if instance in holds:
+        name, second = holds[instance]
+        return ("held", name) if via == second and mark is None else None
     return mark
 
 
@@ -575,7 +625,7 @@ def main():
           f"{len(design.values)} nets constant, from "
           + ", ".join(f"{origin} {count}" for origin, count in sorted(constant_origins.items())))
 
-    # Find the synchronizers, their stages and the clocks of both stages
+    # Find the synchronizers, their three flops, their output and the clocks of the flops
     found = []
     for name, reset, clock in SYNCHRONIZERS:
         stages = [f"{name}.{FIRST_STAGE}", f"{name}.{SECOND_STAGE}"]
@@ -587,65 +637,108 @@ def main():
         if any(view is None or view.kind != "flop" for view in views):
             fail(f"{name}: its stages are {' and '.join(design.cell_of(stage) for stage in stages)}, not flops")
             continue
-        if RESET_PIN not in views[0].asynchronous:
-            fail(f"{name}: {display(stages[0])} ({design.cell_of(stages[0])}) has no asynchronous pin {RESET_PIN}")
+        lacking = [stage for stage, view in zip(stages, views) if RESET_PIN not in view.asynchronous]
+        if lacking:
+            fail(f"{name}: " + " and ".join(f"{display(stage)} ({design.cell_of(stage)})" for stage in lacking)
+                 + f" without an asynchronous pin {RESET_PIN}")
             continue
         if reset not in module.directions or module.directions[reset] != "input":
             fail(f"{name}: no input port {reset} in {module.name}")
             continue
+
+        # Find the edge flop, the one flop that takes the second stage through buffers and inverters
+        edges = edge_flops(design, stages[1])
+        if len(edges) != 1:
+            fail(f"{name}: {plural(len(edges), 'flop')} on the output of {display(stages[1])} through buffers and "
+                 f"inverters, where one edge flop must take it on {DATA_PIN}"
+                 + "".join(f", {display(instance)} ({design.cell_of(instance)})" for instance, through in edges))
+            continue
+        edge, repeaters = edges[0]
+        if not edge.startswith(f"{name}."):
+            fail(f"{name}: the flop behind {display(stages[1])} is {display(edge)} ({design.cell_of(edge)}), "
+                 f"which lies outside {name}")
+            continue
+
+        # Find the output select
+        selects = cells_named(module, name, OUTPUT_SELECT)
+        if len(selects) != 1 or design.view(selects[0]) is None or design.view(selects[0]).kind != "logic" \
+                or len(design.output_nets(selects[0])) != 1:
+            fail(f"{name}: {plural(len(selects), OUTPUT_SELECT)} "
+                 + "".join(f"{display(instance)} ({design.cell_of(instance)}) " for instance in selects)
+                 + "where one logic gate with one output must be")
+            continue
+        select = selects[0]
+        output_pin, output_net = design.output_nets(select)[0]
+
+        # Hold the clocks of all three flops against the synchronizer's own
         roots = []
-        for stage, view in zip(stages, views):
-            for pin in sorted(view.clocks):
-                root, problem = design.clock_root(design.pin_nets.get((stage, pin)))
-                roots.append(root)
+        for flop in stages + [edge]:
+            for pin in sorted(design.view(flop).clocks):
+                root, problem = design.clock_root(design.pin_nets.get((flop, pin)))
+                roots.append((flop, root))
                 if root is None:
-                    fail(f"{name}: the clock of {display(stage)} {pin} comes from {problem}, not a port")
-        if None in roots:
+                    fail(f"{name}: the clock of {display(flop)} {pin} comes from {problem}, not a port")
+        if any(root is None for flop, root in roots):
             continue
-        if set(roots) != {clock}:
-            fail(f"{name}: its stages are clocked by {', '.join(sorted(set(roots)))}, not {clock}")
+        wrong = [(flop, root) for flop, root in roots if root != clock]
+        if wrong:
+            fail(f"{name}: " + ", ".join(f"{display(flop)} on {root}" for flop, root in wrong) + f", not on {clock}")
             continue
-        reset_net = design.pin_nets.get((stages[0], RESET_PIN))
+
+        # Require the output to follow the edge flop alone in functional mode
+        constant, senses, held = design.behaviour(select, output_pin)
+        sources = [(pin, design.source(design.pin_nets.get((select, pin)))[0]) for pin in sorted(senses)]
+        if [driver[0] if driver else None for pin, driver in sources] != [edge]:
+            followed = ", ".join(f"{pin} from {display(driver[0])} {driver[1]}" if driver else
+                                 f"{pin} from no single driver" for pin, driver in sources)
+            fail(f"{name}: its output {display(select)} {output_pin} follows {followed or 'no input'} in functional "
+                 f"mode, not the edge flop {display(edge)} alone")
+
+        reset_nets = sorted({display(design.pin_nets.get((stage, RESET_PIN), "none")) for stage in stages})
         print(f"{name}: {display(stages[0])} and {display(stages[1])} ({design.cell_of(stages[0])}, "
-              f"{design.cell_of(stages[1])}) on {clock}, {RESET_PIN} of the first stage on net "
-              f"{display(reset_net) if reset_net else 'none'}")
-        found.append((name, reset, clock, stages))
+              f"{design.cell_of(stages[1])}) with {RESET_PIN} on net {' and '.join(reset_nets)}, edge flop "
+              f"{display(edge)} ({design.cell_of(edge)}"
+              + "".join(f", through {display(instance)} ({design.cell_of(instance)})" for instance in repeaters)
+              + f"), all on {clock}, output {display(select)} {output_pin} on net {display(output_net)}")
+        found.append(Synchronizer(name, reset, clock, stages[0], stages[1], edge, select, output_pin, output_net))
     print(f"synchronizers: {len(found)} of {len(SYNCHRONIZERS)} found")
 
-    # Find the hold cells of each synchronizer built with a hold output
+    # Find the hold select of each synchronizer built with a hold output
     holds = {}
-    for name, reset, clock, stages in found:
-        cells = hold_cells(module, name)
-        if not cells["catch"] and not cells["select"]:
-            print(f"{name}: no hold cells")
+    for sync in found:
+        selects = cells_named(module, sync.name, HOLD_SELECT)
+        if not selects:
+            print(f"{sync.name}: no hold output")
             continue
-        listed = ", ".join(f"{display(instance)} ({design.cell_of(instance)})"
-                           for role in ("catch", "select") for instance in cells[role])
-        if len(cells["catch"]) != 1 or len(cells["select"]) != 1:
-            fail(f"{name}: {plural(len(cells['catch']), HOLD_CATCH)} and {plural(len(cells['select']), HOLD_SELECT)}, "
-                 f"not one of each: {listed}")
+        listed = ", ".join(f"{display(instance)} ({design.cell_of(instance)})" for instance in selects)
+        if len(selects) != 1:
+            fail(f"{sync.name}: {plural(len(selects), HOLD_SELECT)}, not one: {listed}")
             continue
-        catch, select = cells["catch"][0], cells["select"][0]
-        if any(design.view(instance) is None or design.view(instance).kind != "logic" for instance in (catch, select)):
-            fail(f"{name}: its hold cells are not both logic gates: {listed}")
+        if design.view(selects[0]) is None or design.view(selects[0]).kind != "logic":
+            fail(f"{sync.name}: its hold select is not a logic gate: {listed}")
             continue
-        holds[catch] = ("catch", name, stages[0])
-        holds[select] = ("select", name, stages[0])
-        print(f"{name}: hold cells {listed}")
+        holds[selects[0]] = (sync.name, sync.second)
+        print(f"{sync.name}: hold select {listed}")
 
-    # Walk forward from each reset pin. It may reach the first stage's reset pin of its own
-    # synchronizers, and through that flop's asynchronous arc only their second stage's D pin
-    # and, through the hold cells, the D pin of one flop on the synchronizer's clock.
-    for reset in sorted({reset for name, reset, clock, stages in found}):
-        own = [(name, stages) for name, port, clock, stages in found if port == reset]
-        allowed = {(stages[0], RESET_PIN, None): name for name, stages in own}
-        allowed.update({(stages[1], DATA_PIN, stages[0]): name for name, stages in own})
+    # Walk forward from each reset pin. It may reach the reset pins of both stages of its own
+    # synchronizers, through the first stage's asynchronous arc only the second stage's D pin, and
+    # through the second stage's arc only the edge flop's D pin and, past the hold select, the D
+    # pin of one flop on the synchronizer's clock.
+    for reset in sorted({sync.reset for sync in found}):
+        own = [sync for sync in found if sync.reset == reset]
+        allowed = {}
+        for sync in own:
+            allowed[(sync.first, RESET_PIN, None)] = sync.name
+            allowed[(sync.second, RESET_PIN, None)] = sync.name
+            allowed[(sync.second, DATA_PIN, sync.first)] = sync.name
+            allowed[(sync.edge, DATA_PIN, sync.second)] = sync.name
         parents, ends, blocked, gates = walk(design, [reset], holds)
         failed_before = counts["failed"]
         met = set()
         stray = defaultdict(list)
         held_ends = defaultdict(list)
-        own_names = {name for name, stages in own}
+        own_names = {sync.name for sync in own}
+        own_stages = {stage for sync in own for stage in (sync.first, sync.second)}
         for instance, pin, kind, state in ends:
             via, mark = state[1], state[2]
             if mark is not None and mark[0] == "held" and mark[1] in own_names:
@@ -655,25 +748,28 @@ def main():
             if key in allowed:
                 met.add(key)
                 continue
-            through_own = via is None or any(via == stages[0] for name, stages in own)
-            if through_own:
-                where = f" after the asynchronous arc of {display(via)}" if via else ""
-                fail(f"{reset}: reaches {kind} pin {display(instance)} {pin}{where}, path "
-                     + path_text(design, parents, state, {reset: reset}, (instance, pin)))
+            stray[via].append((instance, pin, kind, state))
+
+        # Name the first pins met on each arc with their paths, and count the rest by unit
+        for via, pins in sorted(stray.items(), key=lambda item: natural_key(item[0] or "")):
+            if via is None:
+                where = ""
+            elif via in own_stages:
+                where = f" after the asynchronous arc of {display(via)}"
             else:
-                stray[via].append((instance, pin, kind, state))
-        for via, pins in stray.items():
+                where = f" through the asynchronous arc of {display(via)}"
             for instance, pin, kind, state in pins[:SHOWN_PER_ARC]:
-                fail(f"{reset}: reaches {kind} pin {display(instance)} {pin} through the asynchronous arc of "
-                     f"{display(via)}, path " + path_text(design, parents, state, {reset: reset}, (instance, pin)))
+                target = f"the output port {pin}" if instance == "port" else f"{kind} pin {display(instance)} {pin}"
+                fail(f"{reset}: reaches {target}{where}, path "
+                     + path_text(design, parents, state, {reset: reset}, (instance, pin)))
             if len(pins) > SHOWN_PER_ARC:
                 rest = pins[SHOWN_PER_ARC:]
-                fail(f"{reset}: reaches {len(rest)} more pins through the asynchronous arc of {display(via)}, "
+                fail(f"{reset}: reaches {len(rest)} more pins{where or ' directly'}, "
                      f"by unit: {by_unit(instance for instance, pin, kind, state in rest)}")
 
         # A hold output may reach the D pin of one flop on its synchronizer's clock, and nothing else
-        clocks = {name: clock for name, port, clock, stages in found}
-        hold_names = sorted({name for role, name, first in holds.values() if name in own_names})
+        clocks = {sync.name: sync.clock for sync in found}
+        hold_names = sorted({name for name, second in holds.values() if name in own_names})
         for name in hold_names:
             pins = held_ends.get(name, [])
             flops = {}
@@ -719,7 +815,8 @@ def main():
             elif not others:
                 passed(f"{reset}: hold output of {name} reaches one flop: {listed}")
 
-        for key, name in sorted(allowed.items()):
+        ordered = sorted(allowed, key=lambda key: (natural_key(key[0]), key[1], natural_key(key[2] or "")))
+        for key in ordered:
             if key not in met:
                 instance, pin, via = key
                 how = f"through the asynchronous arc of {display(via)}" if via else "directly"
@@ -731,16 +828,17 @@ def main():
               f"blocked at {held or 'no gate'}")
         if counts["failed"] == failed_before:
             passed(f"{reset}: reaches only " + ", ".join(
-                f"{display(instance)} {pin}" for instance, pin, via in sorted(allowed) if via is None)
+                f"{display(instance)} {pin}" for instance, pin, via in ordered if via is None)
                 + " directly, and " + ", ".join(
-                f"{display(instance)} {pin}" for instance, pin, via in sorted(allowed) if via is not None)
+                f"{display(instance)} {pin}" for instance, pin, via in ordered if via is not None)
                 + " through their asynchronous arcs"
                 + "".join(f", besides the hold output of {name}" for name in hold_names))
 
     # Walk forward from each synchronizer's output to the ends of the logic behind it, and hold
     # each end's clock against the synchronizer's own
-    for name, reset, clock, stages in found:
-        start_names = {net: f"{display(stages[1])} {pin}" for pin, net in design.output_nets(stages[1])}
+    for sync in found:
+        name, clock = sync.name, sync.clock
+        start_names = {sync.output_net: f"{display(sync.select)} {sync.output_pin}"}
         parents, ends, blocked, gates = walk(design, list(start_names))
         cells = set()
         wrong = 0
@@ -771,7 +869,7 @@ def main():
         if not ends:
             fail(f"{name}: its output reaches no state")
         elif not wrong:
-            passed(f"{name}: all {plural(len(cells), 'cell')} behind it on {clock}, the clock of its own stages")
+            passed(f"{name}: all {plural(len(cells), 'cell')} behind its output on {clock}, the clock of its own flops")
 
     if len(found) != len(SYNCHRONIZERS):
         fail(f"{len(SYNCHRONIZERS) - len(found)} of the {len(SYNCHRONIZERS)} synchronizers not found or not judged")

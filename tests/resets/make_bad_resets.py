@@ -49,15 +49,31 @@ def reconnect(text, instance, pin, value):
     return text[:match.start()] + body + text[match.end():]
 
 
+def only_cell(design, name, leaf):
+    cells = check.cells_named(design.module, name, leaf)
+    if len(cells) != 1:
+        raise EditError(f"{len(cells)} {leaf} cells in {name}, not one")
+    return cells[0]
+
+
+def output_of(design, name):
+    # Output select of a synchronizer, its output pin and the net that it drives
+    select = only_cell(design, name, check.OUTPUT_SELECT)
+    outputs = design.output_nets(select)
+    if len(outputs) != 1:
+        raise EditError(f"{display(select)} drives {len(outputs)} nets")
+    return (select,) + outputs[0]
+
+
 def clocks(design, name):
     return {pin: design.clock_root(design.pin_nets.get((f"{name}.{check.SECOND_STAGE}", pin)))[0]
             for pin in design.view(f"{name}.{check.SECOND_STAGE}").clocks}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write three bad copies of a top netlist: a second synchronizer "
-                                                 "stage reset from the pin, a synchronizer's end on the other clock, "
-                                                 "and a second flop on a hold output")
+    parser = argparse.ArgumentParser(description="Write three bad copies of a top netlist: a synchronizer's output "
+                                                 "that the reset pin reaches past its edge flop, a synchronizer's end "
+                                                 "on the other clock, and a second flop on a hold output")
     parser.add_argument("netlist")
     parser.add_argument("slice_lef")
     parser.add_argument("async_output")
@@ -73,16 +89,39 @@ def main():
         text = handle.read()
     synchronizers = {name: (reset, clock) for name, reset, clock in check.SYNCHRONIZERS}
 
-    # Put the second stage's reset back on the reset pin's net, as before the mend
+    # Find the edge flop behind the second stage
     first = f"{ASYNC_SYNCHRONIZER}.{check.FIRST_STAGE}"
     second = f"{ASYNC_SYNCHRONIZER}.{check.SECOND_STAGE}"
+    edges = check.edge_flops(design, second)
+    if len(edges) != 1:
+        raise EditError(f"{len(edges)} flops behind {display(second)}, not one edge flop")
+    edge = edges[0][0]
     reset_net = pin_text(statement(text, first).group(0), check.RESET_PIN)
-    tied = pin_text(statement(text, second).group(0), check.RESET_PIN)
-    bad = reconnect(text, second, check.RESET_PIN, reset_net)
+    asynchronous = sorted(design.view(edge).asynchronous)
+
+    # Reset the edge flop from the pin, or else feed the output from the second stage past it
+    if asynchronous:
+        pin = check.RESET_PIN if check.RESET_PIN in asynchronous else asynchronous[0]
+        old_net = pin_text(statement(text, edge).group(0), pin)
+        bad = reconnect(text, edge, pin, reset_net)
+        print(f"bad async: {display(edge)} {pin}, the edge flop of {ASYNC_SYNCHRONIZER}, moved from "
+              f"{old_net.strip()} to {reset_net.strip()}, the net on {display(first)} {check.RESET_PIN}")
+    else:
+        select, output_pin, output_net = output_of(design, ASYNC_SYNCHRONIZER)
+        constant, senses, held = design.behaviour(select, output_pin)
+        if len(senses) != 1:
+            raise EditError(f"{display(select)} follows {len(senses)} inputs in functional mode, not one")
+        pin = next(iter(senses))
+        stage_outputs = design.output_nets(second)
+        if len(stage_outputs) != 1:
+            raise EditError(f"{display(second)} drives {len(stage_outputs)} nets")
+        stage_net = pin_text(statement(text, second).group(0), stage_outputs[0][0])
+        old_net = pin_text(statement(text, select).group(0), pin)
+        bad = reconnect(text, select, pin, stage_net)
+        print(f"bad async: {display(select)} {pin} moved from {old_net.strip()}, behind the edge flop {display(edge)}, "
+              f"to {stage_net.strip()}, the output of {display(second)}")
     with open(arguments.async_output, "w") as handle:
         handle.write(bad)
-    print(f"bad async: {display(second)} {check.RESET_PIN} moved from {tied.strip()} to {reset_net.strip()}, "
-          f"the net on {display(first)} {check.RESET_PIN}")
     print(f"wrote {arguments.async_output}")
 
     # Move the first flop behind the other synchronizer onto the clock of its counterpart
@@ -92,8 +131,8 @@ def main():
     if set(clocks(design, CLOCK_SYNCHRONIZER).values()) != {own_clock} \
             or set(clocks(design, other).values()) != {other_clock}:
         raise EditError(f"{CLOCK_SYNCHRONIZER} is not on {own_clock} or {other} not on {other_clock}")
-    second = f"{CLOCK_SYNCHRONIZER}.{check.SECOND_STAGE}"
-    parents, ends, blocked, gates = check.walk(design, [net for pin, net in design.output_nets(second)])
+    select, output_pin, output_net = output_of(design, CLOCK_SYNCHRONIZER)
+    parents, ends, blocked, gates = check.walk(design, [output_net])
     flops = sorted({instance for instance, pin, kind, state in ends if kind == "flop data"}, key=natural_key)
     if not flops:
         raise EditError(f"no flop behind {CLOCK_SYNCHRONIZER}")
@@ -110,11 +149,7 @@ def main():
     print(f"wrote {arguments.clock_output}")
 
     # Find the hold output and the cells that it reaches
-    cells = check.hold_cells(design.module, HOLD_SYNCHRONIZER)
-    if len(cells["catch"]) != 1 or len(cells["select"]) != 1:
-        raise EditError(f"{len(cells['catch'])} {check.HOLD_CATCH} and {len(cells['select'])} {check.HOLD_SELECT} "
-                        f"cells in {HOLD_SYNCHRONIZER}, not one of each")
-    select = cells["select"][0]
+    select = only_cell(design, HOLD_SYNCHRONIZER, check.HOLD_SELECT)
     outputs = design.output_nets(select)
     if len(outputs) != 1:
         raise EditError(f"{display(select)} drives {len(outputs)} nets")
@@ -126,8 +161,7 @@ def main():
 
     # Put the D pin of another flop behind the synchronizer onto the hold output
     hold_clock = synchronizers[HOLD_SYNCHRONIZER][1]
-    second = f"{HOLD_SYNCHRONIZER}.{check.SECOND_STAGE}"
-    parents, ends, blocked, gates = check.walk(design, [net for pin, net in design.output_nets(second)])
+    parents, ends, blocked, gates = check.walk(design, [output_of(design, HOLD_SYNCHRONIZER)[2]])
     candidates = sorted({instance for instance, pin, kind, state in ends
                          if kind == "flop data" and check.base_pin(pin) == check.DATA_PIN and instance not in taken
                          and {design.clock_root(design.pin_nets.get((instance, clock_pin)))[0]
