@@ -107,3 +107,75 @@ proc slvt_step {name} {
     [expr {[rsz::design_area] * 1e12}] [expr {$area_before * 1e12}]]
   close $report
 }
+
+# SLVT on the routed top
+# After detailed routing the extracted wires can leave a few paths short of
+# what the estimates at global route promised. Cells keep their footprint, so
+# the routing stays as it is. Besides the cells that slvt_swap takes, hold
+# buffers on a failing path are swapped too where their hold slack allows it,
+# since repair pads some endpoints well past their need and the padding then
+# lies on setup paths. A swap that leaves a hold path under the margin is taken
+# back.
+proc slvt_routed_swap {budget margin hold_margin} {
+  set block [ord::get_db_block]
+  set used [slvt_count]
+  set swapped {}
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  puts [format "SLVT on the routed top: %d paths under %.1f ps, worst %.1f ps, hold %.1f ps" \
+    [llength $paths] $margin [worst_slack -max] [worst_slack -min]]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[lsearch -exact $swapped $name] >= 0 || $used >= $budget} {
+        continue
+      }
+      set db_inst [$block findInst $name]
+      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [string match spare_* $name] || [string match *u_clamp* $name]
+            || [string match ack_pad* $name]} {
+        continue
+      }
+      set master [$db_inst getMaster]
+      if {[$master isSequential] && (![string match SDFH* [$master getName]] || [string match *sync* $name])} {
+        continue
+      }
+      if {[string match ICG* [$master getName]] || [string match *clkbuf* $name] \
+            || [string match clkload* $name] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set twin [slvt_master $master]
+      if {$twin eq "" || $twin eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells $name] [get_lib_cells */[$twin getName]]
+      lappend swapped $name [$master getName]
+      incr used
+    }
+  }
+
+  # Take back the swaps on hold paths under the margin
+  set taken_back 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set at [lsearch -exact $swapped $name]
+      if {$at >= 0 && $at % 2 == 0} {
+        replace_cell [get_cells $name] [get_lib_cells */[lindex $swapped [expr {$at + 1}]]]
+        set swapped [lreplace $swapped $at [expr {$at + 1}]]
+        incr taken_back
+      }
+    }
+  }
+  puts [format "SLVT on the routed top: %d cells swapped, %d taken back, worst setup %.1f ps, hold %.1f ps" \
+    [expr {[llength $swapped] / 2}] $taken_back [worst_slack -max] [worst_slack -min]]
+  return [expr {[llength $swapped] / 2}]
+}

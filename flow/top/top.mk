@@ -84,7 +84,8 @@ $(TOP_BUILD)/route.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/grt.stamp,)
 
 $(TOP_BUILD)/final.stamp: FORCE
-	$(call stamp,$(TOP_BUILD)/route.stamp flow/top/final_rc.tcl flow/top/final_timing.tcl $(TOP_SLICE_GDS),)
+	$(call stamp,$(TOP_BUILD)/route.stamp flow/top/final_rc.tcl flow/top/final_timing.tcl flow/timing/slvt.tcl $(TOP_SLICE_GDS),\
+	  $(SLVT_BUDGET) $(SLVT_MARGIN))
 
 $(TOP_BUILD)/route_picture.stamp: FORCE
 	$(call stamp,$(TOP_BUILD)/final.stamp flow/top/picture.tcl,)
