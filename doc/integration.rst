@@ -793,18 +793,16 @@ compression.
 Speed grades
 ------------
 
-Release 1.5 delivers the strip in two speed grades. The 1.0 GHz grade is
-release 1.4, and the 1.1 GHz grade runs ``clk_core`` at 0.909 ns at SS. Both
+The strip comes in two speed grades. The 1.1 GHz grade runs ``clk_core`` at
+0.909 ns at SS. Both
 have the same RTL and function, the same outline, pins and pin order
 (:doc:`pin_order`), the same bumps and power grid, and the same UPF, so the
 chip's floorplan takes either one in the same place. The host sees the same
 registers, and a slice still has 4,096 cycles a frame, so the 1.1 GHz grade
 takes samples 10% faster.
 
-The grades share no mask layer. The 1.0 GHz grade is release 1.3's base
-layers with release 1.4's metal, and the 1.1 GHz grade is a layout of its own
-at both levels, so every instance name, scan chain order and spare place
-differs. Your test program needs each grade's own chain order, from its
+The grades share no mask layer. Each is a layout of its own at both levels,
+so every instance name, scan chain order and spare place differs. Your test program needs each grade's own chain order, from its
 netlist, and a metal fix must be derived for each grade on its own spares.
 
 .. list-table::
@@ -820,40 +818,40 @@ netlist, and a metal fix must be derived for each grade on its own spares.
      - ``6a98ace4a028f012...``
      - ``b7b863a6fa425724...``
    * - GDS digest, strip
-     - ``4db82f420c7b4481...``
-     - ``bad28e56c42e9f08...``
+     - ``776be7ef2ca9dac0...``
+     - ``c5c6c43ba3ae3696...``
    * - Scan chains of each slice (bits 4s to 4s+3)
      - 469, 469, 469, 469
      - 469, 469, 469, 470
    * - Scan chains of the top (bits 16 to 19)
-     - 1,416, 1,417, 1,417, 90
-     - 1,417, 1,417, 1,417, 90
+     - 1,417, 1,417, 1,418, 92
+     - 1,417, 1,418, 1,418, 92
    * - ``clk_core`` insertion delay at the port registers, mean (least to
        most), SS
-     - 496.7 ps (487.0 to 509.7)
-     - 513.1 ps (498.4 to 520.2)
+     - 530.0 ps (515.2 to 536.5)
+     - 559.8 ps (531.2 to 565.3)
    * - The same at TT
-     - 360.2 ps (348.8 to 365.7)
-     - 365.6 ps (356.9 to 372.0)
+     - 384.6 ps (371.7 to 392.0)
+     - 399.4 ps (382.8 to 405.1)
    * - The same at FF
-     - 280.9 ps (270.1 to 291.0)
-     - 281.8 ps (274.9 to 286.9)
+     - 300.4 ps (287.8 to 307.6)
+     - 306.9 ps (295.5 to 312.6)
    * - ``clk_reg`` insertion delay at the port registers, mean, SS, TT, FF
-     - 113.5, 77.2, 57.1 ps
-     - 114.5, 77.9, 57.4 ps
+     - 115.6, 79.4, 59.2 ps
+     - 113.9, 78.3, 58.4 ps
    * - SLVT share of the instances, strip
      - 0%
-     - 3.04% (slice 3.12%, top 2.84%)
+     - 3.69% (slice 3.12%, top 5.07%)
    * - Power on the full-rate workload at TT, strip (slice)
-     - 119.8 mW (25.71 mW)
-     - 131.7 mW (28.21 mW)
+     - 119.9 mW (25.71 mW)
+     - 131.6 mW (28.21 mW)
    * - Leakage at TT, strip (slice)
      - 9.44 mW (2.20 mW)
-     - 9.49 mW (2.20 mW)
+     - 9.50 mW (2.20 mW)
    * - Static IR drop at the measured peak, ``VDD``, ``VDD_SW``, ``VSS``
        (top), and the slice's ``VDD``, ``VSS``
-     - 0.53%, 1.28%, 1.22%; 0.31%, 0.26%
-     - 0.64%, 1.40%, 1.34%; 0.31%, 0.29%
+     - 0.47%, 1.28%, 1.22%; 0.31%, 0.26%
+     - 0.55%, 1.40%, 1.34%; 0.31%, 0.29%
 
 ``make handoff`` writes each grade's views, ``build/handoff`` for the
 1.0 GHz grade and ``build/grade-1100/build/handoff`` for the 1.1 GHz grade,
@@ -862,9 +860,8 @@ section's *Views*, and ``port_latency.txt`` with the insertion delays
 above. The Liberty, SPEF and SDC differ between the grades, since the
 period, the cells and the wiring do. The two LEFs and UPFs describe the
 same pins, blockages and supplies. The port registers are the flops that
-take an input port or drive an output port (76 on ``clk_core`` and 90 on
-``clk_reg`` in the 1.0 GHz grade, 77 and 89 in the 1.1 GHz grade), by their
-clock.
+take an input port or drive an output port (77 on ``clk_core`` and 90 on
+``clk_reg`` in both grades), by their clock.
 
 The two-slice derivative
 ------------------------
@@ -905,27 +902,27 @@ columns 0 and 1, and three over ``u_slice1``, in columns 7 to 9.
      - ``xsp_duo``
    * - GDS digest, dates zeroed (``flow/eco/gds_digest.py``), top with the
        slices merged
-     - ``cf6091d01f4b6d2c...``
+     - ``7bb630422dbc98ec...``
    * - GDS digest of its slice
      - ``6a98ace4a028f012...``, the 1.0 GHz grade's
    * - Scan chains of each slice (bits 4s to 4s+3)
      - 469, 469, 469, 469
    * - Scan chains of the top (bits 8 to 11)
-     - 1,263, 1,264, 1,264, 90
+     - 1,264, 1,264, 1,265, 92
    * - ``clk_core`` insertion delay at the port registers, mean (least to
        most), SS
-     - 404.6 ps (392.1 to 409.5)
+     - 444.4 ps (440.5 to 467.3)
    * - The same at TT
-     - 293.6 ps (288.2 to 300.3)
+     - 317.8 ps (311.0 to 336.7)
    * - The same at FF
-     - 229.4 ps (225.1 to 238.8)
+     - 246.3 ps (236.8 to 264.0)
    * - ``clk_reg`` insertion delay at the port registers, mean, SS, TT, FF
-     - 114.2, 78.5, 58.6 ps
+     - 104.5, 71.6, 53.3 ps
    * - Power on the half-rate workload at TT (each slice)
-     - 67.5 mW (25.71 mW)
+     - 67.6 mW (25.71 mW)
    * - Static IR drop at the measured peak, ``VDD``, ``VDD_SW``, ``VSS``
        (top), and the slice's ``VDD``, ``VSS``
-     - 0.53%, 1.47%, 1.17%; 0.31%, 0.26%
+     - 0.45%, 1.47%, 1.17%; 0.31%, 0.26%
 
 The derivative shares its slice's masks with the 1.0 GHz grade, but its top
 has no mask layer, chain order or spare place in common with either grade of
@@ -933,7 +930,32 @@ the full size. ``make handoff`` writes its views into
 ``build/duo/build/handoff`` under the name ``xsp_duo``, with the same set as
 the full size's (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
 each mode, UPF, pin order page, IR maps and ``port_latency.txt``). Its port
-registers are 75 flops on ``clk_core`` and 89 on ``clk_reg``.
+registers are 75 flops on ``clk_core`` and 90 on ``clk_reg``.
+
+Changes from release 1.6 to 1.7
+-------------------------------
+
+Release 1.7 mends three faults of the top's logic, in both grades of the
+strip and in the derivative, and lays out each of the three tops anew. The
+slices are release 1.5's, which their GDS digests check.
+
+- A fall of ``pwr_ack`` before the request register falls at a power-down is
+  now a loss, with ``PWR_LOST`` and ``pwr_req`` low within 4 ``clk_reg``
+  cycles. Release 1.6 could keep ``pwr_req`` high after such a fall, until
+  your controller raised ``pwr_ack`` again.
+- Each reset now reaches the logic only at edges of its domain's clock, from
+  the second edge after the pin falls to the third after it rises, one edge
+  later on release than before (*Resets* above). Release 1.6 could leave the
+  register port's host half or the window's word 0 wrong when a core reset
+  fell just before an edge.
+- ``clk_reg`` may run at any period up to 7.0 ns.
+
+No pin, port, mode or timing budget changes, and the UPF is unchanged. The
+strip keeps release 1.4's outline, pins and pin order, which its sign-off
+checks, but every cell, wire, scan chain order and spare place of the tops
+is new, so the tops' netlists, SPEF, GDS, LEF and Liberty are written again
+and a metal fix must be derived on the new layouts. The metal-only change of
+release 1.4 no longer applies.
 
 Changes from release 1.3 to 1.4
 -------------------------------
@@ -1059,8 +1081,8 @@ layout tool's written copy.
 Figures and estimates
 ---------------------
 
-The figures below come from the sign-off runs of release 1.4, and equal
-release 1.3's.
+The figures below are the 1.0 GHz grade's and come from the sign-off runs of
+release 1.7.
 The RAMs have a typical timing view only (0.7 V, 25 C), used at every corner
 with a 10% derate, and their power is the specification's estimate. Every
 figure that rests on them, or on the slice's abstract in place of its
@@ -1073,29 +1095,29 @@ layout, is an estimate.
      - Value
      - Basis
    * - Setup at SS (0.63 V, 100 C)
-     - slice +35.3 ps, strip +43.7 ps, flat +28.0 ps
+     - slice +35.3 ps, strip +40.5 ps, flat +28.0 ps
      - Estimate on paths through RAMs. The strip's figure is timed with the
        slice's Liberty view, the flat one across the hierarchy.
    * - Hold at FF
-     - slice +3.8 ps, strip +13.7 ps, flat +3.9 ps
+     - slice +3.8 ps, strip +10.0 ps, flat +3.9 ps
      - as setup. The slice's worst hold is a scan link from a spare flop.
    * - Power on the workload
-     - 25.71 mW a slice, 119.85 mW in all
+     - 25.71 mW a slice, 119.92 mW in all
      - Estimate. RAMs at the specification's figures, switching activity
        from a simulation without delays, so glitch power is left out.
    * - Static IR drop at the measured peak, the strip's share of 2.0%
-     - ``VDD`` 0.53%, ``VDD_SW`` 1.28%, ``VSS`` 1.22%
+     - ``VDD`` 0.47%, ``VDD_SW`` 1.28%, ``VSS`` 1.22%
      - Estimate. Rests on the power above, and each slice draws its current
        from the middle of its supply pins.
    * - Static IR drop inside a slice, share of 0.4%
      - 0.31% on ``VDD`` (the chip's ``VDD_SW``) and 0.26% on ``VSS``
      - Estimate, as above.
    * - Both levels added, at 1.25 times peak, limit 3%
-     - ``VDD`` 0.66%, ``VDD_SW`` 1.99%, ``VSS`` 1.86%
+     - ``VDD`` 0.59%, ``VDD_SW`` 1.99%, ``VSS`` 1.86%
      - Estimate, as above.
 
 The drop percentages are relative to 0.7 V. The run records *Release 1.0*,
-*Release 1.1*, *Release 1.3*, *Release 1.4* and *IR drop maps* give the reports and the
+*Release 1.1*, *Release 1.3*, *Release 1.4*, *Release 1.7* and *IR drop maps* give the reports and the
 maps, and *Slice views against flat timing* compares the slice's views with
 flat timing port by port.
 

@@ -477,6 +477,47 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - as release 1.5
+   * - :doc:`release_1_7` 1.0 GHz grade, new top
+     - ``xsp_top``
+     - ``21ca895``, ``2177616``
+     - GDS, sign-off; clock pins 52.7 ps at SS
+     - +40.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 828.8 x 138.0 um, released pins
+   * - :doc:`release_1_7` 1.1 GHz grade, new top
+     - ``xsp_top_1100``
+     - ``21ca895``
+     - GDS; the layout's timing missed on ``u_regs.a_nom0`` into
+       ``u_condition.am1_q`` past three hold buffers
+     - -14.5 (sign-off -9.5)
+     - -48.1
+     - +13.4
+     - 0
+     - 0
+     - 828.8 x 138.0 um, released pins
+   * - :doc:`release_1_7` 1.1 GHz grade, SLVT on extracted wires
+     - ``xsp_top_1100``
+     - ``eec0fa8``, ``2177616``
+     - GDS, sign-off; 35 cells swapped after routing
+     - +27.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 828.8 x 138.0 um, released pins
+   * - :doc:`release_1_7` derivative, new top
+     - ``xsp_duo``
+     - ``21ca895``, ``2177616``
+     - GDS, sign-off; clock pins 48.2 ps at SS
+     - +55.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 471.5 x 138.0 um, region 50.2%
 
 Records
 -------
@@ -502,3 +543,4 @@ Records
    release_1_4
    release_1_5
    release_1_6
+   release_1_7
