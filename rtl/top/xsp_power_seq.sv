@@ -75,9 +75,9 @@ module xsp_power_seq
   // core reset is asserted, because the acknowledge synchronizer is not reset
   // either and comes up with any value at power-on. The register then acts
   // only on an acknowledge synchronized after the reset began, and a
-  // handshake in progress at a reset completes after it. The hold comes from
-  // the synchronizer's first stage, so that at power-on it holds from the
-  // first edge, before the reset has reached the rest of the core.
+  // handshake in progress at a reset completes after it. The hold is the
+  // synchronizer's second stage itself, so the register holds from the fall
+  // of the pin, also at power-on before the first edge.
   always_ff @(posedge clk) begin
     if (~rst_hold) begin
       if (request_q) begin
